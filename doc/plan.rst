@@ -1,0 +1,268 @@
+Acireale-ULC slice specification
+================================
+
+The slice ``ulc_slice`` is one of four uplink combiners of a 32T32R massive-MIMO radio unit. It takes eight antennas of 12-bit I/Q samples over a 100 MHz carrier (273 resource blocks, RB, of 12 subcarriers at 30 kHz spacing), weights them into four layers per subcarrier, and adds the result to the partial sum of the slice upstream. Before use, each antenna's weights are scaled by a reliability score from 0 to 16 sixteenths, which the slice derives per RB from clipped samples and from the RB's power against a smoothed reference. The block is hardened flat in ASAP7 at 1.125 GHz (889 ps) with nine SRAM macros.
+
+The port and register behaviour that a testbench checks is in the interface specification (doc/interface.rst). This document gives the architecture, the arithmetic, the timing rules and the derivations of the main sizes and margins.
+
+Throughput
+----------
+
+A carrier of 273 RBs carries 3,276 subcarriers per symbol at 28,000 symbols per second, which is 91.73 M subcarriers/s. At 889 ps that is one subcarrier every 12.263 cycles.
+
+One subcarrier needs 8 antennas x 4 layers = 32 complex multiply-accumulates (CMAC). A lane performs one CMAC per cycle and takes one subcarrier through all of them, so ``LANES`` lanes give one subcarrier every 32 / ``LANES`` cycles.
+
+======  ===================  ============
+LANES   cycles / subcarrier  M subcarrier/s
+======  ===================  ============
+3       10.67                105.5
+4       8                    140.6
+5       6.4                  175.8
+======  ===================  ============
+
+``LANES`` is a parameter of ``ulc_pkg`` (3 to 5, planned 4). It is set once from the first synthesis, to the value whose logic cells (buffers and ties aside) come nearest 50,000. The register file has one read port per lane.
+
+The input needs two beats per subcarrier, so at one beat per cycle it runs four times faster than four lanes. The last beat of an RB is held (``s_axis_tready`` low) until the register file half that the RB will use is released, which bounds the work in flight to three RBs.
+
+Units
+-----
+
+=================  =====================  ===========================================================
+instance           module                 function
+=================  =====================  ===========================================================
+``u_in``           ``ulc_stream_in``      west input register, beat, subcarrier, RB and symbol counters, start and discard, ``s_axis_tready``
+``u_sbuf[0..3]``   ``ulc_sample_buffer``  one ``fakeram_256x64`` per antenna pair, a ring of 256 subcarriers
+``u_det``          ``ulc_detector``       eight antenna detectors, level, score lookup, reference update, map sweep
+``u_map[0..1]``    ``ulc_ram_256x128``    map banks, antennas 0 to 3 and 4 to 7
+``u_wbank[0..2]``  ``ulc_ram_256x128``    weight banks, one third of each weight row
+``u_scaler``       ``ulc_scaler``         weight scaling by score, register file row writes, buffer swap
+``u_rf``           ``ulc_regfile``        64 x 24-bit register file of standard cells, ``LANES`` read ports, one 384-bit row write port
+``u_lane[i]``      ``ulc_lane``           one CMAC per cycle, four layer accumulators, round and saturate, output register
+``u_seq``          ``ulc_sequencer``      RB tag queue, input throttle, register file half ownership, lane dispatch
+``u_chain``        ``ulc_chain``          chain port registers, result ordering, head pacing, realignment, partial-sum add
+``u_ahb``          ``ulc_ahb_slave``      AHB-Lite slave on ``hclk``
+``u_bridge``       ``ulc_reg_bridge``     toggle request and acknowledge between ``hclk`` and ``clk``
+``u_regs``         ``ulc_registers``      control, status, score table, weight staging, map read, on ``clk``
+=================  =====================  ===========================================================
+
+Clock gates (``ulc_clock_gate``, an ASAP7 ICG cell with its test enable on ``scan_en``), synchronizers (``ulc_sync``) and reset synchronizers (``ulc_reset_sync``) are wrappers. Every register bank that holds its value for more than a few cycles sits behind a clock gate. Synthesis keeps ``ulc_regfile`` and ``ulc_lane`` as modules, because the floorplan finds ``u_rf`` and ``u_lane*`` by name.
+
+Data path
+---------
+
+Input stream
+~~~~~~~~~~~~
+
+Samples are two's complement. Beat 0 of a subcarrier carries antennas 0 to 3 and beat 1 antennas 4 to 7, antenna k of a beat in ``s_axis_tdata[24k+23:24k]`` with I in the low 12 bits. ``s_axis_tuser`` marks the first beat of a slot and ``s_axis_tlast`` the last beat of a symbol. A symbol has ``RB_COUNT`` RBs (1 to 273), so it carries ``RB_COUNT`` x 24 beats. Symbol boundaries come from that count. A ``s_axis_tlast`` on any other beat, or a missing one, sets ``ERRORS.FRAMING`` and changes nothing else.
+
+After reset and the map sweep, beats are accepted and discarded until ``CTRL.RUN`` is 1 and a beat with ``s_axis_tuser`` arrives. That beat starts subcarrier 0 of symbol 0 of a slot, and the slice is running (``STATUS.RUNNING``). A beat with ``s_axis_tuser`` that arrives while ``CTRL.RUN`` is 0 stops a running slice, and beats are discarded from that beat on. Work already accepted is completed. This start rule keeps a slice that was reset in mid-symbol from taking a fragment of a symbol as a new one.
+
+Every accepted beat is written to the sample buffers. Sample buffer k holds antennas 2k and 2k+1 of one subcarrier per word (48 bits, antenna 2k in bits 23 to 0), so beat 0 writes buffers 0 and 1 and beat 1 writes buffers 2 and 3. The word address is the subcarrier count modulo 256, so the ring holds 21 RBs, far more than the three RBs that the throttle lets in.
+
+Detector
+~~~~~~~~
+
+For each antenna a and each RB the detector forms the power and the clip count over the RB's 12 subcarriers:
+
+- P = sum of (I^2 + Q^2), 27 bits unsigned.
+- C = number of subcarriers whose I or Q is -2048 or +2047, 0 to 12.
+
+The level L is an unsigned 5.6 fixed-point log2 of P. For P = 0, L = 0. Otherwise e = floor(log2 P) (0 to 26) and the fraction f is the 6 bits that follow the leading one of P, padded with zeros on the right where e < 6. L = 64e + f.
+
+The map bank holds a reference R for each antenna and RB, in the same 5.6 format, with a score field S beside it. A score field of 17 to 31 marks the reference invalid. The score of the RB is found from the table:
+
+- clip bucket b_c = 0 for C = 0, 1 for C = 1, 2 for C = 2 or 3, 3 for C of 4 or more;
+- difference d = L - R, with R taken as L when the reference is invalid (12-bit signed);
+- difference bucket b_d = (d >>> 6) + 4, clamped to 0 to 7, so each bucket is one octave (3 dB) wide and bucket 4 holds 0 <= d < 64;
+- score S = min(``SCORE_TABLE``[8 b_c + b_d], 16).
+
+The reference is then updated. With K = ``CTRL.SMOOTH`` (0 to 4):
+
+- invalid reference: R' = L;
+- valid reference: R' = R + ((d + h) >>> K), where h = 2^(K-1) for K > 0 and 0 for K = 0.
+
+R' lies between R and L, so it fits 11 bits. The rounding leaves a dead band of at most 2^(K-1) LSB, 8 LSB or 0.125 in log2 (0.38 dB) at K = 4. The map field is written back as {S, R'}, so it is valid from then on.
+
+Map banks
+~~~~~~~~~
+
+Bank m (``u_map[m]``) holds antennas 4m to 4m+3. RB n lives in word n >> 1, in bits 64 (n & 1) + 16 a' + 15 down to 64 (n & 1) + 16 a' for local antenna a', as {S[4:0], R[10:0]}. A bank uses 137 of its 256 words. Because the macro has no write mask, the detector reads the whole word, replaces the RB's four fields and writes the word back.
+
+The macros keep their contents through reset. After ``rst_n`` is released, and on ``COMMAND.SWEEP``, the detector writes the word 0xF800 repeated (S = 31, R = 0) into all 137 words of both banks, one word per cycle, while ``s_axis_tready`` is low. The sweep lasts 137 cycles, and ``s_axis_tready`` rises at most 160 cycles after the compute reset ends.
+
+The scores do not return through the map. They travel to the scaler in the sequencer's RB tag queue, so a short symbol cannot overwrite a score before it is used. The map copy serves the host and the next symbol's reference.
+
+Weight banks
+~~~~~~~~~~~~
+
+A bundle is 6 RBs (46 bundles, the last one partly used). For each bundle there are two weight rows, half 0 for antennas 0 to 3 and half 1 for antennas 4 to 7, in each of two buffers. The row address is {buffer, bundle[5:0], half}. A row is 384 bits, 16 weights of 24 bits, and weight i = 4 a' + l (local antenna a', layer l) sits in row bits 24i+23 down to 24i with I in the low 12 bits. Bank j holds row bits 128j+127 down to 128j.
+
+The host writes a row through the 384-bit staging register of ``u_regs`` into the idle buffer. The scaler has priority over host accesses to the weight banks.
+
+Scaler
+~~~~~~
+
+For each RB the scaler takes the eight scores from the queue, reads the two weight rows of the RB's bundle (two cycles, both halves in all three banks), computes for each weight component w and score S of its antenna
+
+    w' = sign(w S) x floor((|w S| + 8) / 16),
+
+which is w S / 16 rounded half away from zero (|w'| <= 2048, so it fits 12 bits), and writes the two 384-bit rows into the register file half that the RB owns.
+
+The register file half toggles with every RB that the scaler writes, and travels with the RB to the lanes, so consecutive RBs never share a half.
+
+Buffer swap
+~~~~~~~~~~~
+
+``STATUS.ACTIVE`` names the buffer that the scaler reads. ``COMMAND.SWAP`` arms a swap. The scaler flips the active buffer when it takes the first RB of a slot while a swap is armed, and clears the arm. Every RB is scaled entirely with one buffer. While a swap is armed neither buffer is idle (``STATUS.IDLE_VALID`` is 0) and the host's weight row writes are refused with an ERROR response, so a load cannot be split across a slot start. A swap armed before the last beat of a slot's first RB is accepted takes effect at that slot.
+
+Register file and lanes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The register file has 64 entries of 24 bits in two halves of 32. Entry 32 h + 4 a + l holds the scaled weight of antenna a for layer l in half h. A row write fills 16 entries (one half of the antennas), so an RB is written in two cycles. Each lane has its own 64-to-1 read port with a registered address.
+
+Subcarriers are dispatched in order, subcarrier k of the run to lane k mod ``LANES``. At dispatch the eight samples are read from the four sample buffers. The lane then performs 32 CMACs, antenna outer and layer inner, reading one weight per cycle, and accumulates per layer
+
+    A_I[l] = sum over a of (x_I[a] w_I[a,l] - x_Q[a] w_Q[a,l])
+    A_Q[l] = sum over a of (x_I[a] w_Q[a,l] + x_Q[a] w_I[a,l])
+
+in 28-bit accumulators, which cannot overflow (|A| <= 2^26). The lane is pipelined as weight read, partial products, final add and complex combine, and accumulation.
+
+Each layer result is shifted right by ``CTRL.SHIFT`` (0 to 15) with rounding half up and saturated to 24 bits:
+
+    y = sat24((A + h) >>> SHIFT), h = 2^(SHIFT-1) for SHIFT > 0 and 0 otherwise.
+
+A lane has an output register apart from its accumulators, so it can finish one more subcarrier while its last result waits for the chain. A lane takes no new subcarrier only while both are full.
+
+Detector-to-weight loop
+~~~~~~~~~~~~~~~~~~~~~~~
+
+From the cycle in which the last beat of an RB is accepted to the cycle in which its second scaled row is in the register file takes at most 20 cycles. The budget is:
+
+============================================  ======
+step                                          cycles
+============================================  ======
+last power and clip accumulation              1
+level, score lookup, reference update         5
+score queue                                   1
+two weight row reads                          2
+scaling, two stages                           2
+two row writes                                2
+arbitration and pipeline registers            7
+total                                         20
+============================================  ======
+
+The bound holds in every traffic pattern because the RB's half is free before its last beat is accepted. An assertion in ``ulc_sequencer`` checks it. Seen at the ports, with idle lanes, head mode and zero pacing (``HEAD_DELAY`` and ``HEAD_PERIOD`` 0), the first subcarrier of an RB leaves ``psum_out`` at most 72 cycles after the RB's last beat was accepted: 20 for the loop, up to 45 from dispatch to the lane's output register, and up to 7 through the chain.
+
+Partial-sum chain
+-----------------
+
+Chain data is ``psum_*_data[48l+23:48l]`` = I and ``[48l+47:48l+24]`` = Q of layer l. A beat carries ``psum_*_first`` on subcarrier 0 of a symbol and ``psum_*_symbol``, the symbol index. The symbol index is 0 at the beat with ``s_axis_tuser`` that starts a slot and counts symbols modulo 16 after it. The chain has no ready signal.
+
+Head
+~~~~
+
+A slice with ``CTRL.HEAD`` set ignores ``psum_in_*`` and sends its own results. Subcarrier k of a symbol leaves in the first cycle, no earlier than c0 + ``HEAD_DELAY`` + floor(k x ``HEAD_PERIOD`` / 256), in which its result is ready, where c0 is the cycle in which the symbol's first beat was accepted. ``HEAD_PERIOD`` is an 8.8 fixed-point number of cycles. A late result delays the ones after it and is never skipped, so downstream slices keep their margin for the whole symbol. A result that leaves later than its scheduled cycle sets ``ERRORS.LATE``.
+
+For the carrier, ``HEAD_PERIOD`` is set just below the real interval of 12.263 cycles, to 3,139 / 256 = 12.262 cycles. The schedule then runs ahead of the samples by at most 3,276 x 0.0013 = 4.4 cycles per symbol, and the pacing restarts at every symbol.
+
+Downstream
+~~~~~~~~~~
+
+A slice without ``CTRL.HEAD`` adds local results to the chain. A beat on ``psum_in`` in cycle c leaves on ``psum_out`` in cycle c + 4, always. The beat is paired with the oldest local result when both have the same symbol index and the same first flag, when no beat of that symbol has left without its local partner, and when the result is in the lane's output register by cycle c. The beat then leaves as sat24(``psum_in`` + y) per component. Otherwise it leaves unchanged and sets ``ERRORS.NO_LOCAL`` (no local result waiting) or ``ERRORS.REALIGN`` (a local result of another position waiting).
+
+Local results are discarded, setting ``ERRORS.REALIGN``, when their symbol is older than the symbol of the latest chain beat, or when it is the chain's symbol and a beat of that symbol has already left unpaired. Symbols are compared modulo 16 (a difference of 8 to 15 is older). Local results of a newer symbol wait. So a slice whose samples fall behind, or that is reset, loses at most the rest of the current symbol, and its output is exact again from the next symbol start.
+
+While the slice is not running, beats are forwarded unchanged with ``ERRORS.NO_LOCAL``. While ``rst_n`` is asserted, ``psum_out_valid`` is low and beats are lost.
+
+Integration rule for the start delay
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A local result must be ready when the chain beat arrives. For subcarrier 0 of a symbol at a downstream slice j positions after the head, the beat arrives at c0 + ``HEAD_DELAY`` + 4j cycles, counted from the head's first beat, and the local result is ready at most s + 147 + 72 cycles after that, where s is the lag of slice j's first beat behind the head's, 147 cycles is the first RB at the carrier rate and 72 the latency above. Later subcarriers keep this margin because the schedule never runs behind the samples. ``HEAD_DELAY`` must therefore be at least s_max + 219 - 4j cycles plus 5 cycles of drift over the symbol, and the start value of 300 cycles allows 76 cycles of input skew.
+
+Clocks, resets and modes
+------------------------
+
+=========  =======  ===============  ============
+clock      port     functional       shift
+=========  =======  ===============  ============
+``clk``    ``clk``  889 ps           10 ns
+``hclk``   ``hclk``  2.0 ns          10 ns
+=========  =======  ===============  ============
+
+The clocks are asynchronous. Every crossing goes through ``u_bridge`` (toggle request and acknowledge through two-flop synchronizers, with address and data held stable), the interrupt level synchronizer or a reset synchronizer. Crossing paths are bounded by ``set_max_delay -ignore_clock_latency`` of one ``clk`` period, with ``set_false_path -hold``.
+
+Resets
+~~~~~~
+
+``rst_n`` resets the compute domain and ``hresetn`` the fabric domain. Each is asserted asynchronously and released through a two-flop reset synchronizer. The logic behind uses the synchronized reset synchronously, because no ASAP7 scan flop has an asynchronous reset. Each reset also reaches the other domain through a synchronizer that follows both its edges.
+
+A reset must be asserted for at least 40 ns (20 ``hclk`` cycles, 45 ``clk`` cycles). That covers the two-stage synchronizers of both domains, the bridge's request and acknowledge round trip and the compute pipeline, which clears in one cycle of its synchronized reset.
+
+``rst_n`` alone clears every compute register, including the control registers and the score table, and the compute half of the bridge. ``s_axis_tready`` and ``psum_out_valid`` are low from the first ``clk`` edge of the reset until the sweep has finished. The map sweep then runs, and the slice waits for ``CTRL.RUN`` and a slot start. In the fabric domain, a pending compute-register transfer ends with a two-cycle ERROR response, and every compute-register access that starts while the compute domain is seen in reset (``FABRIC_STATUS.COMPUTE_READY`` low) gets ERROR. ``COMPUTE_READY`` rises 2 to 5 ``hclk`` cycles after ``rst_n`` is released. A write that was pending when the reset came may or may not have taken effect before it, and is cleared by the reset either way.
+
+``hresetn`` alone clears the AHB slave and the fabric half of the bridge. The AHB outputs hold their reset values (``hreadyout`` 1, ``hresp`` 0, ``hrdata`` 0, ``irq`` 0) while it is asserted, and the data path runs on. A compute-register access in flight completes in the compute domain at most once, and is never repeated. The fabric logic leaves reset on the second rising edge of ``hclk`` after ``hresetn`` rises, which ends the fabric reset. The fabric must not start a transfer before then, which an AHB master meets because the fabric releases ``hresetn`` synchronously and holds its masters idle for two cycles. The first transfer after that edge completes normally.
+
+Both toggles of the bridge are cleared by either reset. Each domain masks its edge detection from the start of either reset until the other domain's toggle is known to be clear, so neither a false completion nor a repeated request can arise from a reset.
+
+Modes
+~~~~~
+
+=========  ===========  =============  ===============================
+mode       ``scan_en``  ``test_mode``  clocks
+=========  ===========  =============  ===============================
+``func``   0            0              ``clk`` 889 ps, ``hclk`` 2 ns
+``shift``  1            1              both 10 ns
+=========  ===========  =============  ===============================
+
+``test_mode`` bypasses the reset synchronizers so that scan controls the resets. There are 8 scan chains of SDFH flops, stitched by location: chains 0 to 6 hold the ``clk`` flops in equal lengths and chain 7 the ``hclk`` flops alone, so no chain mixes clocks and none needs a lockup latch. The reset synchronizer flops are left out of the chains. Each ``scan_out`` bit is gated by ``scan_en``, so it is 0 in ``func``.
+
+Timing budgets
+--------------
+
+==========================  ===============  ==================================
+path                        outside          inside
+==========================  ===============  ==================================
+sample stream in and out    356 ps (40%)     533 ps less setup and uncertainty
+``psum_in`` to its flop     578 ps (65%)     311 ps, so flops at the pins
+flop to ``psum_out``        578 ps (65%)     311 ps, so flops at the pins
+AHB-Lite in and out         1.0 ns           1.0 ns
+every port in ``shift``     4 ns (40%)       6 ns
+==========================  ===============  ==================================
+
+Port budgets count from the mean clock arrival at the registers. Setup is signed off at SS (0.63 V, 100 C) and hold at every corner, with 27 ps setup and 8 ps hold uncertainty and 5% OCV on cells and nets. The SRAM macros have a typical view only, so they carry 10%, and figures that rest on them are estimates. Port drivers are ``BUFx4_ASAP7_75t_L`` and loads 10 fF.
+
+The read-port paths (register file flops through the read muxes to the lane weight registers) are one cycle from a registered address and are reported separately, with their worst slack at SS and FF.
+
+Floorplan
+---------
+
+Utilization is (standard-cell area + macro area) / core area and starts at 52%. The macros take 4 x 702 + 5 x 1,404 = 9,831 um2. With 6,000 to 7,500 um2 of cells the core is 30,000 to 33,000 um2, about 220 x 140 um at 1.6 to 1, and it is fixed at RTL freeze from the synthesized area.
+
+::
+
+   north: psum_out pins and port flops
+   +-------------------------------------------------------------------------+
+   |    | SB0  SB2 |      |      |     |      | lanes |     |        |     |     |      |
+   | in | SB1  SB3 | read | MAP0 | det | MAP1 |  RF   | WB0 | scaler | WB1 | WB2 | regs |
+   |    | R0   MY  |      |  MY  |     |  R0  | lanes |  MY |        |  R0 |  MY | ahb  |
+   +-------------------------------------------------------------------------+
+   south: psum_in pins and port flops
+
+The macros stand in one horizontal band through the middle of the core, 84 um tall, in R0 (pins west) or MY (pins east) only, so their M4 pins stay on a vertical edge facing the logic that uses them. The sample buffer columns stand back to back between the input register and the sample read logic, MAP0 and MAP1 face each other across the detector, WB0 and WB1 face each other across the scaler, and WB2 faces the register block that loads it. Buses that pass a column cross it on M5 to M7 above the macros' M1 to M4 obstructions. Channels of at least 8 um leave room for the hold buffers that the SRAM inputs need at FF, and the macros sit at least 20 um from the north and south edges. The register file is one exclusive region in the middle of the core, with the lanes in regions that abut it on its north and south sides, and the chain pins are spread over the lanes' x range. The ``clk`` tree is balanced from the core centre, so the port flops at the north, south and west edges lie near the mean arrival.
+
+Signals route on M1 to M7. The power grid has M1 and M2 rails, straps on M5 to M7 and a mesh on M8 and M9 with the supply pins on M9. Static IR drop is at most 3% per rail, counting 3 mW per ``fakeram_256x64`` and 5 mW per ``fakeram_256x128``, with the supply fed at points on a 40 um pitch. SLVT cells are at most 28% of the cell count, LVT is the main flavour, and flops and clock buffers are LVT.
+
+Size estimate
+-------------
+
+==============================================================  ======
+unit                                                            cells
+==============================================================  ======
+lanes (4)                                                       18,000
+register file                                                   6,500
+scaler                                                          5,000
+detectors                                                       6,500
+chain, sequencer, stream input, bridge, registers               8,000
+total before scan and repair                                    44,000
+hold and repair buffers, after synthesis                        7,500
+==============================================================  ======

@@ -1,0 +1,27 @@
+package ulc_pkg;
+
+  // sizing
+  parameter int LANES = 4;
+
+  // carrier
+  parameter int SUBCARRIERS_PER_RB = 12;
+  parameter int RB_MAX = 273;
+  parameter int BUNDLE_RBS = 6;
+  parameter int MAP_WORDS = 137;
+
+  // formats
+  parameter int SAMPLE_BITS = 12;
+  parameter int WEIGHT_BITS = 12;
+  parameter int ACC_BITS = 28;
+  parameter int OUT_BITS = 24;
+  parameter int SCORE_BITS = 5;
+  parameter int LEVEL_BITS = 11;
+
+  // register file
+  parameter int RF_ENTRIES = 64;
+  parameter int RF_ROW_BITS = 384;
+
+  // detector-to-weight loop bound, cycles
+  parameter int LOOP_BOUND = 20;
+
+endpackage
