@@ -74,7 +74,7 @@ The map bank holds a reference R for each antenna and RB, in the same 5.6 format
 - clip bucket b_c = 0 for C = 0, 1 for C = 1, 2 for C = 2 or 3, 3 for C of 4 or more;
 - difference d = L - R, with R taken as L when the reference is invalid (12-bit signed);
 - difference bucket b_d = (d >>> 6) + 4, clamped to 0 to 7, so each bucket is one octave (3 dB) wide and bucket 4 holds 0 <= d < 64;
-- score S = min(``SCORE_TABLE``[8 b_c + b_d], 16).
+- score S = min(T[8 b_c + b_d], 16), where T is the ``SCORE_TABLE`` register array.
 
 The reference is then updated. With K = ``CTRL.SMOOTH`` (0 to 4):
 
@@ -102,11 +102,11 @@ The host writes a row through the 384-bit staging register of ``u_regs`` into th
 Scaler
 ~~~~~~
 
-For each RB the scaler takes the eight scores from the queue, reads the two weight rows of the RB's bundle (two cycles, both halves in all three banks), computes for each weight component w and score S of its antenna
+For each RB the scaler takes the eight scores from the queue, reads the two weight rows of the RB's bundle (two cycles, both halves in all three banks), computes for each weight component w and score S of its antenna::
 
     w' = sign(w S) x floor((|w S| + 8) / 16),
 
-which is w S / 16 rounded half away from zero (|w'| <= 2048, so it fits 12 bits), and writes the two 384-bit rows into the register file half that the RB owns.
+which is w S / 16 rounded half away from zero (its magnitude is at most 2048, so it fits 12 bits), and writes the two 384-bit rows into the register file half that the RB owns.
 
 The register file half toggles with every RB that the scaler writes, and travels with the RB to the lanes, so consecutive RBs never share a half.
 
@@ -120,14 +120,14 @@ Register file and lanes
 
 The register file has 64 entries of 24 bits in two halves of 32. Entry 32 h + 4 a + l holds the scaled weight of antenna a for layer l in half h. A row write fills 16 entries (one half of the antennas), so an RB is written in two cycles. Each lane has its own 64-to-1 read port with a registered address.
 
-Subcarriers are dispatched in order, subcarrier k of the run to lane k mod ``LANES``. At dispatch the eight samples are read from the four sample buffers. The lane then performs 32 CMACs, antenna outer and layer inner, reading one weight per cycle, and accumulates per layer
+Subcarriers are dispatched in order, subcarrier k of the run to lane k mod ``LANES``. At dispatch the eight samples are read from the four sample buffers. The lane then performs 32 CMACs, antenna outer and layer inner, reading one weight per cycle, and accumulates per layer::
 
     A_I[l] = sum over a of (x_I[a] w_I[a,l] - x_Q[a] w_Q[a,l])
     A_Q[l] = sum over a of (x_I[a] w_Q[a,l] + x_Q[a] w_I[a,l])
 
-in 28-bit accumulators, which cannot overflow (|A| <= 2^26). The lane is pipelined as weight read, partial products, final add and complex combine, and accumulation.
+in 28-bit accumulators, which cannot overflow (their magnitude stays below 2^26). The lane is pipelined as weight read, partial products, final add and complex combine, and accumulation.
 
-Each layer result is shifted right by ``CTRL.SHIFT`` (0 to 15) with rounding half up and saturated to 24 bits:
+Each layer result is shifted right by ``CTRL.SHIFT`` (0 to 15) with rounding half up and saturated to 24 bits::
 
     y = sat24((A + h) >>> SHIFT), h = 2^(SHIFT-1) for SHIFT > 0 and 0 otherwise.
 
@@ -182,12 +182,12 @@ A local result must be ready when the chain beat arrives. For subcarrier 0 of a 
 Clocks, resets and modes
 ------------------------
 
-=========  =======  ===============  ============
-clock      port     functional       shift
-=========  =======  ===============  ============
-``clk``    ``clk``  889 ps           10 ns
-``hclk``   ``hclk``  2.0 ns          10 ns
-=========  =======  ===============  ============
+==========  ==========  ==========  ========
+clock       port        functional  shift
+==========  ==========  ==========  ========
+``clk``     ``clk``     889 ps      10 ns
+``hclk``    ``hclk``    2.0 ns      10 ns
+==========  ==========  ==========  ========
 
 The clocks are asynchronous. Every crossing goes through ``u_bridge`` (toggle request and acknowledge through two-flop synchronizers, with address and data held stable), the interrupt level synchronizer or a reset synchronizer. Crossing paths are bounded by ``set_max_delay -ignore_clock_latency`` of one ``clk`` period, with ``set_false_path -hold``.
 

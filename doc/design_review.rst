@@ -1,0 +1,125 @@
+Design review
+=============
+
+The slice plan was reviewed against the requirements alone, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second review of the same kind followed. Every finding below was shown with a failing case, and the plan was changed before the RTL was written. The last column names the testbench run (``+test=NAME``) or the flow run that covers the fix.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 36 14
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Input at one beat per cycle with 4 lanes: RB 2's rows land about 94 cycles after its last beat, because RB 0 still reads its half, and the gap grows by 72 cycles per RB.
+     - high
+     - The last beat of an RB is held until the register file half it will use is released.
+     - ``workload``, ``latency``, loop assertion in the sequencer
+   * - DR-2
+     - 10 RBs (or 1) per symbol with the input ahead: RB 4 of the next symbol overwrites RB 4's score in the map before the scaler reads it.
+     - medium
+     - Scores travel to the scaler in the RB tag queue, and the throttle keeps at most three RBs in flight.
+     - ``short``
+   * - DR-3
+     - A downstream slice fills its output registers after a long hold. The next partial sum arrives 5 cycles before its local result, and every later beat is added to the wrong subcarrier.
+     - high
+     - Each lane has an output register apart from its accumulators.
+     - ``downstream``
+   * - DR-4
+     - At the carrier rate a head gains 51 cycles per RB on its input, so a 500-cycle start delay is used up after about 10 RBs.
+     - high
+     - The head sends subcarrier k no earlier than D + k P after the symbol start, stalling and never skipping.
+     - ``downstream``
+   * - DR-5
+     - After one slice of a chain is reset mid-symbol, the slices add different subcarriers until every slice is reset.
+     - high
+     - Realignment at every symbol start on the first flags and the symbol index, with sticky status bits.
+     - ``realign``
+   * - DR-6
+     - A slot marker arrives while RBs of the old slot are unscaled. Flipping at the marker scales them with the new weights, and flipping later scales the new slot with old ones.
+     - high
+     - RB tags carry the slot start to the scaler, which flips when it takes the slot's first RB. Status shows the active buffer.
+     - ``swap``
+   * - DR-7
+     - The map macros keep random contents through reset, so RB 0 reads a random reference and runs from different start states disagree for many symbols.
+     - high
+     - A sweep writes the invalid code into all 137 words after reset and on command, while the stream is held.
+     - ``resets``, gate-level runs from random starts
+   * - DR-8
+     - A compute-register read pending when ``rst_n`` is asserted ends OKAY with stale data, or never ends.
+     - high
+     - The AHB state is cleared by ``hresetn`` alone, a pending compute transfer ends with ERROR, and completion is detected on an acknowledge edge.
+     - ``resets``
+   * - DR-9
+     - With K = 6 and a steady level 58 LSB above the reference, the update is 0 for ever (a 3 dB dead band).
+     - medium
+     - K is limited to 0 to 4 and the update is rounded to nearest, a band of at most 8 LSB.
+     - ``short``
+   * - DR-10
+     - Register file half by RB parity: RB 272 and the next RB 0 are both even, and 1-RB symbols always use half 0 (3 lanes then give 84 M/s).
+     - low
+     - The half toggles with every RB written and travels with the RB.
+     - ``short``
+   * - DR-11
+     - With 8 um channels no R0/MY choice lets three weight banks side by side each face their logic.
+     - medium
+     - Columns alternate with their logic: sample buffers back to back, MAP0 and MAP1 across the detector, WB0 and WB1 across the scaler, WB2 facing the registers.
+     - floorplan check
+   * - DR-12
+     - Four lanes at 44,000 cells plus a fifth at 5,700 gives 49,700, so the size rule picks five, and repair then adds about 7,500 cells.
+     - medium
+     - ``LANES`` follows the synthesized logic cells, buffers and ties aside, and repair is planned as area on top.
+     - trial synthesis record
+   * - DR-13
+     - Both halves of a bundle are two words of the same single-port banks, so the weight reads take two cycles.
+     - low
+     - Two read cycles in the loop budget, and scaler priority over host writes.
+     - loop assertion, ``swap``
+   * - DR-14
+     - About 150 ``hclk`` flops cannot balance eight chains with chain 7 on ``hclk`` alone.
+     - low
+     - Seven balanced ``clk`` chains and one short ``hclk`` chain.
+     - scan shift simulation
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 36 14
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RV-1
+     - The carrier gives a subcarrier every 12.263 cycles. A whole-cycle period of 12 gains 866 cycles per symbol, so a slice 50 cycles behind the head has no margin by subcarrier 170, and 13 cycles does not fit a symbol.
+     - high
+     - ``HEAD_PERIOD`` is 8.8 fixed point, set to 12.262 cycles. The drift over a symbol is under 5 cycles and is part of the start-delay rule.
+     - ``downstream``
+   * - RV-2
+     - A downstream slice misses one chain first, so its local first of symbol n waits and pairs with the chain's first of symbol n+1. Every later symbol is off by one with matching flags.
+     - high
+     - The chain carries a symbol index. A symbol whose beat left unpaired is discarded locally, and so are older local symbols.
+     - ``realign``
+   * - RV-3
+     - ``rst_n`` pulsed in mid-symbol: the next held beat (antennas 4 to 7 of subcarrier 500) is taken as antennas 0 to 3 of subcarrier 0, and the control registers are at reset values.
+     - high
+     - After reset the slice discards beats until ``CTRL.RUN`` is set and a slot start arrives.
+     - ``resets``, ``realign``
+   * - RV-4
+     - A reset crossing into the other domain races the acknowledge toggle that the same reset clears, so a read ends OKAY with invalid data, or a cleared request toggle repeats a write.
+     - high
+     - Both edges of each crossed reset are synchronized and mask edge detection. A sender's toggle is cleared only after the mask is active, within the 40 ns minimum reset.
+     - ``resets``
+   * - RV-5
+     - The host loads the idle buffer and arms a swap, then loads it again because status still shows it idle. The slot starts in the middle of the second load.
+     - medium
+     - While a swap is armed neither buffer is idle, and weight row writes get ERROR.
+     - ``swap``
