@@ -100,9 +100,11 @@ Field rules:
 - ``CTRL`` fields other than ``RUN``, and ``RB_COUNT``, ``HEAD_DELAY`` and ``HEAD_PERIOD``, can be written only while ``STATUS.RUNNING`` is 0. A write that would change one of them while running is refused. A ``RB_COUNT`` write outside 1 to 273 is refused.
 - ``IDLE_VALID`` is the inverse of ``ARMED``. While it is 1, the idle buffer is the one that ``ACTIVE`` does not name.
 - ``WEIGHT_WRITE`` is refused when the row's buffer is the active one, when a swap is armed, or when the bundle is above 45. ``WEIGHT_READ`` of any row with a bundle up to 45 is allowed.
-- ``COMMAND.SWEEP`` is refused while ``STATUS.RUNNING`` is 1. ``COMMAND.SWAP`` while armed changes nothing.
+- ``COMMAND.SWEEP`` is refused while ``STATUS.RUNNING`` is 1, and the whole write is then refused, ``SWAP`` included. ``COMMAND.SWAP`` while armed changes nothing.
+- A ``CTRL`` write while running that changes only ``RUN`` is accepted. ``SMOOTH`` is compared after values above 4 are stored as 4.
+- Writes to read-only registers get OKAY and change nothing. ``WEIGHT_STAGE`` and ``MAP_DATA`` have no reset value.
 - ``MAP_READ`` is refused for a word above 136.
-- ``ERRORS`` bits are sticky and cleared by writing 1. ``irq`` is high while any ``ERRORS`` bit with its ``IRQ_ENABLE`` bit is set, after a synchronizer of 2 ``hclk`` cycles.
+- ``ERRORS`` bits are sticky and cleared by writing 1. ``irq`` is high while any ``ERRORS`` bit with its ``IRQ_ENABLE`` bit is set, and follows it within 4 ``hclk`` cycles.
 - ``SCORE_TABLE`` entries above 16 act as 16.
 
 Requests that meet
@@ -117,7 +119,7 @@ lane read and stream write of a buffer      the lanes go first, and ``s_axis_tre
 ``COMMAND.SWAP`` and a slot's first RB      a swap armed before the last beat of that RB is accepted flips at that slot; an arm that completes later may flip at this slot or the next, and ``STATUS.ACTIVE`` shows which
 ``SCORE_TABLE`` write and a score lookup    a lookup after the write's completion uses the new entry; one in the same cycle may use either
 ``ERRORS`` set and write-1-to-clear         the set wins, so an event in the clearing cycle stays visible
-``rst_n`` and a pending compute access      ERROR response; a pending write may or may not have taken effect, and the reset clears it either way
+``rst_n`` and a pending compute access      ERROR response, or OKAY with valid data when the access had already completed in the compute domain before the reset (a reset in the last two wait states); a write may or may not have taken effect, and the reset clears it either way
 ``hresetn`` and a pending compute access    the access takes effect in the compute domain at most once and is never repeated
 ==========================================  ==================================================================
 

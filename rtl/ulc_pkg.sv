@@ -10,12 +10,7 @@ package ulc_pkg;
   parameter int MAP_WORDS = 137;
 
   // formats
-  parameter int SAMPLE_BITS = 12;
-  parameter int WEIGHT_BITS = 12;
   parameter int ACC_BITS = 28;
-  parameter int OUT_BITS = 24;
-  parameter int SCORE_BITS = 5;
-  parameter int LEVEL_BITS = 11;
 
   // register file
   parameter int RF_ENTRIES = 64;

@@ -1,0 +1,43 @@
+ULC_ROOT := $(CURDIR)
+SIGNOFF_CONFIG := signoff/ulc_slice.toml
+SIGNOFF_CORES ?= 8
+
+include flow/flow.mk
+
+.PHONY: all lint bench function early signoff ci-function ci-flow ci-early ci-floorplan
+
+all: place
+
+# rtl
+RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+CELL_MODELS = build/cells/seq_lvt.v
+
+# a run-time copy of the kit's sequential models, renamed to the LVT cells that the wrappers use
+$(CELL_MODELS): $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+	@mkdir -p $(dir $@)
+	sed 's/_ASAP7_75t_R/_ASAP7_75t_L/g' $< > $@
+
+lint: $(CELL_MODELS)
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-TIMESCALEMOD -Wno-SPECIFYIGN --top-module ulc_slice \
+	  $(PLATFORM_DIR)/verilog/fakeram_256x64.v $(PLATFORM_DIR)/verilog/fakeram_256x128.v $(CELL_MODELS) flow/lint.vlt $(RTL_FILES)
+
+# function checks on the rtl
+bench:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench
+
+function:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/function
+
+# constraints and taps on the placed block
+early: $(ULC_BUILD)/4_place.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $< --out build/signoff/early
+
+# whole sign-off
+signoff:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+
+# continuous integration
+ci-function: function
+ci-flow: place
+ci-early: early
+ci-floorplan: check-floorplan check-floorplan-cases

@@ -1,0 +1,379 @@
+module ulc_chain
+  import ulc_pkg::*;
+(
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         scan_en,
+  input  logic         head,
+  input  logic         running,
+  input  logic [15:0]  head_delay,
+  input  logic [15:0]  head_period,
+  input  logic         symbol_start,
+  input  logic [191:0] psum_in_data,
+  input  logic         psum_in_valid,
+  input  logic         psum_in_first,
+  input  logic [3:0]   psum_in_symbol,
+  output logic [191:0] psum_out_data,
+  output logic         psum_out_valid,
+  output logic         psum_out_first,
+  output logic [3:0]   psum_out_symbol,
+  input  logic         result_valid [LANES],
+  input  logic [191:0] result_data [LANES],
+  input  logic         result_first [LANES],
+  input  logic [3:0]   result_symbol [LANES],
+  output logic         result_take [LANES],
+  output logic         no_local_error,
+  output logic         realign_error,
+  output logic         late_error
+);
+
+  localparam int POINTER_BITS = $clog2(LANES);
+  localparam int SLACK_BITS = 24;
+  localparam int QUEUE_DEPTH = 4;
+
+  function automatic logic [23:0] add_saturate(input logic [23:0] a, input logic [23:0] b);
+    logic [24:0] sum;
+    sum = {a[23], a} + {b[23], b};
+    if (sum[24] != sum[23]) begin
+      return sum[24] ? 24'h800000 : 24'h7fffff;
+    end
+    return sum[23:0];
+  endfunction
+
+  // the slack counters stop near the most negative value instead of wrapping
+  function automatic logic [SLACK_BITS-1:0] count_down(input logic [SLACK_BITS-1:0] value);
+    if (value[SLACK_BITS-1:SLACK_BITS-2] == 2'b10) begin
+      return value;
+    end
+    return value - SLACK_BITS'(1);
+  endfunction
+
+  // south port register
+  // These flops take psum_in every cycle without a clock gate, because psum_in_valid has too
+  // little time left inside the block to also meet an enable setup.
+  logic         in_valid;
+  logic         in_first;
+  logic [3:0]   in_symbol;
+  logic [191:0] in_data;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= psum_in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_first <= psum_in_first;
+    in_symbol <= psum_in_symbol;
+    in_data <= psum_in_data;
+  end
+
+  // oldest local result
+  logic [POINTER_BITS-1:0] pointer;
+  logic                    seen [LANES];
+  logic                    local_valid;
+  logic                    local_seen;
+  logic                    local_first;
+  logic [3:0]              local_symbol;
+  logic                    take;
+
+  assign local_valid = result_valid[pointer];
+  assign local_seen = seen[pointer];
+  assign local_first = result_first[pointer];
+  assign local_symbol = result_symbol[pointer];
+
+  // a beat pairs only with a result that was already waiting in the cycle the beat arrived
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (reset) begin
+        seen[lane] <= 1'b0;
+      end else begin
+        seen[lane] <= result_valid[lane];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pointer <= '0;
+    end else if (take) begin
+      pointer <= (pointer == POINTER_BITS'(LANES - 1)) ? '0 : pointer + 1'b1;
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      result_take[lane] = take && (pointer == POINTER_BITS'(lane));
+    end
+  end
+
+  // head pacing
+  // A result taken in this cycle leaves three cycles later. Each slack counts down once per cycle
+  // and holds the scheduled cycle minus that leaving cycle, minus one, so a result may go as soon
+  // as its slack is negative.
+  logic                  head_clk;
+  logic [SLACK_BITS-1:0] queue [QUEUE_DEPTH];
+  logic [1:0]            queue_head;
+  logic [1:0]            queue_tail;
+  logic [2:0]            queue_count;
+  logic                  queue_push;
+  logic                  queue_pop;
+  logic [SLACK_BITS-1:0] slack;
+  logic [SLACK_BITS-1:0] target;
+  logic [8:0]            step;
+  logic [7:0]            fraction;
+  logic [16:0]           first_sum;
+  logic [16:0]           next_sum;
+  logic                  send;
+
+  assign queue_push = head && symbol_start;
+  assign queue_pop = send && local_first && (queue_count != 3'd0);
+
+  // a first result without a queued start time leaves at once
+  always_comb begin
+    if (!local_first) begin
+      target = slack;
+    end else if (queue_count != 3'd0) begin
+      target = queue[queue_head];
+    end else begin
+      target = '1;
+    end
+  end
+
+  assign send = head && local_valid && target[SLACK_BITS-1];
+
+  // floor(k * period / 256) advances by the integer part of (fraction + period)
+  assign first_sum = {9'd0, head_period[7:0]} + {1'b0, head_period};
+  assign next_sum = {9'd0, fraction} + {1'b0, head_period};
+
+  ulc_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (head),
+    .scan_en   (scan_en),
+    .gated_clk (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    // symbol_start comes one cycle after c0, and the new entry is first used one cycle later
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+      if (queue_push && (queue_tail == 2'(entry))) begin
+        queue[entry] <= SLACK_BITS'(head_delay) - SLACK_BITS'(6);
+      end else begin
+        queue[entry] <= count_down(queue[entry]);
+      end
+    end
+
+    if (send && local_first) begin
+      slack <= target + SLACK_BITS'(head_period[15:8]) - SLACK_BITS'(1);
+      step <= first_sum[16:8];
+      fraction <= first_sum[7:0];
+    end else if (send) begin
+      slack <= target + SLACK_BITS'(step) - SLACK_BITS'(1);
+      step <= next_sum[16:8];
+      fraction <= next_sum[7:0];
+    end else begin
+      slack <= count_down(slack);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || !head) begin
+      queue_head <= '0;
+      queue_tail <= '0;
+      queue_count <= '0;
+    end else begin
+      if (queue_push) begin
+        queue_tail <= queue_tail + 2'd1;
+      end
+      if (queue_pop) begin
+        queue_head <= queue_head + 2'd1;
+      end
+      queue_count <= queue_count + 3'(queue_push) - 3'(queue_pop);
+    end
+  end
+
+  // downstream pairing and realignment
+  logic       chain_seen;
+  logic [3:0] chain_symbol;
+  logic       broken;
+  logic       new_symbol;
+  logic       seen_now;
+  logic [3:0] symbol_now;
+  logic       broken_now;
+  logic       broken_next;
+  logic [3:0] age;
+  logic       pair;
+  logic       unpaired;
+  logic       stale;
+  logic       discard;
+
+  assign new_symbol = in_valid && (!chain_seen || (in_symbol != chain_symbol));
+  assign seen_now = chain_seen || in_valid;
+  assign symbol_now = in_valid ? in_symbol : chain_symbol;
+  assign broken_now = broken && !new_symbol;
+
+  assign pair = !head && running && in_valid && local_seen && (local_symbol == in_symbol) && (local_first == in_first) && !broken_now;
+  assign unpaired = !head && in_valid && !pair;
+  assign broken_next = broken_now || unpaired;
+
+  // a result older than the chain, by 8 to 15 symbols modulo 16, or of a symbol that already left unpaired
+  assign age = local_symbol - symbol_now;
+  assign stale = seen_now && (age[3] || ((age == 4'd0) && broken_next));
+  assign discard = !head && local_seen && !pair && (!running || stale);
+
+  assign take = send || pair || discard;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      chain_seen <= 1'b0;
+      chain_symbol <= '0;
+      broken <= 1'b0;
+    end else if (!head) begin
+      chain_seen <= seen_now;
+      chain_symbol <= symbol_now;
+      broken <= broken_next;
+    end
+  end
+
+  // errors
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      no_local_error <= 1'b0;
+      realign_error <= 1'b0;
+      late_error <= 1'b0;
+    end else begin
+      no_local_error <= unpaired && !(running && local_seen);
+      realign_error <= (unpaired && running && local_seen) || discard;
+      late_error <= send && (target != '1);
+    end
+  end
+
+  // beat and local result
+  logic         middle_valid;
+  logic         middle_first;
+  logic [3:0]   middle_symbol;
+  logic         middle_use_beat;
+  logic         middle_use_local;
+  logic         beat_clk;
+  logic         local_clk;
+  logic [191:0] middle_beat;
+  logic [191:0] middle_local;
+  logic         keep_beat;
+
+  assign keep_beat = in_valid && !head;
+
+  ulc_clock_gate u_beat_gate (
+    .clk       (clk),
+    .enable    (keep_beat),
+    .scan_en   (scan_en),
+    .gated_clk (beat_clk)
+  );
+
+  ulc_clock_gate u_local_gate (
+    .clk       (clk),
+    .enable    (take),
+    .scan_en   (scan_en),
+    .gated_clk (local_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    middle_beat <= in_data;
+  end
+
+  always_ff @(posedge local_clk) begin
+    middle_local <= result_data[pointer];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      middle_valid <= 1'b0;
+    end else begin
+      middle_valid <= send || keep_beat;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    middle_first <= head ? local_first : in_first;
+    middle_symbol <= head ? local_symbol : in_symbol;
+    middle_use_beat <= !head;
+    middle_use_local <= send || pair;
+  end
+
+  // partial sum, saturated per component
+  logic         sum_valid;
+  logic         sum_first;
+  logic [3:0]   sum_symbol;
+  logic         sum_clk;
+  logic [191:0] sum_data;
+
+  ulc_clock_gate u_sum_gate (
+    .clk       (clk),
+    .enable    (middle_valid),
+    .scan_en   (scan_en),
+    .gated_clk (sum_clk)
+  );
+
+  // the adders take their operands straight from the flops and the choice comes last, so the
+  // select lines with their fanout of 192 run in parallel with the carry chains
+  logic [191:0] paired;
+
+  always_comb begin
+    for (int component = 0; component < 8; component++) begin
+      paired[24*component +: 24] = add_saturate(middle_beat[24*component +: 24], middle_local[24*component +: 24]);
+    end
+  end
+
+  always_ff @(posedge sum_clk) begin
+    if (middle_use_beat && middle_use_local) begin
+      sum_data <= paired;
+    end else if (middle_use_local) begin
+      sum_data <= middle_local;
+    end else begin
+      sum_data <= middle_beat;
+    end
+    sum_first <= middle_first;
+    sum_symbol <= middle_symbol;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sum_valid <= 1'b0;
+    end else begin
+      sum_valid <= middle_valid;
+    end
+  end
+
+  // north port register
+  logic out_clk;
+
+  ulc_clock_gate u_out_gate (
+    .clk       (clk),
+    .enable    (sum_valid),
+    .scan_en   (scan_en),
+    .gated_clk (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    psum_out_data <= sum_data;
+    psum_out_first <= sum_first;
+    psum_out_symbol <= sum_symbol;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      psum_out_valid <= 1'b0;
+    end else begin
+      psum_out_valid <= sum_valid;
+    end
+  end
+
+  // queue bound
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(queue_push && !queue_pop && (queue_count == 3'(QUEUE_DEPTH))));
+    end
+  end
+
+endmodule

@@ -1,0 +1,23 @@
+module ulc_sync #(
+  parameter int WIDTH = 1,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+) (
+  input  logic             clk,
+  input  logic             reset,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] meta;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      meta <= RESET_VALUE;
+      q <= RESET_VALUE;
+    end else begin
+      meta <= d;
+      q <= meta;
+    end
+  end
+
+endmodule
