@@ -172,7 +172,7 @@ A slice without ``CTRL.HEAD`` adds local results to the chain. A beat on ``psum_
 
 Local results are discarded, setting ``ERRORS.REALIGN``, when their symbol is older than the symbol of the latest chain beat, or when it is the chain's symbol and a beat of that symbol has already left unpaired. Symbols are compared modulo 16 (a difference of 8 to 15 is older). Local results of a newer symbol wait. So a slice whose samples fall behind, or that is reset, loses at most the rest of the current symbol, and its output is exact again from the next symbol start.
 
-While the slice is not running, beats are forwarded unchanged with ``ERRORS.NO_LOCAL``. While ``rst_n`` is asserted, ``psum_out_valid`` is low and beats are lost.
+While a downstream slice is not running, beats are forwarded unchanged with ``ERRORS.NO_LOCAL``, and local results that are still completed are discarded with ``ERRORS.REALIGN``. While ``rst_n`` is asserted, ``psum_out_valid`` is low and beats are lost.
 
 Integration rule for the start delay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -198,7 +198,7 @@ Resets
 
 A reset must be asserted for at least 40 ns (20 ``hclk`` cycles, 45 ``clk`` cycles). That covers the two-stage synchronizers of both domains, the bridge's request and acknowledge round trip and the compute pipeline, which clears in one cycle of its synchronized reset.
 
-``rst_n`` alone clears every compute register, including the control registers and the score table, and the compute half of the bridge. ``s_axis_tready`` and ``psum_out_valid`` are low from the first ``clk`` edge of the reset until the sweep has finished. The map sweep then runs, and the slice waits for ``CTRL.RUN`` and a slot start. In the fabric domain, a pending compute-register transfer ends with a two-cycle ERROR response (or with OKAY and valid data when the access had already completed in the compute domain, which is the case for a reset in its last two wait states), and every compute-register access that starts while the compute domain is seen in reset (``FABRIC_STATUS.COMPUTE_READY`` low) gets ERROR. ``COMPUTE_READY`` rises 2 to 5 ``hclk`` cycles after ``rst_n`` is released. A write that was pending when the reset came may or may not have taken effect before it, and is cleared by the reset either way.
+``rst_n`` alone clears every compute register, including the control registers and the score table, and the compute half of the bridge. ``s_axis_tready`` is low from the first ``clk`` edge of the reset until the sweep has finished, and ``psum_out_valid`` is low while the synchronized reset is asserted. The map sweep then runs, and the slice waits for ``CTRL.RUN`` and a slot start. In the fabric domain, a pending compute-register transfer ends with a two-cycle ERROR response (or with OKAY and valid data when the access had already completed in the compute domain, which is the case for a reset in its last two wait states), and every compute-register access that starts while the compute domain is seen in reset (``FABRIC_STATUS.COMPUTE_READY`` low) gets ERROR. ``COMPUTE_READY`` rises 2 to 5 ``hclk`` cycles after ``rst_n`` is released. A write that was pending when the reset came may or may not have taken effect before it, and is cleared by the reset either way.
 
 ``hresetn`` alone clears the AHB slave and the fabric half of the bridge. The AHB outputs hold their reset values (``hreadyout`` 1, ``hresp`` 0, ``hrdata`` 0, ``irq`` 0) while it is asserted, and the data path runs on. A compute-register access in flight completes in the compute domain at most once, and is never repeated. The fabric logic leaves reset on the second rising edge of ``hclk`` after ``hresetn`` rises, which ends the fabric reset. The fabric must not start a transfer before then, which an AHB master meets because the fabric releases ``hresetn`` synchronously and holds its masters idle for two cycles. The first transfer after that edge completes normally.
 

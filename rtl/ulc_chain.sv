@@ -49,8 +49,8 @@ module ulc_chain
   endfunction
 
   // south port register
-  // These flops take psum_in every cycle without a clock gate, because psum_in_valid has too
-  // little time left inside the block to also meet an enable setup.
+  // these flops take psum_in every cycle without a clock gate, because psum_in_valid has too
+  // little time left inside the block to also meet an enable setup
   logic         in_valid;
   logic         in_first;
   logic [3:0]   in_symbol;
@@ -110,9 +110,9 @@ module ulc_chain
   end
 
   // head pacing
-  // A result taken in this cycle leaves three cycles later. Each slack counts down once per cycle
+  // a result taken in this cycle leaves three cycles later. each slack counts down once per cycle
   // and holds the scheduled cycle minus that leaving cycle, minus one, so a result may go as soon
-  // as its slack is negative.
+  // as its slack is negative
   logic                  head_clk;
   logic [SLACK_BITS-1:0] queue [QUEUE_DEPTH];
   logic [1:0]            queue_head;
@@ -214,11 +214,12 @@ module ulc_chain
   assign symbol_now = in_valid ? in_symbol : chain_symbol;
   assign broken_now = broken && !new_symbol;
 
-  assign pair = !head && running && in_valid && local_seen && (local_symbol == in_symbol) && (local_first == in_first) && !broken_now;
+  assign pair = !head && running && in_valid && local_seen && !broken_now
+              && (local_symbol == in_symbol) && (local_first == in_first);
   assign unpaired = !head && in_valid && !pair;
   assign broken_next = broken_now || unpaired;
 
-  // a result older than the chain, by 8 to 15 symbols modulo 16, or of a symbol that already left unpaired
+  // stale: older than the chain by 8 to 15 symbols modulo 16, or of a symbol that left unpaired
   assign age = local_symbol - symbol_now;
   assign stale = seen_now && (age[3] || ((age == 4'd0) && broken_next));
   assign discard = !head && local_seen && !pair && (!running || stale);

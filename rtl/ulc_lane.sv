@@ -30,14 +30,20 @@ module ulc_lane
     padded = {value, 1'b0};
     for (int j = 0; j < 6; j++) begin
       digits[3*j] = padded[2*j+1] ^ padded[2*j];
-      digits[3*j+1] = (padded[2*j+2] & ~padded[2*j+1] & ~padded[2*j]) | (~padded[2*j+2] & padded[2*j+1] & padded[2*j]);
+      digits[3*j+1] = (padded[2*j+2] & ~padded[2*j+1] & ~padded[2*j])
+                    | (~padded[2*j+2] & padded[2*j+1] & padded[2*j]);
       digits[3*j+2] = padded[2*j+2];
     end
     return digits;
   endfunction
 
   // one partial product row without its +1 for negation, weight 4^j
-  function automatic logic [PRODUCT_BITS-1:0] booth_row(input logic [1:0] magnitude, input logic negative, input logic [11:0] multiplicand, input int j);
+  function automatic logic [PRODUCT_BITS-1:0] booth_row(
+    input logic [1:0]  magnitude,
+    input logic        negative,
+    input logic [11:0] multiplicand,
+    input int          j
+  );
     logic [PRODUCT_BITS-1:0] single;
     logic [PRODUCT_BITS-1:0] multiple;
     single = PRODUCT_BITS'(signed'(multiplicand));
@@ -46,7 +52,10 @@ module ulc_lane
   endfunction
 
   // the +1 of the negated rows of both products, added as one row
-  function automatic logic [PRODUCT_BITS-1:0] negation_row(input logic [5:0] negative_a, input logic [5:0] negative_b);
+  function automatic logic [PRODUCT_BITS-1:0] negation_row(
+    input logic [5:0] negative_a,
+    input logic [5:0] negative_b
+  );
     logic [PRODUCT_BITS-1:0] row;
     row = '0;
     for (int j = 0; j < 6; j++) begin
@@ -56,7 +65,11 @@ module ulc_lane
     return row;
   endfunction
 
-  function automatic logic [2*PRODUCT_BITS-1:0] carry_save(input logic [PRODUCT_BITS-1:0] a, input logic [PRODUCT_BITS-1:0] b, input logic [PRODUCT_BITS-1:0] c);
+  function automatic logic [2*PRODUCT_BITS-1:0] carry_save(
+    input logic [PRODUCT_BITS-1:0] a,
+    input logic [PRODUCT_BITS-1:0] b,
+    input logic [PRODUCT_BITS-1:0] c
+  );
     logic [PRODUCT_BITS-1:0] sum;
     logic [PRODUCT_BITS-1:0] carry;
     sum = a ^ b ^ c;
@@ -65,7 +78,13 @@ module ulc_lane
   endfunction
 
   // two rows that add up to xa*wa + xb*wb, or xa*wa - xb*wb when subtract is set
-  function automatic logic [2*PRODUCT_BITS-1:0] product_rows(input logic [17:0] digits_a, input logic [11:0] weight_a, input logic [17:0] digits_b, input logic [11:0] weight_b, input logic subtract);
+  function automatic logic [2*PRODUCT_BITS-1:0] product_rows(
+    input logic [17:0] digits_a,
+    input logic [11:0] weight_a,
+    input logic [17:0] digits_b,
+    input logic [11:0] weight_b,
+    input logic        subtract
+  );
     logic [PRODUCT_BITS-1:0] rows [13];
     logic [PRODUCT_BITS-1:0] level_1 [9];
     logic [PRODUCT_BITS-1:0] level_2 [6];
@@ -353,11 +372,11 @@ module ulc_lane
     end
   end
 
-  // A new subcarrier first writes accumulator l four cycles after its start, so it may start
-  // while the previous sums are being drained, or when their drain is due in the next cycle.
+  // a new subcarrier first writes accumulator l four cycles after its start, so it may start
+  // while the previous sums are being drained, or when their drain is due in the next cycle
   assign ready = !issue_busy && !((pending || finishing) && output_busy);
 
-  // shift, the rounding constant is already in the sums
+  // shift, with the rounding constant already in the sums
   logic                round_clk;
   logic [1:0]          round_layer;
   logic [ACC_BITS-1:0] round_i;

@@ -38,32 +38,26 @@ module ulc_regfile
     end
   end
 
-  // read ports
+  // read ports, a one-hot select and an and-or over all entries
   for (genvar port = 0; port < LANES; port++) begin : g_port
-    logic [7:0]  select_low;
-    logic [7:0]  select_high;
-    logic [23:0] group [8];
+    logic [7:0]            select_low;
+    logic [7:0]            select_high;
+    logic [RF_ENTRIES-1:0] select;
 
     always_comb begin
       for (int j = 0; j < 8; j++) begin
         select_low[j] = (read_address[port][2:0] == 3'(j));
         select_high[j] = (read_address[port][5:3] == 3'(j));
       end
-    end
-
-    always_comb begin
-      for (int g = 0; g < 8; g++) begin
-        group[g] = '0;
-        for (int j = 0; j < 8; j++) begin
-          group[g] = group[g] | (entry[8*g + j] & {24{select_low[j]}});
-        end
+      for (int e = 0; e < RF_ENTRIES; e++) begin
+        select[e] = select_high[e / 8] & select_low[e % 8];
       end
     end
 
     always_comb begin
       read_data[port] = '0;
-      for (int g = 0; g < 8; g++) begin
-        read_data[port] = read_data[port] | (group[g] & {24{select_high[g]}});
+      for (int e = 0; e < RF_ENTRIES; e++) begin
+        read_data[port] = read_data[port] | (entry[e] & {24{select[e]}});
       end
     end
   end
