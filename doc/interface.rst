@@ -46,7 +46,7 @@ port                     dir    width  clock   function
 Sample stream
 -------------
 
-A beat is accepted in a cycle in which ``s_axis_tvalid`` and ``s_axis_tready`` are both high. ``s_axis_tready`` can be low in any cycle and does not depend on ``s_axis_tvalid`` in the same cycle. It is low while the compute reset or the map sweep is in progress, while the last beat of an RB waits for its register file half, and in cycles in which the lanes read the sample buffers. When the lanes keep up, a source that is always valid sees at least 7 beats accepted in every 8 cycles, so input runs more than three times faster than the lanes need.
+A beat is accepted in a cycle in which ``s_axis_tvalid`` and ``s_axis_tready`` are both high. ``s_axis_tready`` can be low in any cycle and does not depend on ``s_axis_tvalid`` in the same cycle. It is low while the compute reset or the map sweep is in progress, while the last beat of an RB waits for its register file half, and in cycles in which the lanes read the sample buffers. Each subcarrier dispatched to a lane costs one input cycle, so while the lanes keep up a source that is always valid sees on average at least 7 beats accepted in every 8 cycles with 4 lanes, and the input runs more than three times faster than the lanes need. Over a short window after a stall, dispatches can bunch and take several cycles in a row.
 
 Beats are discarded (accepted and dropped) after the sweep until the slot start that follows ``CTRL.RUN``, as the specification's Input stream section gives.
 

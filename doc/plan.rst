@@ -136,20 +136,20 @@ A lane has an output register apart from its accumulators, so it can finish one 
 Detector-to-weight loop
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-From the cycle in which the last beat of an RB is accepted to the cycle in which its second scaled row is in the register file takes at most 20 cycles. The budget is:
+From the cycle in which the last beat of an RB is accepted to the cycle in which its second scaled row is in the register file takes at most 20 cycles. Every step has a fixed latency, so the worst case is the only case:
 
-============================================  ======
-step                                          cycles
-============================================  ======
-last power and clip accumulation              1
-level, score lookup, reference update         5
-score queue                                   1
-two weight row reads                          2
-scaling, two stages                           2
-two row writes                                2
-arbitration and pipeline registers            7
-total                                         20
-============================================  ======
+============================================================  ======
+step                                                          cycles
+============================================================  ======
+input register                                                1
+power, clip count, level, buckets, score, reference update    7
+score queue                                                   1
+two weight row reads, scaling in two stages, two row writes   8
+margin                                                        3
+total                                                         20
+============================================================  ======
+
+The scaler is idle when an RB's scores arrive, because RBs are at least 24 beats apart and the scaler is busy for 8 cycles. Host accesses to the weight banks wait for the scaler's idle phases and never delay it.
 
 The bound holds in every traffic pattern because the RB's half is free before its last beat is accepted. An assertion in ``ulc_sequencer`` checks it. Seen at the ports, with idle lanes, head mode and zero pacing (``HEAD_DELAY`` and ``HEAD_PERIOD`` 0), the first subcarrier of an RB leaves ``psum_out`` at most 72 cycles after the RB's last beat was accepted: 20 for the loop, up to 45 from dispatch to the lane's output register, and up to 7 through the chain.
 

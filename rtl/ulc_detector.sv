@@ -119,9 +119,10 @@ module ulc_detector
     square_clip <= clip_next;
   end
 
-  // stage 2: power added to the running sum in carry-save form; beats of one
-  // group are at least two cycles apart, so its sum is already written back
-  // here, and a slot start that repeats a group is always a first subcarrier
+  // stage 2: running sum in carry-save form
+  // The group sum is read here, a stage before it is written. Beats of one
+  // group are at least two cycles apart, and a slot start that repeats a group
+  // always begins a new RB, so the sum read is never stale.
   logic [27*PATHS-1:0] power_sum [2];
   logic [4*PATHS-1:0]  clip_count [2];
   logic [27*PATHS-1:0] partial_next;

@@ -35,16 +35,9 @@ module ulc_scaler
   output logic [383:0] rf_write_data
 );
 
-  // sixteen multipliers scale half a row per cycle; phase k is high k+1 cycles
-  // after the take
-  //   0  address of row half 0
-  //   1  read of row half 0
-  //   2  address of row half 1
-  //   3  read of row half 1, scaling of the low half of row 0
-  //   4  scaling of the high half of row 0
-  //   5  write of row 0, scaling of the low half of row 1
-  //   6  scaling of the high half of row 1
-  //   7  write of row 1
+  // Sixteen multipliers scale half a row per cycle. Phase k is high k+1 cycles
+  // after the take, with bank reads in phases 1 and 3, scaling in 3 to 6 and
+  // register file writes in 5 and 7.
   localparam int PHASES = 8;
   localparam int UNITS = 16;
 
@@ -118,8 +111,8 @@ module ulc_scaler
     end
   end
 
-  // weight bank port, one access per cycle, chosen a cycle ahead; host
-  // accesses wait while the row register is in use by an RB
+  // weight bank port, one access per cycle, chosen a cycle ahead
+  // Host accesses wait while an RB uses the row register.
   logic [5:0] bundle;
   logic       host_issue;
   logic       host_busy;
@@ -168,8 +161,9 @@ module ulc_scaler
     end
   end
 
-  // row read register, shared with host reads; the high half moves down
-  // after the low half is scaled, so the multipliers always see bits 191:0
+  // row read register, shared with host reads
+  // The high half moves down once the low half is scaled, so the multipliers
+  // always take bits 191:0 and need no input mux.
   logic         row_low_gated_clk;
   logic         row_high_gated_clk;
   logic [191:0] row_low;
@@ -203,8 +197,10 @@ module ulc_scaler
 
   assign weight_read_data = {row_high, row_low};
 
-  // scaling, w' = (w S + 8 - sign(w)) >>> 4, which rounds half away from zero
-  // for 0 <= S <= 16; the quotient and the carry into bit 4 are kept apart
+  // scaling
+  // (w S + 8 - sign(w)) >>> 4 rounds half away from zero for 0 <= S <= 16. The
+  // quotient and the carry into bit 4 are registered apart, and the increment
+  // follows in the write cycle.
   logic [12*UNITS-1:0] quotient_next;
   logic [UNITS-1:0]    carry_next;
 
