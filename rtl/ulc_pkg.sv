@@ -1,7 +1,7 @@
 package ulc_pkg;
 
   // sizing
-  parameter int LANES = 4;
+  parameter int LANES = 3;
 
   // carrier
   parameter int SUBCARRIERS_PER_RB = 12;
