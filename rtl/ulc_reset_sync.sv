@@ -5,30 +5,21 @@ module ulc_reset_sync (
   output logic reset
 );
 
-  logic first_n;
-  logic second_d;
-  logic second_n;
+  logic first;
+  logic second;
 
-  // qn of each stage is high while rst_n is low
-  DFFASRHQNx1_ASAP7_75t_L u_first (
-    .QN     (first_n),
-    .D      (1'b1),
-    .RESETN (rst_n),
-    .SETN   (1'b1),
-    .CLK    (clk)
-  );
+  // the only asynchronous clear of the design; synthesis maps these to DFFASRHQNx1
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first <= 1'b0;
+      second <= 1'b0;
+    end else begin
+      first <= 1'b1;
+      second <= first;
+    end
+  end
 
-  assign second_d = ~first_n;
-
-  DFFASRHQNx1_ASAP7_75t_L u_second (
-    .QN     (second_n),
-    .D      (second_d),
-    .RESETN (rst_n),
-    .SETN   (1'b1),
-    .CLK    (clk)
-  );
-
-  // scan drives the reset pin directly in test mode
-  assign reset = test_mode ? ~rst_n : second_n;
+  // scan drives the reset directly in test mode
+  assign reset = test_mode ? !rst_n : !second;
 
 endmodule
