@@ -148,25 +148,40 @@ module ulc_lane
   end
 
   // weight address, antenna outer and layer inner
+  // The register file registers its one-hot read select from rf_address, so the lane hands it
+  // the address of the next cycle and keeps its own copy in issue_address.
   logic       issue_valid;
   logic       issue_busy;
+  logic [5:0] issue_address;
   logic [2:0] issue_antenna;
   logic [1:0] issue_layer;
 
-  assign issue_antenna = rf_address[4:2];
-  assign issue_layer = rf_address[1:0];
-  assign issue_busy = issue_valid && (rf_address[4:0] != 5'd31);
+  assign issue_antenna = issue_address[4:2];
+  assign issue_layer = issue_address[1:0];
+  assign issue_busy = issue_valid && (issue_address[4:0] != 5'd31);
+
+  always_comb begin
+    if (reset) begin
+      rf_address = '0;
+    end else if (start) begin
+      rf_address = {half, 5'd0};
+    end else if (issue_busy) begin
+      rf_address = {issue_address[5], issue_address[4:0] + 5'd1};
+    end else begin
+      rf_address = issue_address;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issue_address <= rf_address;
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       issue_valid <= 1'b0;
-      rf_address <= '0;
     end else if (start) begin
       issue_valid <= 1'b1;
-      rf_address <= {half, 5'd0};
-    end else if (issue_busy) begin
-      rf_address[4:0] <= rf_address[4:0] + 5'd1;
-    end else begin
+    end else if (!issue_busy) begin
       issue_valid <= 1'b0;
     end
   end

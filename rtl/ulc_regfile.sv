@@ -38,10 +38,13 @@ module ulc_regfile
     end
   end
 
-  // read ports, a one-hot select and an and-or over all entries
+  // read ports
+  // The one-hot select is registered from the lane's next address, so the read path starts at a
+  // select flop and the decode and its fanout sit in the cycle before.
   for (genvar port = 0; port < LANES; port++) begin : g_port
     logic [7:0]            select_low;
     logic [7:0]            select_high;
+    logic [RF_ENTRIES-1:0] select_next;
     logic [RF_ENTRIES-1:0] select;
 
     always_comb begin
@@ -50,8 +53,12 @@ module ulc_regfile
         select_high[j] = (read_address[port][5:3] == 3'(j));
       end
       for (int e = 0; e < RF_ENTRIES; e++) begin
-        select[e] = select_high[e / 8] & select_low[e % 8];
+        select_next[e] = select_high[e / 8] & select_low[e % 8];
       end
+    end
+
+    always_ff @(posedge clk) begin
+      select <= select_next;
     end
 
     always_comb begin
