@@ -37,7 +37,8 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 
 # continuous integration
-ci-function: function
+# mutants join once every bench run passes
+ci-function: bench
 ci-flow: place
 ci-early: early
 ci-floorplan: check-floorplan check-floorplan-cases
