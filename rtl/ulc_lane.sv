@@ -128,23 +128,103 @@ module ulc_lane
     return value[23:0];
   endfunction
 
-  // sample and tag capture
-  logic         sample_clk;
-  logic [191:0] sample;
-  logic         tag_first;
-  logic [3:0]   tag_symbol;
+  // next subcarrier, held while the lane is busy
+  logic       begin_issue;
+  logic       lane_free;
+  logic       next_write;
+  logic       next_valid;
+  logic       next_clk;
+  logic       next_half;
+  logic       next_first;
+  logic [3:0] next_symbol;
 
-  ulc_clock_gate u_sample_gate (
+  assign next_write = start && !lane_free;
+  assign begin_issue = lane_free && (start || next_valid);
+
+  ulc_clock_gate u_next_gate (
     .clk       (clk),
-    .enable    (start),
+    .enable    (next_write),
     .scan_en   (scan_en),
-    .gated_clk (sample_clk)
+    .gated_clk (next_clk)
   );
 
-  always_ff @(posedge sample_clk) begin
-    sample <= samples;
-    tag_first <= first;
-    tag_symbol <= symbol;
+  always_ff @(posedge next_clk) begin
+    next_half <= half;
+    next_first <= first;
+    next_symbol <= symbol;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      next_valid <= 1'b0;
+    end else if (next_write) begin
+      next_valid <= 1'b1;
+    end else if (begin_issue) begin
+      next_valid <= 1'b0;
+    end
+  end
+
+  // The sequencer starts a lane three cycles after it sees ready, so ready only says that the
+  // next register is empty and stays high until a start fills it.
+  assign ready = !next_valid;
+
+  // two sample registers used in turn
+  // Subcarriers begin in the order they start, so both pointers simply toggle. The samples go
+  // straight from the buffers into a register, with the choice made on the antenna select side.
+  logic         write_slot;
+  logic         issue_slot;
+  logic [191:0] slot_samples [2];
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    logic         slot_write;
+    logic         slot_clk;
+    logic [191:0] held;
+
+    assign slot_write = start && (write_slot == 1'(slot));
+
+    ulc_clock_gate u_slot_gate (
+      .clk       (clk),
+      .enable    (slot_write),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      held <= samples;
+    end
+
+    assign slot_samples[slot] = held;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_slot <= 1'b0;
+      issue_slot <= 1'b1;
+    end else begin
+      if (start) begin
+        write_slot <= !write_slot;
+      end
+      if (begin_issue) begin
+        issue_slot <= !issue_slot;
+      end
+    end
+  end
+
+  // tag capture
+  logic       tag_clk;
+  logic       tag_first;
+  logic [3:0] tag_symbol;
+
+  ulc_clock_gate u_tag_gate (
+    .clk       (clk),
+    .enable    (begin_issue),
+    .scan_en   (scan_en),
+    .gated_clk (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk) begin
+    tag_first <= next_valid ? next_first : first;
+    tag_symbol <= next_valid ? next_symbol : symbol;
   end
 
   // weight address, antenna outer and layer inner
@@ -163,8 +243,8 @@ module ulc_lane
   always_comb begin
     if (reset) begin
       rf_address = '0;
-    end else if (start) begin
-      rf_address = {half, 5'd0};
+    end else if (begin_issue) begin
+      rf_address = {next_valid ? next_half : half, 5'd0};
     end else if (issue_busy) begin
       rf_address = {issue_address[5], issue_address[4:0] + 5'd1};
     end else begin
@@ -179,7 +259,7 @@ module ulc_lane
   always_ff @(posedge clk) begin
     if (reset) begin
       issue_valid <= 1'b0;
-    end else if (start) begin
+    end else if (begin_issue) begin
       issue_valid <= 1'b1;
     end else if (!issue_busy) begin
       issue_valid <= 1'b0;
@@ -206,7 +286,7 @@ module ulc_lane
   logic [17:0] digits_q;
   logic [23:0] selected;
 
-  assign selected = sample[24*issue_antenna +: 24];
+  assign selected = slot_samples[issue_slot][24*issue_antenna +: 24];
 
   ulc_clock_gate u_operand_gate (
     .clk       (clk),
@@ -387,9 +467,9 @@ module ulc_lane
     end
   end
 
-  // a new subcarrier first writes accumulator l four cycles after its start, so it may start
+  // a new subcarrier first writes accumulator l four cycles after it begins, so it may begin
   // while the previous sums are being drained, or when their drain is due in the next cycle
-  assign ready = !issue_busy && !((pending || finishing) && output_busy);
+  assign lane_free = !issue_busy && !((pending || finishing) && output_busy);
 
   // shift, with the rounding constant already in the sums
   logic                round_clk;
@@ -463,6 +543,7 @@ module ulc_lane
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (!start || ready);
+      assert (next_valid == (write_slot == issue_slot));
       assert (!result_take || result_valid);
     end
   end
