@@ -1,0 +1,110 @@
+ULC_ROOT ?= $(CURDIR)
+FLOW_HOME ?= /opt/orfs/flow
+ULC_BUILD ?= $(ULC_ROOT)/build/ulc_slice
+ULC_RTL_FILES ?= $(sort $(wildcard $(ULC_ROOT)/rtl/*.sv))
+
+# outline in um (width height), set when the RTL is frozen. Until then the floorplan sizes the
+# core from the synthesized area.
+ULC_CORE_SIZE ?=
+
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export NUM_CORES := 8
+export ULC_MIN_LAYER := M2
+export ULC_MAX_LAYER := M7
+export ULC_BUILD
+export ULC_CORE_SIZE
+export ULC_NETLIST = $(ULC_BUILD)/synth/1_synth.v
+export ULC_SDC = $(ULC_ROOT)/constraints/func.sdc
+export QT_QPA_PLATFORM = offscreen
+
+ULC_OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
+ULC_FLOW_TCL = $(addprefix $(ULC_ROOT)/flow/,libraries.tcl settings.tcl units.tcl)
+
+# the platform overwrites DONT_USE_CELLS from the design config, so the list goes on make's
+# command line. DFFHQx4 is added because it has no scan twin.
+ULC_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# each stamp holds the hash of a stage's inputs and is rewritten only when that hash changes,
+# so a stage reruns on a change of content and never on a touch.
+define content_stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); echo '$(3)'; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+.PHONY: synth floorplan scan pdn place check-floorplan check-floorplan-cases ulc-force
+
+$(ULC_BUILD)/stamps/synth: ulc-force
+	$(call content_stamp,$@,$(ULC_RTL_FILES) $(ULC_ROOT)/flow/config.mk,$(ULC_DONT_USE))
+
+$(ULC_BUILD)/stamps/floorplan: ulc-force $(ULC_NETLIST)
+	$(call content_stamp,$@,$(ULC_NETLIST) $(ULC_ROOT)/flow/floorplan.tcl $(ULC_FLOW_TCL) $(ULC_SDC),$(ULC_CORE_SIZE))
+
+$(ULC_BUILD)/stamps/scan: ulc-force
+	$(call content_stamp,$@,$(ULC_ROOT)/flow/scan_swap.tcl $(ULC_FLOW_TCL))
+
+$(ULC_BUILD)/stamps/pdn: ulc-force
+	$(call content_stamp,$@,$(ULC_ROOT)/flow/pdn.tcl $(ULC_FLOW_TCL))
+
+$(ULC_BUILD)/stamps/place: ulc-force
+	$(call content_stamp,$@,$(ULC_ROOT)/flow/place.tcl $(ULC_ROOT)/flow/scan_stitch.tcl $(ULC_FLOW_TCL) $(ULC_SDC))
+
+$(ULC_BUILD)/stamps/report: ulc-force
+	$(call content_stamp,$@,$(ULC_ROOT)/flow/report.tcl $(ULC_FLOW_TCL) $(ULC_SDC))
+
+# synthesis
+synth: $(ULC_NETLIST)
+
+$(ULC_NETLIST): $(ULC_BUILD)/stamps/synth
+	rm -rf $(ULC_BUILD)/synth/results $(ULC_BUILD)/synth/objects
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ULC_ROOT)/flow/config.mk \
+	  WORK_HOME=$(ULC_BUILD)/synth FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) \
+	  ULC_ROOT=$(ULC_ROOT) ULC_RTL_FILES="$(ULC_RTL_FILES)" DONT_USE_CELLS="$(ULC_DONT_USE)" synth
+	cp $(ULC_BUILD)/synth/results/asap7/ulc_slice/base/1_2_yosys.v $@
+
+# floorplan, scan flops, power grid
+floorplan: $(ULC_BUILD)/2_floorplan.odb
+
+$(ULC_BUILD)/2_floorplan.odb: $(ULC_BUILD)/stamps/floorplan
+	@mkdir -p $(ULC_BUILD)/logs
+	$(ULC_OPENROAD) $(ULC_ROOT)/flow/floorplan.tcl > $(ULC_BUILD)/logs/2_floorplan.log 2>&1 \
+	  || { tail -20 $(ULC_BUILD)/logs/2_floorplan.log; exit 1; }
+
+scan: $(ULC_BUILD)/2_scan.odb
+
+$(ULC_BUILD)/2_scan.odb: $(ULC_BUILD)/2_floorplan.odb $(ULC_BUILD)/stamps/scan
+	$(ULC_OPENROAD) $(ULC_ROOT)/flow/scan_swap.tcl > $(ULC_BUILD)/logs/2_scan.log 2>&1 \
+	  || { tail -20 $(ULC_BUILD)/logs/2_scan.log; exit 1; }
+
+pdn: $(ULC_BUILD)/3_pdn.odb
+
+$(ULC_BUILD)/3_pdn.odb: $(ULC_BUILD)/2_scan.odb $(ULC_BUILD)/stamps/pdn
+	$(ULC_OPENROAD) $(ULC_ROOT)/flow/pdn.tcl > $(ULC_BUILD)/logs/3_pdn.log 2>&1 \
+	  || { tail -20 $(ULC_BUILD)/logs/3_pdn.log; exit 1; }
+
+# placement and its timing report
+place: $(ULC_BUILD)/4_place.odb $(ULC_BUILD)/reports/4_place.rpt
+
+$(ULC_BUILD)/4_place.odb: $(ULC_BUILD)/3_pdn.odb $(ULC_BUILD)/stamps/place
+	$(ULC_OPENROAD) $(ULC_ROOT)/flow/place.tcl > $(ULC_BUILD)/logs/4_place.log 2>&1 \
+	  || { tail -20 $(ULC_BUILD)/logs/4_place.log; exit 1; }
+
+$(ULC_BUILD)/reports/4_place.rpt: $(ULC_BUILD)/4_place.odb $(ULC_BUILD)/stamps/report
+	@mkdir -p $(ULC_BUILD)/reports
+	$(ULC_OPENROAD) $(ULC_ROOT)/flow/report.tcl > $(ULC_BUILD)/logs/4_report.log 2>&1 \
+	  || { tail -20 $(ULC_BUILD)/logs/4_report.log; exit 1; }
+	cat $(ULC_BUILD)/reports/4_place_summary.txt
+
+# floorplan check
+check-floorplan: $(ULC_BUILD)/4_place.odb
+	ULC_DATABASE=$< $(ULC_OPENROAD) $(ULC_ROOT)/scripts/check_floorplan.tcl
+
+# the check must fail on a database with one macro mirrored.
+check-floorplan-cases: $(ULC_BUILD)/4_place.odb
+	@mkdir -p $(ULC_BUILD)/cases
+	ULC_DATABASE=$< ULC_CASE=$(ULC_BUILD)/cases/flipped_macro.odb \
+	  $(ULC_OPENROAD) $(ULC_ROOT)/tests/cases/flipped_macro.tcl
+	if ULC_DATABASE=$(ULC_BUILD)/cases/flipped_macro.odb \
+	  $(ULC_OPENROAD) $(ULC_ROOT)/scripts/check_floorplan.tcl; then \
+	  echo "check_floorplan passed a mirrored macro"; exit 1; \
+	else echo "check_floorplan rejected the mirrored macro, as it must"; fi
