@@ -1,0 +1,12 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Figures are from the run's own reports. Overflow and DRC counts need global and detailed routing, which no run has reached yet.
+
+===  ========  ===================  ==========  ==========  =============  ========  =====  ==============================
+run  commit    stage reached        WNS (SS)    TNS         hold (FF)      overflow  DRC    area
+===  ========  ===================  ==========  ==========  =============  ========  =====  ==============================
+01   754479e   synthesis            not timed   not timed   not timed      none      none   52,028 logic cells, LANES 3
+02   a86f7fa   detailed placement   -102.1 ps   -689.9 ps   -9.4 ps        none      none   55,729 cells
+03   4b37467   detailed placement   +4.6 ps     0.0 ps      -8.3 ps        none      none   54,412 cells, core 34,264 um2
+===  ========  ===================  ==========  ==========  =============  ========  =====  ==============================
