@@ -9,4 +9,5 @@ run  commit    stage reached        WNS (SS)    TNS         hold (FF)      overf
 01   754479e   synthesis            not timed   not timed   not timed      none      none   52,028 logic cells, LANES 3
 02   a86f7fa   detailed placement   -102.1 ps   -689.9 ps   -9.4 ps        none      none   55,729 cells
 03   4b37467   detailed placement   +4.6 ps     0.0 ps      -8.3 ps        none      none   54,412 cells, core 34,264 um2
+04   a643982   detailed placement   +1.4 ps     0.0 ps      -10.0 ps       none      none   56,486 cells, core 34,264 um2
 ===  ========  ===================  ==========  ==========  =============  ========  =====  ==============================

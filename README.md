@@ -4,7 +4,7 @@
 
 ![placed ulc_slice](doc/images/ulc_slice_placed.png)
 
-The placed block of run 03 (runs/03_registered_read_select.rst): the nine SRAM columns in one band, the register file region in the middle with the lane regions north and south of it.
+The placed block of run 04 (runs/04_placement_lane_wait.rst): the nine SRAM columns in one band, the register file region in the middle with the lane regions north and south of it.
 
 The specification is in doc/plan.rst, the ports and registers in doc/interface.rst, and the review of the plan in doc/design_review.rst.
 
@@ -12,19 +12,19 @@ The specification is in doc/plan.rst, the ports and registers in doc/interface.r
 
 | target | required | measured | source |
 |---|---|---|---|
-| compute clock at SS, setup | 889 ps, WNS >= 0 | +4.6 ps after placement, ideal clocks | run 03, commit 4b37467 |
-| hold at FF | >= 0 | -8.3 ps after placement, before hold repair | run 03 |
+| compute clock at SS, setup | 889 ps, WNS >= 0 | +1.4 ps after placement, ideal clocks | run 04, commit a643982 |
+| hold at FF | >= 0 | -10.0 ps after placement, before hold repair | run 04 |
 | sustained throughput | >= 92 M subcarriers/s | 105.38 | bench workload run, commit 725e07b |
 | detector-to-weight loop | <= 20 cycles | 17 cycles, fixed | sequencer assertion in every bench run |
 | first result after an RB, idle lanes | <= 72 cycles | 62 cycles | bench latency run |
 | lane count | 3 to 5, nearest 50,000 logic cells | 3 (52,028 logic cells) | run 01 |
-| utilization | 52% | 51.5% | run 03 floorplan |
-| outline | about 1.6:1 | 233.3 x 146.9 um, 1.59:1 | run 03 floorplan |
-| SLVT share | <= 28% of cells | 13.0% | run 03 |
-| static IR drop per rail | <= 3% | 3.1% VDD, 3.4% VSS, estimate at placement | run 03, flow's own analysis |
-| read-port paths, setup | reported at SS and FF | 219.4 ps SS, 493.0 ps FF | run 03, ideal clocks |
-| read-port paths, hold | reported at SS and FF | 56.4 ps SS, 24.5 ps FF | run 03, ideal clocks |
-| register file in one region abutting the lanes | placed design | held by the floorplan check | scripts/check_floorplan.tcl on run 03 |
+| utilization | 52% | 51.5% | run 04 floorplan |
+| outline | about 1.6:1 | 233.3 x 146.9 um, 1.59:1 | run 04 floorplan |
+| SLVT share | <= 28% of cells | 13.2% | run 04 |
+| static IR drop per rail | <= 3% | 2.8% VDD, 2.9% VSS, estimate at placement | run 04, flow's own analysis |
+| read-port paths, setup | reported at SS and FF | 157.3 ps SS, 454.1 ps FF | run 04, ideal clocks |
+| read-port paths, hold | reported at SS and FF | 55.6 ps SS, 23.9 ps FF | run 04, ideal clocks |
+| register file in one region abutting the lanes | placed design | held, with 8 stitched scan chains (66 of 66 items) | scripts/check_floorplan.tcl on run 04 |
 | port skew, clock tree, routing, DRC, LVS, sign-off | SIGNOFF PASS | not run yet | |
 
 The block is not signed off. What is still open is listed under Open items and in signoff/pending.
@@ -47,9 +47,9 @@ The test command is `bash .ci/run`. It runs the function checks (lock, design an
 
 ## Open items
 
-- The flow stops at detailed placement. Scan stitching, the clock tree, routing, GDS and the hand-off views are not built yet, so no whole sign-off run has been made.
+- The flow stops at detailed placement, with the scan chains stitched. The clock tree, routing, GDS and the hand-off views are not built yet, so no whole sign-off run has been made.
 - Bench run `+test=realign +seed=4` fails: it delays one symbol by 200 cycles at the carrier rate, which also delays the next symbol beyond the start-delay margin, so its expectation for the next symbol is wrong for the specification. It stays in as a listed miss (signoff/pending) until the run is corrected.
 - Mutants and coverage join CI once every bench run passes.
-- The static IR drop estimate at placement is above 3% on both rails, and the grid is still being reworked.
+- The static IR drop at placement (2.8% and 2.9%) is the flow's own estimate, close to the 3% limit; sign-off's figure needs the routed block.
 - The hold misses at FF are on SRAM inputs and wait for hold repair after the clock tree.
 - Own scripts still to write: the scan shift simulation through every chain, the four-state check of control outputs after reset, and the chain-port pin order check.
