@@ -47,7 +47,7 @@ $(ULC_BUILD)/stamps/pdn: ulc-force
 	$(call content_stamp,$@,$(ULC_ROOT)/flow/pdn.tcl $(ULC_FLOW_TCL))
 
 $(ULC_BUILD)/stamps/place: ulc-force
-	$(call content_stamp,$@,$(ULC_ROOT)/flow/place.tcl $(ULC_ROOT)/flow/scan_stitch.tcl $(ULC_FLOW_TCL) $(ULC_SDC))
+	$(call content_stamp,$@,$(addprefix $(ULC_ROOT)/flow/,place.tcl scan_stitch.tcl picture.py) $(ULC_FLOW_TCL) $(ULC_SDC))
 
 $(ULC_BUILD)/stamps/report: ulc-force
 	$(call content_stamp,$@,$(ULC_ROOT)/flow/report.tcl $(ULC_FLOW_TCL) $(ULC_SDC))

@@ -1,10 +1,3 @@
-"""Halve a layout PNG by averaging 2 x 2 pixels.
-
-OpenROAD draws no standard cell at a scale coarser than about 0.25 um a pixel, and at that
-scale the whole block makes a PNG of over half a megabyte. Averaging turns the cell outlines
-into an even grey, which compresses to a small picture.
-"""
-
 import struct
 import sys
 import zlib
@@ -70,6 +63,9 @@ def write_png(path, width, height, rows):
         handle.write(chunk(b"IEND", b""))
 
 
+# OpenROAD draws no standard cell coarser than about 0.25 um a pixel, where the block makes a
+# PNG of over half a megabyte. Averaging 2 x 2 pixels turns the cell outlines into an even grey,
+# which compresses to a small picture.
 def main():
     source, target = sys.argv[1:3]
     width, height, channels, rows = read_png(source)

@@ -1,5 +1,3 @@
-# scan stitching, sourced by place.tcl once the flops have locations
-
 set block [ord::get_db_block]
 set enable_net [[$block findBTerm scan_en] getNet]
 set chain_bin 10.0
