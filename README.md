@@ -52,4 +52,5 @@ The test command is `bash .ci/run`. It runs the function checks (lock, design an
 - Mutants and coverage join CI once every bench run passes.
 - The static IR drop at placement (2.8% and 2.9%) is the flow's own estimate, close to the 3% limit; sign-off's figure needs the routed block.
 - The hold misses at FF are on SRAM inputs and wait for hold repair after the clock tree.
+- The power grid has M5 and M6 straps every 2.7 um and M7 every 5.4 um, denser than planned, because straps every 10.8 um gave an 18.7% drop estimate in the lane regions. They take about a quarter of the M6 tracks, which the buses crossing the macro band also need; this is to be judged at global route. The feed-point list that the power grid stage writes is not yet in the sign-off configuration.
 - Own scripts still to write: the scan shift simulation through every chain, the four-state check of control outputs after reset, and the chain-port pin order check.
