@@ -55,6 +55,8 @@ Partial-sum chain
 
 ``psum_in_*`` and ``psum_out_*`` carry one subcarrier per valid beat. A head slice sends subcarrier k of a symbol no earlier than the schedule of ``HEAD_DELAY`` and ``HEAD_PERIOD``, in subcarrier order, never skipping one, with ``psum_out_first`` on subcarrier 0 and its symbol index. A downstream slice sends each ``psum_in`` beat exactly 4 cycles later, with its first flag and symbol index unchanged, and its data summed with the paired local result or unchanged, as the specification's Downstream section gives.
 
+While ``psum_out_valid`` is low, ``psum_out_first`` holds the flag of the last valid beat, and it is 0 from the compute reset until the first one. ``psum_out_data`` and ``psum_out_symbol`` hold the last valid beat's values and are undefined before it.
+
 Bit i of ``psum_in_data`` and of ``psum_out_data`` lie at the same x position on the south and north edges, and so do the valid, first and symbol bits. The pin order is delivered as a hand-off file.
 
 AHB-Lite

@@ -358,15 +358,19 @@ module ulc_chain
 
   always_ff @(posedge out_clk) begin
     psum_out_data <= sum_data;
-    psum_out_first <= sum_first;
     psum_out_symbol <= sum_symbol;
   end
 
+  // the first flag is reset so that the downstream slice never sees it unknown
   always_ff @(posedge clk) begin
     if (reset) begin
       psum_out_valid <= 1'b0;
+      psum_out_first <= 1'b0;
     end else begin
       psum_out_valid <= sum_valid;
+      if (sum_valid) begin
+        psum_out_first <= sum_first;
+      end
     end
   end
 
