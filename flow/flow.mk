@@ -3,9 +3,9 @@ FLOW_HOME ?= /opt/orfs/flow
 ULC_BUILD ?= $(ULC_ROOT)/build/ulc_slice
 ULC_RTL_FILES ?= $(sort $(wildcard $(ULC_ROOT)/rtl/*.sv))
 
-# outline in um (width height), set when the RTL is frozen. Until then the floorplan sizes the
-# core from the synthesized area.
-ULC_CORE_SIZE ?=
+# outline in um (width height), fixed at RTL freeze from the synthesized area of 7,832 um2 of
+# cells and 9,831 um2 of macros at 52% utilization and about 1.6:1
+ULC_CORE_SIZE ?= 233.28 146.88
 
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export NUM_CORES := 8
@@ -32,7 +32,7 @@ define content_stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: synth floorplan scan pdn place check-floorplan check-floorplan-cases ulc-force
+.PHONY: synth floorplan scan pdn place cts global-route route final gds check-floorplan check-floorplan-cases ulc-force
 
 $(ULC_BUILD)/stamps/synth: ulc-force
 	$(call content_stamp,$@,$(ULC_RTL_FILES) $(ULC_ROOT)/flow/config.mk,$(ULC_DONT_USE))
@@ -47,7 +47,19 @@ $(ULC_BUILD)/stamps/pdn: ulc-force
 	$(call content_stamp,$@,$(ULC_ROOT)/flow/pdn.tcl $(ULC_FLOW_TCL))
 
 $(ULC_BUILD)/stamps/place: ulc-force
-	$(call content_stamp,$@,$(addprefix $(ULC_ROOT)/flow/,place.tcl scan_stitch.tcl picture.py) $(ULC_FLOW_TCL) $(ULC_SDC))
+	$(call content_stamp,$@,$(addprefix $(ULC_ROOT)/flow/,place.tcl legalize.tcl scan_stitch.tcl picture.py) $(ULC_FLOW_TCL) $(ULC_SDC))
+
+$(ULC_BUILD)/stamps/cts: ulc-force
+	$(call content_stamp,$@,$(addprefix $(ULC_ROOT)/flow/,cts.tcl legalize.tcl) $(ULC_FLOW_TCL) $(ULC_SDC))
+
+$(ULC_BUILD)/stamps/global_route: ulc-force
+	$(call content_stamp,$@,$(addprefix $(ULC_ROOT)/flow/,global_route.tcl legalize.tcl) $(ULC_FLOW_TCL) $(ULC_SDC))
+
+$(ULC_BUILD)/stamps/route: ulc-force
+	$(call content_stamp,$@,$(ULC_ROOT)/flow/detail_route.tcl $(ULC_FLOW_TCL))
+
+$(ULC_BUILD)/stamps/final: ulc-force
+	$(call content_stamp,$@,$(ULC_ROOT)/flow/final.tcl $(ULC_FLOW_TCL) $(ULC_SDC))
 
 $(ULC_BUILD)/stamps/report: ulc-force
 	$(call content_stamp,$@,$(ULC_ROOT)/flow/report.tcl $(ULC_FLOW_TCL) $(ULC_SDC))
@@ -94,6 +106,50 @@ $(ULC_BUILD)/reports/4_place.rpt: $(ULC_BUILD)/4_place.odb $(ULC_BUILD)/stamps/r
 	$(ULC_OPENROAD) $(ULC_ROOT)/flow/report.tcl > $(ULC_BUILD)/logs/4_report.log 2>&1 \
 	  || { tail -20 $(ULC_BUILD)/logs/4_report.log; exit 1; }
 	cat $(ULC_BUILD)/reports/4_place_summary.txt
+
+# clock tree, routing, fill and stream-out
+cts: $(ULC_BUILD)/5_cts.odb
+
+$(ULC_BUILD)/5_cts.odb: $(ULC_BUILD)/4_place.odb $(ULC_BUILD)/stamps/cts
+	$(ULC_OPENROAD) $(ULC_ROOT)/flow/cts.tcl > $(ULC_BUILD)/logs/5_cts.log 2>&1 \
+	  || { tail -20 $(ULC_BUILD)/logs/5_cts.log; exit 1; }
+
+global-route: $(ULC_BUILD)/5_grt.odb
+
+$(ULC_BUILD)/5_grt.odb: $(ULC_BUILD)/5_cts.odb $(ULC_BUILD)/stamps/global_route
+	$(ULC_OPENROAD) $(ULC_ROOT)/flow/global_route.tcl > $(ULC_BUILD)/logs/5_grt.log 2>&1 \
+	  || { tail -20 $(ULC_BUILD)/logs/5_grt.log; exit 1; }
+
+route: $(ULC_BUILD)/5_route.odb
+
+$(ULC_BUILD)/5_route.odb: $(ULC_BUILD)/5_grt.odb $(ULC_BUILD)/stamps/route
+	$(ULC_OPENROAD) $(ULC_ROOT)/flow/detail_route.tcl > $(ULC_BUILD)/logs/5_route.log 2>&1 \
+	  || { tail -20 $(ULC_BUILD)/logs/5_route.log; exit 1; }
+
+final: $(ULC_BUILD)/6_final.odb
+
+$(ULC_BUILD)/6_final.odb: $(ULC_BUILD)/5_route.odb $(ULC_BUILD)/stamps/final
+	$(ULC_OPENROAD) $(ULC_ROOT)/flow/final.tcl > $(ULC_BUILD)/logs/6_final.log 2>&1 \
+	  || { tail -20 $(ULC_BUILD)/logs/6_final.log; exit 1; }
+
+# The stream-out merges the kit's cell layouts into the routed DEF. The SRAMs are abstracts
+# without layout, so their cells are allowed to stay empty.
+ULC_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+ULC_CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+gds: $(ULC_BUILD)/6_final.gds
+
+$(ULC_BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(ULC_LEFS) --reference-dir $(ULC_BUILD)
+
+$(ULC_BUILD)/6_final.gds: $(ULC_BUILD)/6_final.odb $(ULC_BUILD)/klayout.lyt
+	klayout -zz -rd design_name=ulc_slice -rd in_def=$(ULC_BUILD)/6_final.def \
+	  -rd in_files="$(ULC_CELL_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(ULC_BUILD)/klayout.lyt \
+	  -rd layer_map= -rd allow_empty='fakeram.*' -r $(FLOW_HOME)/util/def2stream.py > $(ULC_BUILD)/logs/6_gds.log 2>&1 \
+	  || { tail -20 $(ULC_BUILD)/logs/6_gds.log; exit 1; }
 
 # floorplan check
 check-floorplan: $(ULC_BUILD)/4_place.odb

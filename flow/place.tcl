@@ -1,6 +1,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/libraries.tcl
 source $flow_dir/units.tcl
+source $flow_dir/legalize.tcl
 
 read_db $::env(ULC_BUILD)/3_pdn.odb
 source $flow_dir/settings.tcl
@@ -21,45 +22,6 @@ repair_design
 repair_timing -setup -repair_tns 100 -max_utilization 75
 
 # legalization
-# Repair buffers join no group. Those named inside u_rf or a lane are added to its region, so
-# the detailed placer keeps them there and does not push them out of the fence. Other buffers
-# left inside a fence may have to pass a whole region, so the displacement limit is raised.
-proc legalize {block} {
-  set unit_groups {}
-  foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL"} {
-      dict set unit_groups [unit_index [$inst getName] lane] [$inst getGroup]
-    }
-  }
-  foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL"} continue
-    set name [$inst getName]
-    set lane [unit_index $name lane]
-    if {[in_unit $name rf]} {
-      [$block findGroup regfile] addInst $inst
-    } elseif {$lane >= 0 && [dict exists $unit_groups $lane]} {
-      [dict get $unit_groups $lane] addInst $inst
-    }
-  }
-  foreach region [$block getRegions] {
-    set group [lindex [$region getGroups] 0]
-    set area 0.0
-    foreach inst [$group getInsts] {
-      set master [$inst getMaster]
-      set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
-    }
-    set region_area 0.0
-    foreach box [$region getBoundaries] {
-      set region_area [expr {$region_area + [um [$box getDX]] * [um [$box getDY]]}]
-    }
-    puts [format "place: region %s holds %d cells at %.0f%%" [$group getName] \
-      [llength [$group getInsts]] [expr {100 * $area / $region_area}]]
-  }
-  if {[catch {detailed_placement -max_displacement {1500 300}} message]} {
-    write_db $::env(ULC_BUILD)/4_place_failed.odb
-    error $message
-  }
-}
 legalize $block
 
 # Legalization carries some cells far out of the fences, so timing is repaired once more.

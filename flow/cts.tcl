@@ -1,0 +1,193 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/libraries.tcl
+source $flow_dir/units.tcl
+source $flow_dir/legalize.tcl
+
+read_db $::env(ULC_BUILD)/4_place.odb
+source $flow_dir/settings.tcl
+set ::scan_free 1
+read_sdc $::env(ULC_SDC)
+set block [ord::get_db_block]
+
+# clock gate cloning
+# A gate that clocks hundreds of flops spread over a unit gets a deep tree of its own, so its
+# flops come late and its enable arrives early against the gate's clock pin. Each gate is split
+# by location into clones of at most 16 flops, placed at their flops' centre, which drive their
+# flops directly as the tree's leaves. The clones share the original enable.
+set gate_sinks_max 16
+set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_L]
+proc split_sinks {sinks limit} {
+  if {[llength $sinks] <= $limit} { return [list $sinks] }
+  set xs [lsort -real [lmap sink $sinks { lindex $sink 1 }]]
+  set ys [lsort -real [lmap sink $sinks { lindex $sink 2 }]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sorted [lsort -real -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_sinks [lrange $sorted $half end] $limit]]
+}
+
+set clones 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend sinks [list $iterm $x $y]
+  }
+  set clusters [split_sinks $sinks $gate_sinks_max]
+  set index 0
+  foreach cluster $clusters {
+    set x [expr {round([tcl::mathop::+ {*}[lmap sink $cluster { lindex $sink 1 }]] / double([llength $cluster]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap sink $cluster { lindex $sink 2 }]] / double([llength $cluster]))}]
+    if {$index == 0} {
+      set clone $gate
+      $gate swapMaster $gate_master
+    } else {
+      set clone [odb::dbInst_create $block $gate_master "[$gate getName]_$index"]
+      set net [odb::dbNet_create $block "[$gated_net getName]_$index"]
+      $net setSigType CLOCK
+      foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      [$clone findITerm GCLK] connect $net
+      foreach sink $cluster {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr clones
+    }
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    incr index
+  }
+}
+puts "cts: $clones clock gate clones"
+global_connect
+
+# SRAM clock pins off the tree
+# The tree builder would give the SRAMs a macro tree of their own, clocked well ahead of the
+# flops, which costs hold buffers on every SRAM input. Their clock pins are taken off the port
+# net here and hung on the nearest register leaf after the tree is built.
+set ram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  lappend ram_clock_pins [list $pin [[$pin getNet] getName]]
+  $pin disconnect
+}
+
+# tree
+# LVT buffers only, built from the core centre outwards as an H-tree. Only the port nets get a
+# tree, so the gates stay the leaves.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L -clk_nets {clk hclk} -no_insertion_delay \
+  -sink_clustering_enable -repair_clock_nets
+
+# SRAM clock pins onto the register tree
+# Each SRAM gets a buffer of its own beside its clock pin, driven from the net that feeds the
+# nearest ungated leaf buffer, so that the SRAM is clocked at the same depth as the flops.
+proc ungated_leaf {inst port} {
+  set current $inst
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [[$current findITerm A] getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} { return 1 }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return 0 }
+    set current [$driver getInst]
+    if {![string match BUF* [[$current getMaster] getName]]} { return 0 }
+  }
+  return 0
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf* [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  lappend leaves [list $inst $x $y]
+}
+set ram_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+foreach entry $ram_clock_pins {
+  lassign $entry pin port
+  set ram [$pin getInst]
+  set pin_box [$pin getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set best ""
+  set best_distance 1e12
+  foreach leaf $leaves {
+    lassign $leaf inst x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance && [ungated_leaf $inst $port]} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { error "cts: no ungated $port leaf for [$ram getName]" }
+  set ram_box [$ram getBBox]
+  if {$pin_x - [$ram_box xMin] < [$ram_box xMax] - $pin_x} {
+    set x [expr {[$ram_box xMin] - [dbu 3.0]}]
+  } else {
+    set x [expr {[$ram_box xMax] + [dbu 2.0]}]
+  }
+  set name [regsub -all {[^A-Za-z0-9]+} [$ram getName] _]
+  set buffer [odb::dbInst_create $block $ram_buffer clkbuf_ram_$name]
+  set net [odb::dbNet_create $block clk_ram_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s clocked beside %s, %.1f um away" [$ram getName] [$best getName] [um $best_distance]]
+}
+global_connect
+
+# tree cells in LVT
+# The tree's wire repair may pick an SLVT buffer for the port net. Every buffer that drives a
+# clock pin is swapped to its LVT twin, which has the same footprint.
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![regexp {^(BUF.*)_SL$} [$master getName] -> base]} continue
+  set net [[$inst findITerm Y] getNet]
+  set clocked 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getName] in {CLK clk}} { set clocked 1; break }
+  }
+  if {!$clocked} continue
+  $inst swapMaster [[ord::get_db] findMaster ${base}_L]
+  puts "cts: [$inst getName] to ${base}_L"
+}
+
+# timing against the built tree
+# The SDC is read again so that the port budgets count from the mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $::env(ULC_SDC)
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# repair
+repair_design
+repair_timing -setup -repair_tns 100 -max_utilization 75
+repair_timing -hold -hold_margin 10 -max_utilization 75
+legalize $block 1
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -max_utilization 75
+repair_timing -hold -hold_margin 10 -max_utilization 75
+legalize $block 1
+global_connect
+check_placement -verbose
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+write_db $::env(ULC_BUILD)/5_cts.odb

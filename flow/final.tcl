@@ -1,0 +1,19 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/libraries.tcl
+source $flow_dir/units.tcl
+
+read_db $::env(ULC_BUILD)/5_route.odb
+source $flow_dir/settings.tcl
+set ::clock_tree_built 1
+read_sdc $::env(ULC_SDC)
+set block [ord::get_db_block]
+
+# fill
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+
+# outputs
+write_db $::env(ULC_BUILD)/6_final.odb
+write_def $::env(ULC_BUILD)/6_final.def
+write_verilog $::env(ULC_BUILD)/6_final.v

@@ -1,0 +1,44 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/libraries.tcl
+source $flow_dir/units.tcl
+source $flow_dir/legalize.tcl
+
+read_db $::env(ULC_BUILD)/5_cts.odb
+source $flow_dir/settings.tcl
+set ::scan_free 1
+set ::clock_tree_built 1
+read_sdc $::env(ULC_SDC)
+set block [ord::get_db_block]
+set reports $::env(ULC_BUILD)/reports
+file mkdir $reports
+
+# capacity
+# M2 loses most to pin access and M5 to M7 to the power straps, so those layers keep more
+# headroom than the buses crossing the macro band on M4 to M6.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4-M7 0.25
+
+# route
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $reports/5_grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# repair on routed parasitics
+repair_design
+repair_timing -setup -repair_tns 100 -max_utilization 75
+repair_timing -hold -hold_margin 10 -max_utilization 75
+global_route -start_incremental
+legalize $block 1
+global_route -end_incremental -congestion_report_file $reports/5_grt_congestion_repair.rpt
+global_connect
+check_placement -verbose
+estimate_parasitics -global_routing
+report_clock_skew -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+write_guides $::env(ULC_BUILD)/5_grt.guide
+write_db $::env(ULC_BUILD)/5_grt.odb
