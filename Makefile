@@ -3,8 +3,10 @@ SIGNOFF_CONFIG := signoff/ulc_slice.toml
 SIGNOFF_CORES ?= 8
 
 include flow/flow.mk
+include flow/checks.mk
+include flow/views.mk
 
-.PHONY: all lint bench function early signoff ci-function ci-flow ci-early ci-floorplan
+.PHONY: all lint bench function early signoff ci-function ci-flow ci-early ci-floorplan ci-netlist
 
 all: place
 
@@ -33,8 +35,19 @@ early: $(ULC_BUILD)/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $< --out build/signoff/early
 
 # whole sign-off
-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+# The command's verdict and the project's own checks of the final netlist and database are all
+# run, and the target fails if any of them failed. The feed points that the power grid stage
+# writes must match the committed copy that the sign-off configuration includes.
+ULC_FINAL_CHECKS = ULC_CHECK_NETLIST=$(ULC_BUILD)/6_final.v
+
+signoff: $(ULC_BUILD)/6_final.gds
+	cmp $(ULC_BUILD)/power_sources.toml signoff/power_sources.toml
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory measure measure-cases || status=1; \
+	$(MAKE) --no-print-directory $(ULC_FINAL_CHECKS) scan-shift scan-shift-cases xcheck xcheck-cases || status=1; \
+	exit $$status
 
 # continuous integration
 # mutants join once every bench run passes
@@ -42,3 +55,4 @@ ci-function: bench
 ci-flow: place
 ci-early: early
 ci-floorplan: check-floorplan check-floorplan-cases
+ci-netlist: scan-shift scan-shift-cases xcheck xcheck-cases

@@ -1,9 +1,9 @@
-include = "signoff/ulc_slice.limits.toml"
+include = ["signoff/ulc_slice.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
 [files]
-synth = "build/ulc_slice/1_synth.v"
+synth = "build/ulc_slice/synth/1_synth.v"
 odb = "build/ulc_slice/6_final.odb"
 gds = "build/ulc_slice/6_final.gds"
 
