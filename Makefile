@@ -28,7 +28,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench
 
 function:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # constraints and taps on the placed block
 early: $(ULC_BUILD)/4_place.odb
@@ -50,8 +50,7 @@ signoff: $(ULC_BUILD)/6_final.gds
 	exit $$status
 
 # continuous integration
-# mutants join once every bench run passes
-ci-function: bench
+ci-function: function
 ci-flow: place
 ci-early: early
 ci-floorplan: check-floorplan check-floorplan-cases

@@ -62,7 +62,8 @@
       "+test=short +seed=6",
       "+test=ahb +seed=7",
       "+test=reset +seed=8",
-      "+test=pending +seed=9"
+      "+test=pending +seed=9",
+      "+test=levels +seed=10"
     ]
   },
   "spec": "doc/plan.rst",

@@ -29,12 +29,12 @@ First review
      - A downstream slice fills its output registers after a long hold. The next partial sum arrives 5 cycles before its local result, and every later beat is added to the wrong subcarrier.
      - high
      - Each lane has an output register apart from its accumulators.
-     - ``downstream``
+     - ``chain``
    * - DR-4
      - At the carrier rate a head gains 51 cycles per RB on its input, so a 500-cycle start delay is used up after about 10 RBs.
      - high
      - The head sends subcarrier k no earlier than D + k P after the symbol start, stalling and never skipping.
-     - ``downstream``
+     - ``chain``
    * - DR-5
      - After one slice of a chain is reset mid-symbol, the slices add different subcarriers until every slice is reset.
      - high
@@ -49,12 +49,12 @@ First review
      - The map macros keep random contents through reset, so RB 0 reads a random reference and runs from different start states disagree for many symbols.
      - high
      - A sweep writes the invalid code into all 137 words after reset and on command, while the stream is held.
-     - ``resets``, gate-level runs from random starts
+     - ``reset``, gate-level runs from random starts
    * - DR-8
      - A compute-register read pending when ``rst_n`` is asserted ends OKAY with stale data, or never ends.
      - high
      - The AHB state is cleared by ``hresetn`` alone, a pending compute transfer ends with ERROR, and completion is detected on an acknowledge edge.
-     - ``resets``
+     - ``reset``
    * - DR-9
      - With K = 6 and a steady level 58 LSB above the reference, the update is 0 for ever (a 3 dB dead band).
      - medium
@@ -102,7 +102,7 @@ Second review
      - The carrier gives a subcarrier every 12.263 cycles. A whole-cycle period of 12 gains 866 cycles per symbol, so a slice 50 cycles behind the head has no margin by subcarrier 170, and 13 cycles does not fit a symbol.
      - high
      - ``HEAD_PERIOD`` is 8.8 fixed point, set to 12.262 cycles. The drift over a symbol is under 5 cycles and is part of the start-delay rule.
-     - ``downstream``
+     - ``chain``
    * - RV-2
      - A downstream slice misses one chain first, so its local first of symbol n waits and pairs with the chain's first of symbol n+1. Every later symbol is off by one with matching flags.
      - high
@@ -112,12 +112,12 @@ Second review
      - ``rst_n`` pulsed in mid-symbol: the next held beat (antennas 4 to 7 of subcarrier 500) is taken as antennas 0 to 3 of subcarrier 0, and the control registers are at reset values.
      - high
      - After reset the slice discards beats until ``CTRL.RUN`` is set and a slot start arrives.
-     - ``resets``, ``realign``
+     - ``reset``, ``realign``
    * - RV-4
      - A reset crossing into the other domain races the acknowledge toggle that the same reset clears, so a read ends OKAY with invalid data, or a cleared request toggle repeats a write.
      - high
      - Both edges of each crossed reset are synchronized and mask edge detection. A sender's toggle is cleared only after the mask is active, within the 40 ns minimum reset.
-     - ``resets``
+     - ``reset``
    * - RV-5
      - The host loads the idle buffer and arms a swap, then loads it again because status still shows it idle. The slot starts in the middle of the second load.
      - medium

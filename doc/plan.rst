@@ -170,7 +170,7 @@ Downstream
 
 A slice without ``CTRL.HEAD`` adds local results to the chain. A beat on ``psum_in`` in cycle c leaves on ``psum_out`` in cycle c + 4, always. The beat is paired with the oldest local result when both have the same symbol index and the same first flag, when no beat of that symbol has left without its local partner, and when the result is in the lane's output register by cycle c. The beat then leaves as sat24(``psum_in`` + y) per component. Otherwise it leaves unchanged and sets ``ERRORS.NO_LOCAL`` (no local result waiting) or ``ERRORS.REALIGN`` (a local result of another position waiting).
 
-Local results are discarded, setting ``ERRORS.REALIGN``, when their symbol is older than the symbol of the latest chain beat, or when it is the chain's symbol and a beat of that symbol has already left unpaired. Symbols are compared modulo 16 (a difference of 8 to 15 is older). The comparison holds while slots carry at least 8 symbols (the carrier's slots carry 14), because the index returns to 0 at every slot start. Local results of a newer symbol wait. So a slice whose samples fall behind, or that is reset, loses the rest of the current symbol, and its output is exact again from the first symbol start at which its samples are back within the start delay's margin (the next symbol start when only one symbol was late and the input then catches up).
+Local results are discarded, setting ``ERRORS.REALIGN``, when their symbol is older than the symbol of the latest chain beat, or when it is the chain's symbol and a beat of that symbol has already left unpaired. Symbols are compared modulo 16 (a difference of 8 to 15 is older). The comparison holds while slots carry at least 8 symbols (the carrier's slots carry 14), because the index returns to 0 at every slot start. Local results of a newer symbol wait. So a slice whose samples fall behind, or that is reset, loses the rest of the current symbol, and its output is exact again from the first symbol start at which its samples are back within the start delay's margin and its lanes are idle. The margin assumes the latency with idle lanes, so a symbol that starts within it while the lanes still work off input that arrived late in a burst can be lost as well.
 
 While a downstream slice is not running, beats are forwarded unchanged with ``ERRORS.NO_LOCAL``, and local results that are still completed are discarded with ``ERRORS.REALIGN``. While ``rst_n`` is asserted, ``psum_out_valid`` is low and beats are lost.
 

@@ -780,11 +780,12 @@ package ulc_model_pkg;
           end
         end
         ADDR_MAP_READ: begin
-          if (data[7:0] > MAP_WORDS - 1)
+          if (data[7:0] > MAP_WORDS - 1) begin
             error = 1'b1;
-          else
+          end else begin
             map_data = map_word(int'(data[8]), int'(data[7:0]));
             map_known = 1'b1;
+          end
         end
         default: ;
       endcase

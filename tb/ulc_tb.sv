@@ -342,6 +342,8 @@ module ulc_tb;
   localparam int FRAMING_EARLY = 1;
   localparam int FRAMING_MISSING = 2;
 
+  localparam int STOP_INSIDE = -2;
+
   // chain input driven as an upstream slice would
   typedef struct {
     longint at;
@@ -382,6 +384,8 @@ module ulc_tb;
   bit waiting_ready = 1'b0;
   longint ready_edge = -1;
   int ready_latency_max = 0;
+  bit ready_last = 1'b0;
+  realtime ready_fall_time = 0;
 
   // output checks
   localparam int POLICY_MUST = 0;
@@ -404,6 +408,10 @@ module ulc_tb;
   int paired_count = 0;
   int unpaired_count = 0;
   int framing_base = 0;
+
+  // chain timeline and the lag it allows
+  longint timeline [int];
+  int lag_margin = 0;
 
   function automatic bit match_result(result_t result, bit [191:0] primary, bit [191:0] alternate, bit [191:0] observed);
     bit primary_match;
@@ -549,9 +557,16 @@ module ulc_tb;
     end
   endfunction
 
+  function automatic void judge_lag(int gid, longint lag);
+    if (lag > lag_margin && policy_of(gid) == POLICY_MUST)
+      fail($sformatf("symbol %0d started %0d cycles behind the chain, more than the margin of %0d", gid, lag, lag_margin));
+  endfunction
+
   function automatic void on_symbol_start(symbol_start_t start);
     longint at;
     started_gid[start.gid] = 1'b1;
+    if (timeline.exists(start.gid))
+      judge_lag(start.gid, start.first_cycle - timeline[start.gid]);
     if (gid_symbol.exists(start.gid) && start.symbol != gid_symbol[start.gid])
       fail("bench: the slice numbers a symbol differently from the source");
     if (chain_follow) begin
@@ -577,6 +592,9 @@ module ulc_tb;
 
     ready_now = s_axis_tready;
     accepted = source_valid && ready_now;
+    if (ready_last && !ready_now)
+      ready_fall_time = $realtime;
+    ready_last = ready_now;
     reset_edge = 1'b0;
 
     if (checks_on) begin
@@ -601,10 +619,11 @@ module ulc_tb;
 
     quiet = reset_first_edge >= 0 && cycle > reset_first_edge && (in_reset || cycle <= release_edge + 136);
     lossy = reset_first_edge >= 0 && cycle > reset_first_edge && (in_reset || waiting_ready || cycle <= ready_edge + 8);
+    // a downstream slice forwards beats again once its synchronized reset ends, before the sweep is over
     if (checks_on && quiet) begin
       if (ready_now)
         fail("s_axis_tready high during the compute reset or the map sweep");
-      if (psum_out_valid)
+      if (psum_out_valid && (model.head || in_reset))
         fail("psum_out_valid high during the compute reset or the map sweep");
     end
     if (waiting_ready && !in_reset) begin
@@ -630,12 +649,10 @@ module ulc_tb;
       expected = chain_log.pop_front();
       have_entry = 1'b1;
     end
-    if (checks_on && !quiet) begin
-      if (model.head)
-        check_head();
-      else if (have_entry)
-        check_chain(expected, lossy);
-    end
+    if (checks_on && !quiet && model.head)
+      check_head();
+    if (checks_on && (!quiet || !in_reset) && !model.head && have_entry)
+      check_chain(expected, lossy);
 
     if (accepted) begin
       presenting = 1'b0;
@@ -644,7 +661,11 @@ module ulc_tb;
       if (!in_reset) begin
         if (source_beat.user && run_window_open)
           fail("bench: a slot start was accepted while a RUN write was in flight");
-        model.accept_beat(source_beat.data, source_beat.last, source_beat.user, cycle, source_beat.gid);
+        // a stop beat inside an RB ends the run there, and the partial RB gives no result
+        if (source_beat.gid == STOP_INSIDE && model.running && !model.run)
+          model.running = 1'b0;
+        else
+          model.accept_beat(source_beat.data, source_beat.last, source_beat.user, cycle, source_beat.gid);
         if (model.problem != "")
           fail({"bench: ", model.problem});
         if (source_beat.label >= 0)
@@ -1125,13 +1146,22 @@ module ulc_tb;
   endtask
 
 
+  bit loud_rows = 1'b0;
+
+  function automatic bit [383:0] loud_row();
+    bit [383:0] row;
+    for (int i = 0; i < 32; i++)
+      row[12 * i +: 12] = 12'(random_chance(50) ? random_range(1500, 2047) : -random_range(1500, 2048));
+    return row;
+  endfunction
+
   // sparse rows change three stage words, which keeps a full-size buffer quick to load
   task automatic load_buffer(bit buffer, int first_bundle, int last_bundle, bit sparse);
     for (int bundle = first_bundle; bundle <= last_bundle; bundle++) begin
       for (int half = 0; half < 2; half++) begin
         bit [383:0] row;
         int address;
-        row = sparse && (&model.stage_known) ? model.stage : stimulus.random_row();
+        row = sparse && (&model.stage_known) ? model.stage : loud_rows ? loud_row() : stimulus.random_row();
         if (sparse && (&model.stage_known))
           for (int n = 0; n < 3; n++)
             row[32 * random_range(0, 11) +: 32] = 32'(random_next());
@@ -1469,19 +1499,27 @@ module ulc_tb;
     int gid;
     real interval;
     longint base;
-    longint nominal [int];
+    longint length;
+    int chain_offset;
     int late_gid;
+    int late_cycles;
     int reset_gid [4];
     real reset_fraction [4];
     watchdog_ns = 120000.0;
     rb_count = 4;
-    symbols = 60;
+    symbols = 70;
     interval = 1000.0 / 91.728 / clk_period;
+    length = longint'($floor(real'(rb_count * 12) * interval));
+    chain_offset = 260;
     late_gid = 4;
-    reset_gid = '{12, 25, 30, 47};
+    late_cycles = 200;
+    reset_gid = '{12, 25, 40, 55};
     reset_fraction = '{0.1, 0.5, 0.02, 0.97};
     shift_choice = random_range(6, 12);
     smooth_choice = 3;
+
+    // the first RB at the carrier rate, the loop latency and the drift come out of the chain's offset
+    lag_margin = chain_offset - 147 - 72 - 5;
     bring_up();
     write_scores(8, 1'b1);
     write_config(1'b0, shift_choice, smooth_choice, rb_count, 300, 'hC43);
@@ -1489,52 +1527,205 @@ module ulc_tb;
     arm_swap();
     set_run(1'b1);
 
-    // the chain follows the nominal timeline whatever the slice does
+    // the chain follows the timeline whatever the slice does
+    // the stream pauses after the late symbol, so the next one starts on time with idle lanes
     base = cycle + 60;
     for (int s = 0; s < symbols; s++) begin
-      nominal[s] = base;
       gid = begin_symbol(s % 10 == 0, rb_count);
+      timeline[gid] = base;
       for (int rb = 0; rb < rb_count; rb++)
-        queue_rb(gid, rb, s == late_gid ? base + 200 : base, interval, STYLE_VARIED, FRAMING_NONE, 0, 0);
-      queue_chain(gid, base + 260, 'hC43);
-      base = base + longint'($floor(real'(rb_count * 12) * interval));
+        queue_rb(gid, rb, gid == late_gid ? base + late_cycles : base, interval, STYLE_VARIED, FRAMING_NONE, 0, 0);
+      queue_chain(gid, base + chain_offset, 'hC43);
+      base = base + length + (gid == late_gid ? late_cycles + 100 : 0);
     end
     symbol_policy[late_gid] = POLICY_MAY;
     wait_swap_taken();
     load_buffer(1'b0, 0, 0, 1'b0);
 
-    // late once
-    while (cycle < nominal[late_gid + 2])
+    // late once: that symbol is lost and the next one is exact
+    while (cycle < timeline[late_gid + 1] + chain_offset + 8)
       @(posedge clk);
     if (!broken.exists(late_gid))
       fail("bench: the late symbol was paired");
     check_errors(ERR_NO_LOCAL | ERR_REALIGN, ERR_LATE | ERR_FRAMING, 0, 1'b1);
+    while (cycle < timeline[late_gid + 3] + chain_offset)
+      @(posedge clk);
+    check_errors(0, 32'hF, 0, 1'b1);
 
-    // resets inside symbols
+    // resets inside symbols, forwarding until the next slot start and exact from it
     for (int r = 0; r < 4; r++) begin
       realtime release_time;
       int restart_gid;
-      longint length;
-      length = longint'($floor(real'(rb_count * 12) * interval));
+      longint at;
       symbol_policy[reset_gid[r]] = POLICY_MAY;
-      reset_at(nominal[reset_gid[r]] + longint'(reset_fraction[r] * real'(length)));
+      at = timeline[reset_gid[r]] + longint'(reset_fraction[r] * real'(length));
+      if (cycle >= at)
+        fail($sformatf("bench: reset point in symbol %0d already passed", reset_gid[r]));
+      reset_at(at);
       pulse_compute_reset(40.0);
       release_time = $realtime;
       recover_compute(release_time, 1'b1, 1'b0, rb_count, 8, 1'b0);
       set_run(1'b1);
       restart_gid = next_gid;
       for (int s = symbols - 1; s >= 0; s--)
-        if (gid_slot_start[s] && nominal[s] > cycle)
+        if (gid_slot_start[s] && timeline[s] > cycle)
           restart_gid = s;
+      if (restart_gid + 1 >= symbols)
+        fail("bench: no slot start left to restart at");
       for (int s = reset_gid[r] + 1; s < restart_gid; s++)
         symbol_policy[s] = POLICY_MAY;
-      while (restart_gid < symbols && cycle < nominal[restart_gid] + length + 400)
+      while (cycle < timeline[restart_gid] + chain_offset + 8)
         @(posedge clk);
-      if (restart_gid < symbols && !started_gid.exists(restart_gid))
+      if (!started_gid.exists(restart_gid))
         fail($sformatf("slice did not restart at symbol %0d, the first slot start after its configuration", restart_gid));
       check_errors(ERR_NO_LOCAL, ERR_LATE | ERR_FRAMING, 0, 1'b1);
+      while (cycle < timeline[restart_gid + 1] + chain_offset + length)
+        @(posedge clk);
+      check_errors(0, 32'hF, 0, 1'b1);
     end
     drain(30000);
+    check_traffic_errors(1'b1);
+  endtask
+
+  // samples of one antenna whose power has its leading one at the exponent, or no power for 27
+  function automatic void shape_antenna(int antenna, int exponent);
+    longint left;
+    for (int j = 0; j < 12; j++) begin
+      stimulus.steady_i[j][antenna] = 0;
+      stimulus.steady_q[j][antenna] = 0;
+    end
+    if (exponent > 26)
+      return;
+    left = (longint'(1) << exponent) + longint'(random_next() % (64'(1) << exponent));
+    if (left > 24 * 2046 * 2046)
+      left = 24 * 2046 * 2046;
+    for (int k = 0; k < 24 && left > 0; k++) begin
+      longint value;
+      value = longint'($floor($sqrt(real'(left))));
+      while (value * value > left)
+        value--;
+      while ((value + 1) * (value + 1) <= left)
+        value++;
+      if (value > 2046)
+        value = 2046;
+      left -= value * value;
+      if (random_chance(50))
+        value = -value;
+      if (k % 2 == 0)
+        stimulus.steady_i[(k / 2 + antenna) % 12][antenna] = int'(value);
+      else
+        stimulus.steady_q[(k / 2 + antenna) % 12][antenna] = int'(value);
+    end
+  endfunction
+
+  // map words against the model, a few to a batch
+  task automatic read_map(int words);
+    for (int bank = 0; bank < 2; bank++)
+      for (int word = 0; word < words; word++) begin
+        if (word % 4 == 0)
+          bus.batch.delete();
+        bus.add_write(ADDR_MAP_READ, 32'((bank << 8) | word));
+        for (int w = 0; w < 4; w++)
+          bus.add_read(ADDR_MAP_DATA + 4 * w);
+        if (word % 4 == 3 || word == words - 1)
+          run_batch();
+      end
+  endtask
+
+  // detector levels over every exponent, saturating lanes, and a stop inside an RB
+  task automatic test_levels();
+    int rb_count;
+    int gid;
+    int cut;
+    bit [31:0] value;
+    watchdog_ns = 100000.0;
+    bring_up();
+    write_scores(32, 1'b1);
+
+    // each antenna sees all 27 exponents and no power once, first on swept references and then on valid ones
+    rb_count = 28;
+    write_config(1'b1, random_range(6, 12), random_range(0, 4), rb_count, 300, lane_period());
+    load_buffer(1'b1, 0, (rb_count - 1) / 6, 1'b0);
+    arm_swap();
+    set_run(1'b1);
+    for (int s = 0; s < 2; s++) begin
+      gid = begin_symbol(s == 0, rb_count);
+      for (int rb = 0; rb < rb_count; rb++) begin
+        for (int a = 0; a < 8; a++)
+          shape_antenna(a, (rb + 3 * a + 11 * s) % 28);
+        queue_rb(gid, rb, 0, 0.0, STYLE_STEADY, FRAMING_NONE, 0, 0);
+      end
+      drain(20000);
+      read_map(rb_count / 2);
+    end
+    check_traffic_errors(1'b1);
+    stop_run(3000);
+
+    // full-scale samples and weights at SHIFT 0 saturate every lane and layer both ways
+    rb_count = 6;
+    bus.batch.delete();
+    for (int i = 0; i < 32; i++)
+      bus.add_write(ADDR_SCORE_TABLE + 4 * i, 32'(random_range(16, 31)));
+    run_batch();
+    write_config(1'b1, 0, random_range(0, 4), rb_count, 200, lane_period());
+    loud_rows = 1'b1;
+    load_buffer(1'b0, 0, 0, 1'b0);
+    loud_rows = 1'b0;
+    arm_swap();
+    set_run(1'b1);
+    for (int s = 0; s < 2; s++) begin
+      gid = begin_symbol(s == 0, rb_count);
+      for (int rb = 0; rb < rb_count; rb++) begin
+        for (int j = 0; j < 12; j++)
+          for (int a = 0; a < 8; a++) begin
+            stimulus.steady_i[j][a] = random_chance(50) ? random_range(1200, 2046) : -random_range(1200, 2046);
+            stimulus.steady_q[j][a] = random_chance(50) ? random_range(1200, 2046) : -random_range(1200, 2046);
+          end
+        queue_rb(gid, rb, 0, 0.0, STYLE_STEADY, FRAMING_NONE, 0, 0);
+      end
+    end
+    drain(20000);
+    check_traffic_errors(1'b1);
+
+    // stop beat inside an RB, after its map read
+    gid = queue_symbol(1'b1, rb_count, 0, 0.0, STYLE_VARIED, FRAMING_NONE, 0, 0);
+    cut = random_range(9, 23);
+    void'(queue_symbol(1'b0, 3, 0, 0.0, STYLE_VARIED, FRAMING_NONE, 0, 0));
+    repeat (24 - cut)
+      void'(source_queue.pop_back());
+    begin
+      beat_t beat;
+      beat.data = {random_next(), 32'(random_next())};
+      beat.last = 1'b0;
+      beat.user = 1'b1;
+      beat.earliest = 0;
+      beat.gid = STOP_INSIDE;
+      beat.label = -1;
+      beat.gate = 7;
+      source_queue.push_back(beat);
+    end
+    wait_label(label_of(gid, 0, 0), 5000);
+    write_word(ADDR_CTRL, {21'b0, 3'(model.smooth), 4'(model.shift), 2'b0, 1'b1, 1'b0});
+    gate_open[7] = 1'b1;
+    drain(20000);
+    read_word(ADDR_STATUS, value);
+    if (value & STATUS_RUNNING)
+      fail("STATUS.RUNNING still set after a stop beat inside an RB");
+
+    // sweep and restart
+    bus.batch.delete();
+    bus.add_write(ADDR_COMMAND, COMMAND_SWEEP);
+    add_status(STATUS_SWEEP_BUSY, 32'hFFFF_FFFF);
+    run_batch();
+    wait_cycles(150);
+    bus.batch.delete();
+    add_status(0, 32'hFFFF_FFFF);
+    run_batch();
+    read_map(1);
+    set_run(1'b1);
+    for (int s = 0; s < 2; s++)
+      void'(queue_symbol(s == 0, rb_count, 0, 0.0, STYLE_VARIED, FRAMING_NONE, 0, 0));
+    drain(20000);
     check_traffic_errors(1'b1);
   endtask
 
@@ -2199,8 +2390,68 @@ module ulc_tb;
         end
       end
     end
+
+    // hresetn long after a swap was taken, the swap being the only access since the last fabric
+    // reset, so a request seen again would arm a second swap
+    pulse_fabric_reset(40.0);
+    arm_swap();
+    for (int s = 0; s < 4; s++)
+      void'(queue_symbol(1'b1, rb_count, 0, 0.0, STYLE_VARIED, FRAMING_NONE, 0, 0));
+    wait_swap_taken();
+    pulse_fabric_reset(40.0);
+    for (int s = 0; s < 6; s++)
+      void'(queue_symbol(1'b1, rb_count, 0, 0.0, STYLE_VARIED, FRAMING_NONE, 0, 0));
+    drain(10000);
+    bus.batch.delete();
+    add_status(STATUS_RUNNING, 32'hFFFF_FFFF);
+    run_batch();
     monotone_buffers = 1'b0;
     check_traffic_errors(1'b1);
+    stop_run(3000);
+
+    // hresetn while a map read waits behind a sweep, so the read ends after the fabric reset,
+    // then the first transfers after it, started at every hclk edge around the end of the sweep
+    for (int n = 0; n < 12; n++) begin
+      transfer_t transfer;
+      realtime sweep_end;
+      bus.batch.delete();
+      bus.add_write(ADDR_COMMAND, COMMAND_SWEEP);
+      run_batch();
+      sweep_end = ready_fall_time + 137.0 * clk_period;
+      bus.batch.delete();
+      transfer = bus.blank();
+      transfer.write = 1'b1;
+      transfer.address = 16'(ADDR_MAP_READ);
+      transfer.wdata = 32'(((n % 2) << 8) | random_range(0, 136));
+      transfer = bus.expect_of(transfer, 1'b1);
+      transfer.unchecked = 1'b1;
+      bus.batch.push_back(transfer);
+      address_taken_hcycle = -1;
+      fork
+        ahb_run(1'b0);
+        begin
+          while (address_taken_hcycle < 0)
+            @(posedge hclk);
+          repeat (6)
+            @(posedge hclk);
+          #(0.2 + 1.6 * real'(random_range(0, 99)) / 100.0);
+          pulse_fabric_reset(40.0);
+        end
+      join
+      if ($realtime > sweep_end - 16.0)
+        fail("bench: fabric reset ended too late for the sweep");
+      #(sweep_end - 16.0 + 2.0 * real'(n) - $realtime);
+      @(posedge hclk);
+      bus.batch.delete();
+      bus.add_read(ADDR_HEAD_DELAY);
+      bus.add_read(ADDR_HEAD_PERIOD);
+      bus.add_read(ADDR_RB_COUNT);
+      bus.add_read(ADDR_CTRL);
+      for (int w = 0; w < 4; w++)
+        bus.add_read(ADDR_MAP_DATA + 4 * w);
+      ahb_run(1'b1);
+      check_batch();
+    end
   endtask
 
   initial begin
@@ -2218,6 +2469,7 @@ module ulc_tb;
       "latency":  test_latency();
       "chain":    test_chain();
       "realign":  test_realign();
+      "levels":   test_levels();
       "swap":     test_swap();
       "short":    test_short();
       "ahb":      test_ahb();
