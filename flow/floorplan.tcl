@@ -108,7 +108,7 @@ set columns {
   {macros map0 MY}
   {logic detector 1.4}
   {macros map1 R0}
-  {logic lanes 5.0}
+  {logic lanes 6.0}
   {macros wbank0 MY}
   {logic scaler 1.4}
   {macros wbank1 R0}
@@ -171,7 +171,9 @@ foreach column $columns {
 # The register file sits alone in the middle of the lane column, and the lanes abut it north
 # and south. Beyond the macro band the lane regions widen over the neighbouring columns. The lane
 # regions are exclusive as well, since the detailed placer keeps every other cell out of any region.
-set rf_density 0.60
+# The read muxes need more wiring than the cells' area suggests: at 60% the register file region
+# overflowed global routing by 3,900 tracks, so it is sized at 50%.
+set rf_density 0.50
 set lane_density 0.58
 set port_band 8.1
 lassign [dict get $gaps lanes] lanes_x0 lanes_x1

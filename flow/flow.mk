@@ -101,26 +101,27 @@ $(ULC_BUILD)/4_place.odb: $(ULC_BUILD)/3_pdn.odb $(ULC_BUILD)/stamps/place
 	$(ULC_OPENROAD) $(ULC_ROOT)/flow/place.tcl > $(ULC_BUILD)/logs/4_place.log 2>&1 \
 	  || { tail -20 $(ULC_BUILD)/logs/4_place.log; exit 1; }
 
-$(ULC_BUILD)/reports/4_place.rpt: $(ULC_BUILD)/4_place.odb $(ULC_BUILD)/stamps/report
+# stage reports
+$(ULC_BUILD)/reports/%.rpt: $(ULC_BUILD)/%.odb $(ULC_BUILD)/stamps/report
 	@mkdir -p $(ULC_BUILD)/reports
-	$(ULC_OPENROAD) $(ULC_ROOT)/flow/report.tcl > $(ULC_BUILD)/logs/4_report.log 2>&1 \
-	  || { tail -20 $(ULC_BUILD)/logs/4_report.log; exit 1; }
-	cat $(ULC_BUILD)/reports/4_place_summary.txt
+	ULC_STAGE=$* $(ULC_OPENROAD) $(ULC_ROOT)/flow/report.tcl > $(ULC_BUILD)/logs/$*_report.log 2>&1 \
+	  || { tail -20 $(ULC_BUILD)/logs/$*_report.log; exit 1; }
+	cat $(ULC_BUILD)/reports/$*_summary.txt
 
 # clock tree, routing, fill and stream-out
-cts: $(ULC_BUILD)/5_cts.odb
+cts: $(ULC_BUILD)/5_cts.odb $(ULC_BUILD)/reports/5_cts.rpt
 
 $(ULC_BUILD)/5_cts.odb: $(ULC_BUILD)/4_place.odb $(ULC_BUILD)/stamps/cts
 	$(ULC_OPENROAD) $(ULC_ROOT)/flow/cts.tcl > $(ULC_BUILD)/logs/5_cts.log 2>&1 \
 	  || { tail -20 $(ULC_BUILD)/logs/5_cts.log; exit 1; }
 
-global-route: $(ULC_BUILD)/5_grt.odb
+global-route: $(ULC_BUILD)/5_grt.odb $(ULC_BUILD)/reports/5_grt.rpt
 
 $(ULC_BUILD)/5_grt.odb: $(ULC_BUILD)/5_cts.odb $(ULC_BUILD)/stamps/global_route
 	$(ULC_OPENROAD) $(ULC_ROOT)/flow/global_route.tcl > $(ULC_BUILD)/logs/5_grt.log 2>&1 \
 	  || { tail -20 $(ULC_BUILD)/logs/5_grt.log; exit 1; }
 
-route: $(ULC_BUILD)/5_route.odb
+route: $(ULC_BUILD)/5_route.odb $(ULC_BUILD)/reports/5_route.rpt
 
 $(ULC_BUILD)/5_route.odb: $(ULC_BUILD)/5_grt.odb $(ULC_BUILD)/stamps/route
 	$(ULC_OPENROAD) $(ULC_ROOT)/flow/detail_route.tcl > $(ULC_BUILD)/logs/5_route.log 2>&1 \

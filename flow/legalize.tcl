@@ -2,7 +2,7 @@
 # the detailed placer keeps them there and does not push them out of the fence. From the clock
 # tree on, a buffer that stands inside a fence joins it too, so that leaf clock buffers stay
 # beside their registers. Other buffers left inside a fence may have to pass a whole region, so
-# the displacement limit is raised.
+# the displacement limit is raised. Taps and end caps stay where the floorplan put them.
 proc legalize {block {by_location 0}} {
   set unit_groups {}
   foreach inst [$block getInsts] {
@@ -24,7 +24,7 @@ proc legalize {block {by_location 0}} {
       [$block findGroup regfile] addInst $inst
     } elseif {$lane >= 0 && [dict exists $unit_groups $lane]} {
       [dict get $unit_groups $lane] addInst $inst
-    } elseif {$by_location && [$inst isPlaced]} {
+    } elseif {$by_location && [$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getType] eq "CORE"} {
       lassign [$inst getLocation] x y
       foreach fence $fences {
         lassign $fence x0 y0 x1 y1 group

@@ -10,7 +10,9 @@ read_sdc $::env(ULC_SDC)
 set block [ord::get_db_block]
 
 # global placement
-global_placement -timing_driven -routability_driven -density 0.62
+# The target density lies a little above the cells' share of the free area, so that the placer
+# spreads the register file and lane regions evenly instead of packing their middle.
+global_placement -timing_driven -routability_driven -density 0.55
 
 # scan chains
 source $flow_dir/scan_stitch.tcl

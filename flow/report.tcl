@@ -2,10 +2,19 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/libraries.tcl
 source $flow_dir/units.tcl
 
-read_db $::env(ULC_BUILD)/4_place.odb
+# stage database
+# Stages from the clock tree on are timed with propagated clocks, and routed ones with
+# extracted parasitics.
+set stage [expr {[info exists ::env(ULC_STAGE)] ? $::env(ULC_STAGE) : "4_place"}]
+read_db $::env(ULC_BUILD)/$stage.odb
 source $flow_dir/settings.tcl
+set ::clock_tree_built [expr {$stage ne "4_place"}]
 read_sdc $::env(ULC_SDC)
-estimate_parasitics -placement
+if {[string match 5_route* $stage] || [string match 6_* $stage]} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 set block [ord::get_db_block]
 set reports $::env(ULC_BUILD)/reports
 file mkdir $reports
@@ -18,7 +27,7 @@ proc worst_ps {args} {
 }
 
 # whole block
-set summary [open $reports/4_place_summary.txt w]
+set summary [open $reports/${stage}_summary.txt w]
 foreach corner {slow fast} {
   set setup [worst_ps -path_delay max -scenes $corner]
   set hold [worst_ps -path_delay min -scenes $corner]
@@ -27,13 +36,14 @@ foreach corner {slow fast} {
 sta::redirect_string_begin
 report_tns -max -digits 1
 puts $summary "setup [string trim [sta::redirect_string_end]] ps, both corners"
-report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/4_place.rpt
-report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 >> $reports/4_place.rpt
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/$stage.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 >> $reports/$stage.rpt
 
 # read ports
 # The read-port paths end at the lane weight registers, which are the lane flops that the register
-# file flops reach. Their worst paths start either at a register file entry or at the lane's
-# registered read address, whose select fans out over the whole mux.
+# file flops reach at their data pins, since the scan chains also run from the register file into
+# the lanes. Their worst paths start either at a register file entry or at the lane's registered
+# read address, whose select fans out over the whole mux.
 set rf_flops {}
 set lane_flops {}
 foreach cell [all_registers -cells] {
@@ -46,7 +56,8 @@ foreach cell [all_registers -cells] {
 }
 set weight_pins {}
 foreach path [find_timing_paths -from $rf_flops -to $lane_flops -path_delay max -endpoint_path_count 1 -group_path_count 100000] {
-  lappend weight_pins [get_full_name [$path pin]]
+  set pin [get_full_name [$path pin]]
+  if {[string match */D $pin]} { lappend weight_pins $pin }
 }
 set weight_pins [get_pins $weight_pins]
 puts $summary "read ports: [llength $rf_flops] register file flops feed [llength $weight_pins] lane weight register pins"
@@ -56,9 +67,9 @@ foreach corner {slow fast} {
   set entries [worst_ps -from $rf_flops -to $weight_pins -path_delay max -scenes $corner]
   puts $summary "read ports $corner: worst setup slack $setup ps (from entries $entries ps), worst hold slack $hold ps"
 }
-report_checks -to $weight_pins -path_delay max -scenes slow -fields {slew cap fanout} -digits 1 >> $reports/4_place.rpt
-report_checks -to $weight_pins -path_delay max -scenes fast -digits 1 >> $reports/4_place.rpt
-report_checks -to $weight_pins -path_delay min -scenes fast -digits 1 >> $reports/4_place.rpt
+report_checks -to $weight_pins -path_delay max -scenes slow -fields {slew cap fanout} -digits 1 >> $reports/$stage.rpt
+report_checks -to $weight_pins -path_delay max -scenes fast -digits 1 >> $reports/$stage.rpt
+report_checks -to $weight_pins -path_delay min -scenes fast -digits 1 >> $reports/$stage.rpt
 
 # cells
 set counts {}
@@ -84,9 +95,9 @@ set_pdnsim_net_voltage -net VDD -voltage $supply -corner slow
 set_pdnsim_net_voltage -net VSS -voltage 0.0 -corner slow
 set_pdnsim_source_settings -bump_dx 40 -bump_dy 40 -bump_size 16
 foreach net {VDD VSS} {
-  analyze_power_grid -net $net -corner slow -source_type BUMPS -voltage_file $reports/4_place_$net.csv
+  analyze_power_grid -net $net -corner slow -source_type BUMPS -voltage_file $reports/${stage}_$net.csv
   set worst 0.0
-  set file [open $reports/4_place_$net.csv]
+  set file [open $reports/${stage}_$net.csv]
   while {[gets $file line] >= 0} {
     set voltage [lindex [split $line ,] end]
     if {![string is double -strict $voltage]} continue
