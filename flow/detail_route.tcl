@@ -10,7 +10,6 @@ file mkdir $reports
 # route
 # The seed is pinned so that a run repeats exactly.
 detailed_route -output_drc $reports/5_route_drc.rpt -output_maze $::env(ULC_BUILD)/5_route_maze.log \
-  -bottom_routing_layer $::env(ULC_MIN_LAYER) -top_routing_layer $::env(ULC_MAX_LAYER) \
   -droute_end_iter 64 -or_seed 42 -drc_report_iter_step 8 -verbose 1
 check_antennas -report_file $reports/5_route_antennas.rpt
 write_db $::env(ULC_BUILD)/5_route.odb

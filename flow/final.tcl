@@ -2,7 +2,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/libraries.tcl
 source $flow_dir/units.tcl
 
-read_db $::env(ULC_BUILD)/5_route.odb
+read_db $::env(ULC_BUILD)/5_eco.odb
 source $flow_dir/settings.tcl
 set ::clock_tree_built 1
 read_sdc $::env(ULC_SDC)

@@ -32,7 +32,7 @@ define content_stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: synth floorplan scan pdn place cts global-route route final gds check-floorplan check-floorplan-cases ulc-force
+.PHONY: synth floorplan scan pdn place cts global-route route eco final gds check-floorplan check-floorplan-cases ulc-force
 
 $(ULC_BUILD)/stamps/synth: ulc-force
 	$(call content_stamp,$@,$(ULC_RTL_FILES) $(ULC_ROOT)/flow/config.mk,$(ULC_DONT_USE))
@@ -57,6 +57,9 @@ $(ULC_BUILD)/stamps/global_route: ulc-force
 
 $(ULC_BUILD)/stamps/route: ulc-force
 	$(call content_stamp,$@,$(ULC_ROOT)/flow/detail_route.tcl $(ULC_FLOW_TCL))
+
+$(ULC_BUILD)/stamps/eco: ulc-force
+	$(call content_stamp,$@,$(addprefix $(ULC_ROOT)/flow/,eco.tcl legalize.tcl) $(ULC_FLOW_TCL) $(ULC_SDC))
 
 $(ULC_BUILD)/stamps/final: ulc-force
 	$(call content_stamp,$@,$(ULC_ROOT)/flow/final.tcl $(ULC_FLOW_TCL) $(ULC_SDC))
@@ -127,9 +130,16 @@ $(ULC_BUILD)/5_route.odb: $(ULC_BUILD)/5_grt.odb $(ULC_BUILD)/stamps/route
 	$(ULC_OPENROAD) $(ULC_ROOT)/flow/detail_route.tcl > $(ULC_BUILD)/logs/5_route.log 2>&1 \
 	  || { tail -20 $(ULC_BUILD)/logs/5_route.log; exit 1; }
 
+# timing repair on the routed block, with extracted parasitics
+eco: $(ULC_BUILD)/5_eco.odb
+
+$(ULC_BUILD)/5_eco.odb: $(ULC_BUILD)/5_route.odb $(ULC_BUILD)/stamps/eco
+	$(ULC_OPENROAD) $(ULC_ROOT)/flow/eco.tcl > $(ULC_BUILD)/logs/5_eco.log 2>&1 \
+	  || { tail -20 $(ULC_BUILD)/logs/5_eco.log; exit 1; }
+
 final: $(ULC_BUILD)/6_final.odb
 
-$(ULC_BUILD)/6_final.odb: $(ULC_BUILD)/5_route.odb $(ULC_BUILD)/stamps/final
+$(ULC_BUILD)/6_final.odb: $(ULC_BUILD)/5_eco.odb $(ULC_BUILD)/stamps/final
 	$(ULC_OPENROAD) $(ULC_ROOT)/flow/final.tcl > $(ULC_BUILD)/logs/6_final.log 2>&1 \
 	  || { tail -20 $(ULC_BUILD)/logs/6_final.log; exit 1; }
 

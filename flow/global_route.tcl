@@ -17,17 +17,18 @@ file mkdir $reports
 set_global_routing_layer_adjustment M2-M7 0.25
 
 # route
-# A few hundred edges over capacity are left to the detailed router rather than to many more
+# About a hundred edges over capacity are left to the detailed router rather than to many more
 # rip-up rounds, which cost over a minute each here. The report lists them.
-global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/5_grt_congestion.rpt -verbose
+global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $reports/5_grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # repair on routed parasitics
+# Hold is repaired at the clock tree and again on the routed block. Here, with global route
+# parasitics, its first pass over 901 endpoints had not ended after 20 minutes.
 repair_design
 repair_timing -setup -repair_tns 100 -max_utilization 75
-repair_timing -hold -hold_margin 10 -max_utilization 75
 global_route -start_incremental
 legalize $block 1
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_grt_congestion_repair.rpt

@@ -3,15 +3,17 @@ source $flow_dir/libraries.tcl
 source $flow_dir/units.tcl
 
 # stage database
-# Stages from the clock tree on are timed with propagated clocks, and routed ones with
-# extracted parasitics.
+# Stages from the clock tree on are timed with propagated clocks, the global route with its own
+# parasitic estimate, and routed ones with extracted parasitics.
 set stage [expr {[info exists ::env(ULC_STAGE)] ? $::env(ULC_STAGE) : "4_place"}]
 read_db $::env(ULC_BUILD)/$stage.odb
 source $flow_dir/settings.tcl
 set ::clock_tree_built [expr {$stage ne "4_place"}]
 read_sdc $::env(ULC_SDC)
-if {[string match 5_route* $stage] || [string match 6_* $stage]} {
+if {$stage in {5_route 5_eco} || [string match 6_* $stage]} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} elseif {[string match 5_grt* $stage]} {
+  estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }

@@ -1,6 +1,6 @@
 # Acireale-ULC uplink combiner slice
 
-`ulc_slice` is the saturation-aware uplink combiner slice of a 32T32R massive-MIMO radio unit ASIC. It combines eight antennas of 12-bit I/Q samples into four uplink layers per subcarrier over a 100 MHz carrier, scales each antenna's weights by a reliability score derived per resource block from clipping and power, and adds its result to the partial sum of the slice upstream. Four slices are chained on the chip. The block is hardened flat in ASAP7 at 1.125 GHz (889 ps) with nine SRAM macros and about 52,000 logic cells.
+`ulc_slice` is the saturation-aware uplink combiner slice of a 32T32R massive-MIMO radio unit ASIC. It combines eight antennas of 12-bit I/Q samples into four uplink layers per subcarrier over a 100 MHz carrier, scales each antenna's weights by a reliability score derived per resource block from clipping and power, and adds its result to the partial sum of the slice upstream. Four slices are chained on the chip. The block is hardened flat in ASAP7 at 1.125 GHz (889 ps) with nine SRAM macros and about 52,000 logic cells (64,000 cells with scan, clock tree and repair).
 
 ![placed ulc_slice](doc/images/ulc_slice_placed.png)
 
@@ -12,22 +12,27 @@ The specification is in doc/plan.rst, the ports and registers in doc/interface.r
 
 | target | required | measured | source |
 |---|---|---|---|
-| compute clock at SS, setup | 889 ps, WNS >= 0 | +1.4 ps after placement, ideal clocks | run 04, commit a643982 |
-| hold at FF | >= 0 | -10.0 ps after placement, before hold repair | run 04 |
-| sustained throughput | >= 92 M subcarriers/s | 105.38 | bench workload run, commit 725e07b |
+| compute clock at SS, setup | 889 ps, WNS >= 0 | -15.5 ps, TNS -105.6 ps, after global route and setup repair | run 06, commit of this record |
+| compute clock at SS, setup after the tree | 889 ps | +0.3 ps, TNS 0, placement parasitics | run 06 |
+| hold at FF | >= 0 | +1.8 ps after the tree; -54.6 ps at global route, on scan inputs of the register file | run 06 |
+| sustained throughput | >= 92 M subcarriers/s | 105.38 | bench workload run |
 | detector-to-weight loop | <= 20 cycles | 17 cycles, fixed | sequencer assertion in every bench run |
-| first result after an RB, idle lanes | <= 72 cycles | 62 cycles | bench latency run |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | `make function` |
+| coverage | 90% of lines and branches | 100% of lines, 378 of 379 branches | `make function` |
 | lane count | 3 to 5, nearest 50,000 logic cells | 3 (52,028 logic cells) | run 01 |
-| utilization | 52% | 51.5% | run 04 floorplan |
-| outline | about 1.6:1 | 233.3 x 146.9 um, 1.59:1 | run 04 floorplan |
-| SLVT share | <= 28% of cells | 13.2% | run 04 |
-| static IR drop per rail | <= 3% | 2.8% VDD, 2.9% VSS, estimate at placement | run 04, flow's own analysis |
-| read-port paths, setup | reported at SS and FF | 157.3 ps SS, 454.1 ps FF | run 04, ideal clocks |
-| read-port paths, hold | reported at SS and FF | 55.6 ps SS, 23.9 ps FF | run 04, ideal clocks |
-| register file in one region abutting the lanes | placed design | held, with 8 stitched scan chains (66 of 66 items) | scripts/check_floorplan.tcl on run 04 |
-| port skew, clock tree, routing, DRC, LVS, sign-off | SIGNOFF PASS | not run yet | |
+| utilization at RTL freeze | 52% | 51.6% (7,854 um2 of cells and 9,831 um2 of macros in 34,264 um2) | run 06 floorplan |
+| outline | about 1.6:1 | 233.28 x 146.88 um, 1.59:1, fixed at RTL freeze | run 06 |
+| SLVT share | <= 28% of cells | 12.2% | run 06, global route |
+| static IR drop per rail | <= 3% | 2.8% VDD, 2.8% VSS, the flow's estimate at global route | run 06 |
+| read-port paths, setup | reported at SS and FF | 221.9 ps SS, 488.1 ps FF, global route | run 06 |
+| read-port paths, hold | reported at SS and FF | 76.4 ps SS, 30.8 ps FF, global route | run 06 |
+| register file in one region abutting the lanes | placed design | held (66 of 66 floorplan items) | scripts/check_floorplan.tcl, run 06 |
+| global route overflow | 0 | 126 edges after 10 rounds | run 06 |
+| scan chains | 7 equal clk chains, 1 hclk chain | 1,433 to 1,434 flops on clk, 97 on hclk, flushed | `make scan-shift`, placed netlist |
+| control outputs after reset | never unknown | known on RTL and placed netlist | `make xcheck` |
+| routing, DRC, LVS, sign-off | SIGNOFF PASS | not reached yet | |
 
-The block is not signed off. What is still open is listed under Open items and in signoff/pending.
+The block is not signed off. The run records in runs/ say what each run checked. What is still open is listed under Open items and in signoff/pending.
 
 ## Building
 
@@ -37,20 +42,25 @@ The project needs the installed `signoff` command, OpenROAD-flow-scripts in `$FL
 |---|---|
 | `make lint` | Verilator lint of the RTL |
 | `make bench` | `signoff run --only lock,design,bench` |
-| `make function` | the same with mutants |
+| `make function` | the same with coverage and mutants |
 | `make synth floorplan scan pdn place` | synthesis, then the project's own OpenROAD stages, one database each under build/ulc_slice |
+| `make cts global-route route final gds` | clock tree, global and detailed routing, fill and stream-out, each with its stage report |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the floorplan and scan targets held against the placed design |
-| `make signoff` | the whole sign-off run |
+| `make scan-shift xcheck` | scan shift through every chain, and the four-state reset check (RTL and netlist) |
+| `make measure` | the measured results that sign-off does not give, from a database |
+| `make views` | hand-off views: LEF, netlist, SPEF and Liberty per corner, SDC per mode |
+| `make signoff` | everything to GDS, the whole sign-off run, the views and the own checks of the final netlist |
 
-The test command is `bash .ci/run`. It runs the function checks (lock, design and bench), the flow through global placement, the early sign-off run on the placed database and the floorplan check, and prints a closing line of passed and failed steps.
+The test command is `bash .ci/run`. It runs the function checks (lock, design, bench, coverage and mutants), the flow through placement, the early sign-off run on the placed database, the floorplan check, and the scan shift and reset checks of the placed netlist, and prints a closing line of passed and failed steps.
 
 ## Open items
 
-- The flow stops at detailed placement, with the scan chains stitched. The clock tree, routing, GDS and the hand-off views are not built yet, so no whole sign-off run has been made.
-- Bench run `+test=realign +seed=4` fails: it delays one symbol by 200 cycles at the carrier rate, which also delays the next symbol beyond the start-delay margin, so its expectation for the next symbol is wrong for the specification. It stays in as a listed miss (signoff/pending) until the run is corrected.
-- Mutants and coverage join CI once every bench run passes.
-- The static IR drop at placement (2.8% and 2.9%) is the flow's own estimate, close to the 3% limit; sign-off's figure needs the routed block.
-- The hold misses at FF are on SRAM inputs and wait for hold repair after the clock tree.
-- The power grid has M5 and M6 straps every 2.7 um and M7 every 5.4 um, denser than planned, because straps every 10.8 um gave an 18.7% drop estimate in the lane regions. They take about a quarter of the M6 tracks, which the buses crossing the macro band also need; this is to be judged at global route. The feed-point list that the power grid stage writes is not yet in the sign-off configuration.
-- Own scripts still to write: the scan shift simulation through every chain, the four-state check of control outputs after reset, and the chain-port pin order check.
+- No whole sign-off run has been made: the block has reached detailed routing but not yet fill, GDS and the sign-off command.
+- Hold at global route misses by up to 54.6 ps at FF, on scan inputs between register file flops whose gated clocks come out further apart than the placement estimate of the tree showed. It is to be repaired on the routed database.
+- Global routing leaves 126 edges over capacity after 10 rounds, next to the scaler column. A wider scaler column cut the five-round figure from 262 to 180 in a probe, which the next placement takes up.
+- Hold repair with global route parasitics did not finish its first pass in 20 minutes, so the global route stage repairs setup only.
+- Two mutants survive: one moves an ERROR response one hclk earlier when `rst_n` comes in the first two cycles of the first compute access after `hresetn` (the interface allows both outcomes, so no run can tell them apart), and one removes the reset of the input ring address, which the prover did not settle and which no run has shown to change an output.
+- The static IR figures are the flow's own estimate with default activity. Sign-off's figure needs the routed block and the workload's activity.
+- The power grid has M5 and M6 straps every 2.7 um and M7 every 5.4 um, denser than planned, because straps every 10.8 um gave an 18.7% drop estimate in the lane regions. They take about a quarter of the M6 tracks.
+- The hand-off views have been written only from the placed database; the SPEF views need the routed one.
