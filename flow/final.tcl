@@ -2,14 +2,14 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/libraries.tcl
 source $flow_dir/units.tcl
 
-read_db $::env(ULC_BUILD)/5_eco.odb
+read_db $::env(ULC_BUILD)/$::env(ULC_FINAL_SOURCE).odb
 source $flow_dir/settings.tcl
 set ::clock_tree_built 1
 read_sdc $::env(ULC_SDC)
 set block [ord::get_db_block]
 
 # fill
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 

@@ -62,7 +62,7 @@ $(ULC_BUILD)/stamps/eco: ulc-force
 	$(call content_stamp,$@,$(addprefix $(ULC_ROOT)/flow/,eco.tcl legalize.tcl) $(ULC_FLOW_TCL) $(ULC_SDC))
 
 $(ULC_BUILD)/stamps/final: ulc-force
-	$(call content_stamp,$@,$(ULC_ROOT)/flow/final.tcl $(ULC_FLOW_TCL) $(ULC_SDC))
+	$(call content_stamp,$@,$(ULC_ROOT)/flow/final.tcl $(ULC_FLOW_TCL) $(ULC_SDC),$(ULC_FINAL_SOURCE))
 
 $(ULC_BUILD)/stamps/report: ulc-force
 	$(call content_stamp,$@,$(ULC_ROOT)/flow/report.tcl $(ULC_FLOW_TCL) $(ULC_SDC))
@@ -137,9 +137,13 @@ $(ULC_BUILD)/5_eco.odb: $(ULC_BUILD)/5_route.odb $(ULC_BUILD)/stamps/eco
 	$(ULC_OPENROAD) $(ULC_ROOT)/flow/eco.tcl > $(ULC_BUILD)/logs/5_eco.log 2>&1 \
 	  || { tail -20 $(ULC_BUILD)/logs/5_eco.log; exit 1; }
 
+# Fill normally follows the repair stage. ULC_FINAL_SOURCE = 5_route takes the routed block
+# as it is, for a first look at sign-off before the repair has run.
+export ULC_FINAL_SOURCE ?= 5_eco
+
 final: $(ULC_BUILD)/6_final.odb
 
-$(ULC_BUILD)/6_final.odb: $(ULC_BUILD)/5_eco.odb $(ULC_BUILD)/stamps/final
+$(ULC_BUILD)/6_final.odb: $(ULC_BUILD)/$(ULC_FINAL_SOURCE).odb $(ULC_BUILD)/stamps/final
 	$(ULC_OPENROAD) $(ULC_ROOT)/flow/final.tcl > $(ULC_BUILD)/logs/6_final.log 2>&1 \
 	  || { tail -20 $(ULC_BUILD)/logs/6_final.log; exit 1; }
 
@@ -157,9 +161,9 @@ $(ULC_BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	  --lef-files $(ULC_LEFS) --reference-dir $(ULC_BUILD)
 
 $(ULC_BUILD)/6_final.gds: $(ULC_BUILD)/6_final.odb $(ULC_BUILD)/klayout.lyt
-	klayout -zz -rd design_name=ulc_slice -rd in_def=$(ULC_BUILD)/6_final.def \
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=ulc_slice -rd in_def=$(ULC_BUILD)/6_final.def \
 	  -rd in_files="$(ULC_CELL_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(ULC_BUILD)/klayout.lyt \
-	  -rd layer_map= -rd allow_empty='fakeram.*' -r $(FLOW_HOME)/util/def2stream.py > $(ULC_BUILD)/logs/6_gds.log 2>&1 \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(ULC_BUILD)/logs/6_gds.log 2>&1 \
 	  || { tail -20 $(ULC_BUILD)/logs/6_gds.log; exit 1; }
 
 # floorplan check

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each run that decided something has a record beside this table. Figures are from the run's own reports. Overflow and DRC counts need global and detailed routing, which no run has reached yet.
+Each run that decided something has a record beside this table. Figures are from the run's own reports: WNS and hold in the functional mode, placement parasitics up to the clock tree, global route parasitics after global routing. Overflow is the global router's count of edges over capacity.
 
 ===  ========  ===================  ==========  ==========  =============  ========  =====  ==============================
 run  commit    stage reached        WNS (SS)    TNS         hold (FF)      overflow  DRC    area
@@ -10,4 +10,6 @@ run  commit    stage reached        WNS (SS)    TNS         hold (FF)      overf
 02   a86f7fa   detailed placement   -102.1 ps   -689.9 ps   -9.4 ps        none      none   55,729 cells
 03   4b37467   detailed placement   +4.6 ps     0.0 ps      -8.3 ps        none      none   54,412 cells, core 34,264 um2
 04   a643982   detailed placement   +1.4 ps     0.0 ps      -10.0 ps       none      none   56,486 cells, core 34,264 um2
+05   90605bd   clock tree           +0.7 ps     0.0 ps      +6.3 ps        none      none   clock gate clones, flow mode
+06   this      global route         -15.5 ps    -105.6 ps   -54.6 ps       126       none   64,113 cells, core 34,264 um2
 ===  ========  ===================  ==========  ==========  =============  ========  =====  ==============================

@@ -34,3 +34,42 @@ name = ["scan_in", "scan_out"]
 modes = ["func"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
+
+# IDLE and BUSY both get a zero-wait OKAY, so only htrans[1] is decoded
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "htrans[1] alone tells a transfer (NONSEQ, SEQ) from IDLE and BUSY, which are answered alike"
+
+# clock and reset crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.acknowledge_toggle", "u_bridge.request_toggle", "u_regs.irq_level"]
+reason = "bridge request and acknowledge toggles and the interrupt level, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_rst_hclk.first", "u_rst_hclk.second"]
+reason = "fabric reset, asserted asynchronously and released through its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_clk.first", "u_rst_clk.second"]
+reason = "compute reset, asserted asynchronously and released through its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_rst_clk.second", "u_rst_hclk.second"]
+reason = "each synchronized reset reaches the other domain through a synchronizer of that domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.response_error", "u_bridge.host_read_data"]
+reason = "held in the compute domain until the acknowledge toggle, synchronized to hclk, ends the transfer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.host_address", "u_ahb.host_write", "u_ahb.host_write_data"]
+reason = "held in the fabric domain from the request toggle until its acknowledge; the compute side reads them on the synchronized toggle edge"
