@@ -13,6 +13,7 @@ The specification is in doc/plan.rst, the ports and registers in doc/interface.r
 | target | required | measured | source |
 |---|---|---|---|
 | compute clock at SS, setup | 889 ps, WNS >= 0 | -15.5 ps, TNS -105.6 ps, after global route and setup repair | run 06, commit of this record |
+| compute clock at SS, setup after placement | 889 ps, within 45 ps | +6.5 ps, TNS 0, ideal clocks | run 06 |
 | compute clock at SS, setup after the tree | 889 ps | +0.3 ps, TNS 0, placement parasitics | run 06 |
 | hold at FF | >= 0 | +1.8 ps after the tree; -54.6 ps at global route, on scan inputs of the register file | run 06 |
 | sustained throughput | >= 92 M subcarriers/s | 105.38 | bench workload run |
@@ -28,9 +29,11 @@ The specification is in doc/plan.rst, the ports and registers in doc/interface.r
 | read-port paths, hold | reported at SS and FF | 76.4 ps SS, 30.8 ps FF, global route | run 06 |
 | register file in one region abutting the lanes | placed design | held (66 of 66 floorplan items) | scripts/check_floorplan.tcl, run 06 |
 | global route overflow | 0 | 126 edges after 10 rounds | run 06 |
+| port register clock skew | near the mean arrival | 18 to 65 ps spread within an interface at SS, placement estimate on the global route database | `make measure`, run 06 |
 | scan chains | 7 equal clk chains, 1 hclk chain | 1,433 to 1,434 flops on clk, 97 on hclk, flushed | `make scan-shift`, placed netlist |
 | control outputs after reset | never unknown | known on RTL and placed netlist | `make xcheck` |
-| routing, DRC, LVS, sign-off | SIGNOFF PASS | not reached yet | |
+| detailed routing | no violations | 932 after 10 rounds, still running when recorded | run 06 |
+| DRC, LVS, sign-off | SIGNOFF PASS | not reached yet | |
 
 The block is not signed off. The run records in runs/ say what each run checked. What is still open is listed under Open items and in signoff/pending.
 
@@ -56,7 +59,7 @@ The test command is `bash .ci/run`. It runs the function checks (lock, design, b
 
 ## Open items
 
-- No whole sign-off run has been made: the block has reached detailed routing but not yet fill, GDS and the sign-off command.
+- No whole sign-off run has been made. The detailed router of run 06 was still converging (932 violations after 10 rounds, about five minutes a round) when this was recorded, so fill, GDS, the routed-block repair stage and the sign-off command have not run on a routed block. Sign-off probes on a filled, unrouted copy of a probe floorplan's global route database passed equiv, gatesim, size, structure, crossings, placement, grid and macros (run 06).
 - Hold at global route misses by up to 54.6 ps at FF, on scan inputs between register file flops whose gated clocks come out further apart than the placement estimate of the tree showed. It is to be repaired on the routed database.
 - Global routing leaves 126 edges over capacity after 10 rounds, next to the scaler column. A wider scaler column cut the five-round figure from 262 to 180 in a probe, which the next placement takes up.
 - Hold repair with global route parasitics did not finish its first pass in 20 minutes, so the global route stage repairs setup only.
@@ -64,3 +67,4 @@ The test command is `bash .ci/run`. It runs the function checks (lock, design, b
 - The static IR figures are the flow's own estimate with default activity. Sign-off's figure needs the routed block and the workload's activity.
 - The power grid has M5 and M6 straps every 2.7 um and M7 every 5.4 um, denser than planned, because straps every 10.8 um gave an 18.7% drop estimate in the lane regions. They take about a quarter of the M6 tracks.
 - The hand-off views have been written only from the placed database; the SPEF views need the routed one.
+- The routed-block repair stage (flow/eco.tcl) has not run yet.
