@@ -12,7 +12,7 @@ The specification is in doc/plan.rst, the ports and registers in doc/interface.r
 
 | target | required | measured | source |
 |---|---|---|---|
-| compute clock at SS, setup | 889 ps, WNS >= 0 | -15.5 ps, TNS -105.6 ps, after global route and setup repair | run 06, commit of this record |
+| compute clock at SS, setup | 889 ps, WNS >= 0 | -15.5 ps, TNS -105.6 ps, after global route and setup repair | run 06 |
 | compute clock at SS, setup after placement | 889 ps, within 45 ps | +6.5 ps, TNS 0, ideal clocks | run 06 |
 | compute clock at SS, setup after the tree | 889 ps | +0.3 ps, TNS 0, placement parasitics | run 06 |
 | hold at FF | >= 0 | +1.8 ps after the tree; -54.6 ps at global route, on scan inputs of the register file | run 06 |
