@@ -12,7 +12,7 @@ set block [ord::get_db_block]
 set reports $::env(ULC_BUILD)/reports
 
 # routed parasitics
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+read_spef $::env(ULC_BUILD)/5_route.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -25,7 +25,33 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_timing -setup -repair_tns 100 -max_utilization 75
-repair_timing -hold -hold_margin 5 -max_utilization 75
+repair_timing -hold -hold_margin 10 -max_utilization 75
+
+# hold endpoints left by the repair
+# repair_timing stops with RSZ-0064 on some SRAM data inputs although their setup slack is large.
+# Each such pin with 100 ps of setup slack to spare gets a delay cell of its own, up to three
+# in a row.
+set delay_cell HB4xp67_ASAP7_75t_L
+unset_dont_use [get_lib_cells */$delay_cell]
+for {set round 1} {$round <= 3} {incr round} {
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -scenes fast -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [$path pin]
+    if {[get_property $pin is_port]} continue
+    set setup [find_timing_paths -to $pin -path_delay max -scenes slow -group_path_count 1]
+    if {[llength $setup] && [[lindex $setup 0] slack] < 100e-12} continue
+    lappend pins $pin
+  }
+  puts "eco: round $round, [llength $pins] hold endpoints below zero at FF"
+  if {![llength $pins]} break
+  set index 0
+  foreach pin $pins {
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] -location [list [um $x] [um $y]] \
+      -buffer_name eco_hold_${round}_$index -net_name eco_hold_net_${round}_$index
+    incr index
+  }
+}
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED

@@ -17,3 +17,8 @@ check_placement -verbose
 write_db $::env(ULC_BUILD)/6_final.odb
 write_def $::env(ULC_BUILD)/6_final.def
 write_verilog $::env(ULC_BUILD)/6_final.v
+
+# picture
+save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option [list "Instances/Physical/Fill cell" false] $::env(ULC_BUILD)/6_final_full.png
+exec python3 $flow_dir/picture.py $::env(ULC_BUILD)/6_final_full.png $::env(ULC_BUILD)/6_final.png

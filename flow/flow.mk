@@ -3,7 +3,7 @@ FLOW_HOME ?= /opt/orfs/flow
 ULC_BUILD ?= $(ULC_ROOT)/build/ulc_slice
 ULC_RTL_FILES ?= $(sort $(wildcard $(ULC_ROOT)/rtl/*.sv))
 
-# outline in um (width height), fixed at RTL freeze from the synthesized area of 7,832 um2 of
+# outline in um (width height), fixed at RTL freeze from the synthesized area of 7,854 um2 of
 # cells and 9,831 um2 of macros at 52% utilization and about 1.6:1
 ULC_CORE_SIZE ?= 233.28 146.88
 
@@ -57,6 +57,9 @@ $(ULC_BUILD)/stamps/global_route: ulc-force
 
 $(ULC_BUILD)/stamps/route: ulc-force
 	$(call content_stamp,$@,$(ULC_ROOT)/flow/detail_route.tcl $(ULC_FLOW_TCL))
+
+$(ULC_BUILD)/stamps/extract: ulc-force
+	$(call content_stamp,$@,$(ULC_ROOT)/flow/extract.tcl $(ULC_FLOW_TCL))
 
 $(ULC_BUILD)/stamps/eco: ulc-force
 	$(call content_stamp,$@,$(addprefix $(ULC_ROOT)/flow/,eco.tcl legalize.tcl) $(ULC_FLOW_TCL) $(ULC_SDC))
@@ -133,7 +136,11 @@ $(ULC_BUILD)/5_route.odb: $(ULC_BUILD)/5_grt.odb $(ULC_BUILD)/stamps/route
 # timing repair on the routed block, with extracted parasitics
 eco: $(ULC_BUILD)/5_eco.odb
 
-$(ULC_BUILD)/5_eco.odb: $(ULC_BUILD)/5_route.odb $(ULC_BUILD)/stamps/eco
+$(ULC_BUILD)/5_route.spef: $(ULC_BUILD)/5_route.odb $(ULC_BUILD)/stamps/extract
+	ULC_EXTRACT_SOURCE=5_route $(ULC_OPENROAD) $(ULC_ROOT)/flow/extract.tcl > $(ULC_BUILD)/logs/5_route_extract.log 2>&1 \
+	  || { tail -20 $(ULC_BUILD)/logs/5_route_extract.log; exit 1; }
+
+$(ULC_BUILD)/5_eco.odb: $(ULC_BUILD)/5_route.odb $(ULC_BUILD)/5_route.spef $(ULC_BUILD)/stamps/eco
 	$(ULC_OPENROAD) $(ULC_ROOT)/flow/eco.tcl > $(ULC_BUILD)/logs/5_eco.log 2>&1 \
 	  || { tail -20 $(ULC_BUILD)/logs/5_eco.log; exit 1; }
 

@@ -37,6 +37,10 @@ The specification is in doc/plan.rst, the ports and registers in doc/interface.r
 
 The block is not signed off. The run records in runs/ say what each run checked. What is still open is listed under Open items and in signoff/pending.
 
+## RTL freeze
+
+The RTL is frozen at commit cc19165. Its synthesized netlist has 7,854 um2 of standard cells and the nine SRAMs take 9,831 um2, so at 52% utilization and about 1.6:1 the core is 233.28 x 146.88 um (51.6%, 1.59:1). The outline is fixed in flow/flow.mk, and later netlists do not move it.
+
 ## Building
 
 The project needs the installed `signoff` command, OpenROAD-flow-scripts in `$FLOW_HOME` (synthesis only), OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog and KLayout, with the ASAP7 platform of the flow. `build/` holds every result and is not committed.
