@@ -252,7 +252,8 @@ foreach inst [$block getInsts] {
 
 # chain pins
 # Bit i of psum_in and psum_out share one x, so that slices stacked north to south connect by
-# straight wires. The pins spread over the lanes' x range on M5 tracks.
+# straight wires. The pins spread over the lanes' x range on M5 tracks. They are one track wide,
+# since the deck forbids M5 shapes whose width is an even multiple of 24 nm (M5.W.3).
 set chain_x0 $core_x1
 set chain_x1 $core_x0
 dict for {side boxes} $lane_boxes {
@@ -278,8 +279,8 @@ set first [expr {($chain_x0 + $chain_x1 - $pitch * ([llength $chain_bits] - 1)) 
 set first [expr {round(($first - $track_offset) / $track_pitch) * $track_pitch + $track_offset}]
 set die_y1 [expr {$core_y1 + $margin}]
 foreach bit $chain_bits {
-  place_pin -pin_name psum_in_$bit -layer M5 -location [list $first 0] -pin_size {0.048 0.384} -force_to_die_boundary
-  place_pin -pin_name psum_out_$bit -layer M5 -location [list $first $die_y1] -pin_size {0.048 0.384} -force_to_die_boundary
+  place_pin -pin_name psum_in_$bit -layer M5 -location [list $first 0] -pin_size {0.024 0.384} -force_to_die_boundary
+  place_pin -pin_name psum_out_$bit -layer M5 -location [list $first $die_y1] -pin_size {0.024 0.384} -force_to_die_boundary
   set first [expr {$first + $pitch}]
 }
 
