@@ -8,14 +8,16 @@ Convergence
 
 Violations after each round, from the router's log::
 
-   0th  36178    6th   2277    12th   571    18th   295
-   1st  14117    7th   2008    13th   511    19th   257
-   2nd  12018    8th   1648    14th   494    20th   181
-   3rd   4597    9th   1301    15th   436    21st   149
-   4th   3253    10th   932    16th   392    22nd   122
-   5th   2644    11th   637    17th   541
+   0th  36178    8th   1648    16th   392    24th   100    32nd    23
+   1st  14117    9th   1301    17th   541    25th   100    33rd    23
+   2nd  12018    10th   932    18th   295    26th    80    34th    22
+   3rd   4597    11th   637    19th   257    27th    78    35th    22
+   4th   3253    12th   571    20th   181    28th    78    36th    16
+   5th   2644    13th   511    21st   149    29th    32    37th    16
+   6th   2277    14th   494    22nd   122    30th    26
+   7th   2008    15th   436    23rd   118    31st    23
 
-The rounds took 7 to 17 minutes each. From the fourth round on, most of each round ran on one or two threads, on the few tiles that still held markers.
+The rounds took 7 to 20 minutes each up to the 24th and a few minutes each after it, about five hours in all. From the fourth round on, most of each round ran on one or two threads, on the few tiles that still held markers.
 
 Almost every marker left after the 8th and the 16th rounds lies in the north band, above the macros (from the router's reports of those rounds)::
 
@@ -62,4 +64,4 @@ These results are from an unrouted copy and stand for no sign-off figure.
 Not checked in this run
 -----------------------
 
-The routed-block repair stage and the whole sign-off run were not reached while this record was written.
+The router was still clearing its last 16 markers after 38 rounds when this record was written, and it writes no database before it ends. The routed-block repair stage, fill, stream-out, the SPEF views and the whole sign-off run were therefore not reached in this run.
