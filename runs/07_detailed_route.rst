@@ -17,7 +17,9 @@ Violations after each round, from the router's log::
    6th   2277    14th   494    22nd   122    30th    26
    7th   2008    15th   436    23rd   118    31st    23
 
-The rounds took 7 to 20 minutes each up to the 24th and a few minutes each after it, about five hours in all. From the fourth round on, most of each round ran on one or two threads, on the few tiles that still held markers.
+From the 38th to the 46th round the count went 14, 14, 14, 14, 11, 11, 11, 10 and 10.
+
+The rounds took 7 to 20 minutes each up to the 24th and a few minutes each after it, about five and a half hours in all. From the fourth round on, most of each round ran on one or two threads, on the few tiles that still held markers.
 
 Almost every marker left after the 8th and the 16th rounds lies in the north band, above the macros (from the router's reports of those rounds)::
 
@@ -64,4 +66,4 @@ These results are from an unrouted copy and stand for no sign-off figure.
 Not checked in this run
 -----------------------
 
-The router was still clearing its last 16 markers after 38 rounds when this record was written, and it writes no database before it ends. The routed-block repair stage, fill, stream-out, the SPEF views and the whole sign-off run were therefore not reached in this run.
+The router was still clearing its last 10 markers after 47 rounds when this record was written, and it writes no database before it ends. The routed-block repair stage, fill, stream-out, the SPEF views and the whole sign-off run were therefore not reached in this run.

@@ -12,5 +12,5 @@ run  commit    stage reached        WNS (SS)    TNS         hold (FF)      overf
 04   a643982   detailed placement   +1.4 ps     0.0 ps      -10.0 ps       none      none   56,486 cells, core 34,264 um2
 05   90605bd   clock tree           +0.7 ps     0.0 ps      +6.3 ps        none      none   clock gate clones, flow mode
 06   95225cb   global route         -15.5 ps    -105.6 ps   -54.6 ps       126       none   64,113 cells, core 34,264 um2
-07   this      detailed route       as run 06   as run 06   as run 06      126       16     router markers after 38 rounds
+07   this      detailed route       as run 06   as run 06   as run 06      126       10     router markers after 47 rounds
 ===  ========  ===================  ==========  ==========  =============  ========  =====  ==============================

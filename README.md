@@ -32,7 +32,7 @@ The specification is in doc/plan.rst, the ports and registers in doc/interface.r
 | port register clock skew | near the mean arrival | 18 to 65 ps spread within an interface at SS, placement estimate on the global route database | `make measure`, run 06 |
 | scan chains | 7 equal clk chains, 1 hclk chain | 1,433 to 1,434 flops on clk, 97 on hclk, flushed | `make scan-shift`, placed netlist |
 | control outputs after reset | never unknown | known on RTL and placed netlist | `make xcheck` |
-| detailed routing | no violations | 16 after 38 rounds, still running when recorded | run 07 |
+| detailed routing | no violations | 10 after 47 rounds, still running when recorded | run 07 |
 | DRC, LVS, sign-off | SIGNOFF PASS | not reached yet | |
 
 The block is not signed off. The run records in runs/ say what each run checked. What is still open is listed under Open items and in signoff/pending.
@@ -63,7 +63,7 @@ The test command is `bash .ci/run`. It runs the function checks (lock, design, b
 
 ## Open items
 
-- No whole sign-off run has been made. The detailed router, run again from the global route database of run 06 (run 07), was still clearing its last markers when this was recorded (16 after 38 rounds, about five hours), so fill, GDS, the routed-block repair stage and the sign-off command have not run on a routed block. Sign-off probes on a filled, unrouted copy passed rtl, equiv, structure, crossings, placement, grid and macros (run 07) and gatesim and size (run 06).
+- No whole sign-off run has been made. The detailed router, run again from the global route database of run 06 (run 07), was still clearing its last markers when this was recorded (10 after 47 rounds, about five and a half hours), so fill, GDS, the routed-block repair stage and the sign-off command have not run on a routed block. Sign-off probes on a filled, unrouted copy passed rtl, equiv, structure, crossings, placement, grid and macros (run 07) and gatesim and size (run 06).
 - The router's last markers all lie in the north band, at the two ends of the north lane region where it widens over the MAP and WB0 columns. That band holds two of the three lanes, the chain and the psum_out flops in 23 um between the macro tops and the port band. The next floorplan must give it more room or take load out of it. Until then a bounded round count (`-droute_end_iter`) would give a routed database with a few markers for fill, GDS and the whole run. Moving the macro band 16 rows south broke up the register file placement in a probe (run 07).
 - The database that run 07 routes was placed before the chain pins were drawn one track wide, so a GDS from it would still break M5.W.3 at the 396 chain pins. Every later floorplan draws them 24 nm wide.
 - Hold at global route misses by up to 54.6 ps at FF, on scan inputs between register file flops whose gated clocks come out further apart than the placement estimate of the tree showed. It is to be repaired on the routed database.
