@@ -78,6 +78,6 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental -allow_congestion
 detailed_route -output_drc $reports/5_eco_drc.rpt \
-  -droute_end_iter 64 -or_seed 42 -verbose 1
+  -droute_end_iter $::env(ULC_DRT_ITERS) -or_seed 42 -verbose 1
 global_connect
 write_db $::env(ULC_BUILD)/5_eco.odb

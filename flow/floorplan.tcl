@@ -174,7 +174,8 @@ foreach column $columns {
 # The read muxes need more wiring than the cells' area suggests: at 60% the register file region
 # overflowed global routing by 3,900 tracks, so it is sized at 50%.
 set rf_density 0.50
-set lane_density 0.58
+# The lanes at 52% stay under the placer's target density once their cells are padded.
+set lane_density 0.52
 set port_band 8.1
 lassign [dict get $gaps lanes] lanes_x0 lanes_x1
 set column_x0 [expr {ceil(($lanes_x0 + $halo) / $site_width) * $site_width}]

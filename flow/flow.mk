@@ -13,6 +13,14 @@ export ULC_MIN_LAYER := M2
 export ULC_MAX_LAYER := M7
 export ULC_BUILD
 export ULC_CORE_SIZE
+
+# cell padding in sites on each side: in global placement, and in every legalization from
+# placement on. Without it the placer packed the ends of the north lane region to 95-100%, and
+# the routers' overflow and last markers stayed there (run 07).
+export ULC_GPL_PAD ?= 2
+export ULC_DPL_PAD ?= 1
+# the detailed router's last round
+export ULC_DRT_ITERS ?= 30
 export ULC_NETLIST = $(ULC_BUILD)/synth/1_synth.v
 export ULC_SDC = $(ULC_ROOT)/constraints/func.sdc
 export QT_QPA_PLATFORM = offscreen
@@ -47,22 +55,22 @@ $(ULC_BUILD)/stamps/pdn: ulc-force
 	$(call content_stamp,$@,$(ULC_ROOT)/flow/pdn.tcl $(ULC_FLOW_TCL))
 
 $(ULC_BUILD)/stamps/place: ulc-force
-	$(call content_stamp,$@,$(addprefix $(ULC_ROOT)/flow/,place.tcl legalize.tcl scan_stitch.tcl picture.py) $(ULC_FLOW_TCL) $(ULC_SDC))
+	$(call content_stamp,$@,$(addprefix $(ULC_ROOT)/flow/,place.tcl legalize.tcl scan_stitch.tcl picture.py) $(ULC_FLOW_TCL) $(ULC_SDC),$(ULC_GPL_PAD) $(ULC_DPL_PAD))
 
 $(ULC_BUILD)/stamps/cts: ulc-force
-	$(call content_stamp,$@,$(addprefix $(ULC_ROOT)/flow/,cts.tcl legalize.tcl) $(ULC_FLOW_TCL) $(ULC_SDC))
+	$(call content_stamp,$@,$(addprefix $(ULC_ROOT)/flow/,cts.tcl legalize.tcl) $(ULC_FLOW_TCL) $(ULC_SDC),$(ULC_DPL_PAD))
 
 $(ULC_BUILD)/stamps/global_route: ulc-force
-	$(call content_stamp,$@,$(addprefix $(ULC_ROOT)/flow/,global_route.tcl legalize.tcl) $(ULC_FLOW_TCL) $(ULC_SDC))
+	$(call content_stamp,$@,$(addprefix $(ULC_ROOT)/flow/,global_route.tcl legalize.tcl) $(ULC_FLOW_TCL) $(ULC_SDC),$(ULC_DPL_PAD))
 
 $(ULC_BUILD)/stamps/route: ulc-force
-	$(call content_stamp,$@,$(ULC_ROOT)/flow/detail_route.tcl $(ULC_FLOW_TCL))
+	$(call content_stamp,$@,$(ULC_ROOT)/flow/detail_route.tcl $(ULC_FLOW_TCL),$(ULC_DRT_ITERS))
 
 $(ULC_BUILD)/stamps/extract: ulc-force
 	$(call content_stamp,$@,$(ULC_ROOT)/flow/extract.tcl $(ULC_FLOW_TCL))
 
 $(ULC_BUILD)/stamps/eco: ulc-force
-	$(call content_stamp,$@,$(addprefix $(ULC_ROOT)/flow/,eco.tcl legalize.tcl) $(ULC_FLOW_TCL) $(ULC_SDC))
+	$(call content_stamp,$@,$(addprefix $(ULC_ROOT)/flow/,eco.tcl legalize.tcl) $(ULC_FLOW_TCL) $(ULC_SDC),$(ULC_DPL_PAD) $(ULC_DRT_ITERS))
 
 $(ULC_BUILD)/stamps/final: ulc-force
 	$(call content_stamp,$@,$(ULC_ROOT)/flow/final.tcl $(ULC_FLOW_TCL) $(ULC_SDC),$(ULC_FINAL_SOURCE))

@@ -10,9 +10,12 @@ read_sdc $::env(ULC_SDC)
 set block [ord::get_db_block]
 
 # global placement
-# The target density lies a little above the cells' share of the free area, so that the placer
-# spreads the register file and lane regions evenly instead of packing their middle.
-global_placement -timing_driven -routability_driven -density 0.55
+# Cells are padded by ULC_GPL_PAD sites on each side. The target density lies above every fenced
+# region's padded density (register file about 0.61, lanes about 0.70 at two sites), or the placer
+# never reaches its overflow target: at 0.55 it stopped at an overflow of 0.19 and either packed
+# the ends of the north lane region to 95-100% (no padding) or left empty diamonds in the regions.
+global_placement -timing_driven -routability_driven -density 0.75 \
+  -pad_left $::env(ULC_GPL_PAD) -pad_right $::env(ULC_GPL_PAD)
 
 # scan chains
 source $flow_dir/scan_stitch.tcl

@@ -12,3 +12,8 @@ set_routing_layers -signal $::env(ULC_MIN_LAYER)-$::env(ULC_MAX_LAYER) -clock M4
 # cells kept from repair
 # DFFHQx4 has no scan twin, and the rest follows the platform's list.
 set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */ICG* */SDFL* */DFFL* */DFFHQx4*}]
+
+# legalization keeps ULC_DPL_PAD free sites beside every cell, for pin access on M1 and M2
+if {[info exists ::env(ULC_DPL_PAD)]} {
+  set_placement_padding -global -left $::env(ULC_DPL_PAD) -right $::env(ULC_DPL_PAD)
+}
