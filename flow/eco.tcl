@@ -71,6 +71,18 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# nets named in the router's last markers are routed again as well
+set markers [open $reports/5_route_drc.rpt]
+foreach line [split [read $markers] "\n"] {
+  if {![regexp {^\s*srcs:} $line]} continue
+  foreach token [regexp -all -inline {net:\S+} $line] {
+    set name [string map {\\ ""} [string range $token 4 end]]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "marker net $name is not in the design" }
+    if {[$net getSigType] in {SIGNAL CLOCK}} { dict set touched $name $net }
+  }
+}
+close $markers
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
