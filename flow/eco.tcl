@@ -12,6 +12,11 @@ set block [ord::get_db_block]
 set reports $::env(ULC_BUILD)/reports
 
 # routed parasitics
+# Nets that the repair changes are timed on placement estimates. On global routes, which the
+# routed database does not hold, repair_timing stopped with RSZ-0074, with the guides read back
+# and after a new global route alike. The SPEF then overrides the estimate on every net.
+global_route -start_incremental
+estimate_parasitics -placement
 read_spef $::env(ULC_BUILD)/5_route.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -23,7 +28,6 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-global_route -start_incremental
 repair_timing -setup -repair_tns 100 -max_utilization 75
 repair_timing -hold -hold_margin 10 -max_utilization 75
 
