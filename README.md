@@ -2,9 +2,9 @@
 
 `ulc_slice` is the saturation-aware uplink combiner slice of a 32T32R massive-MIMO radio unit ASIC. It combines eight antennas of 12-bit I/Q samples into four uplink layers per subcarrier over a 100 MHz carrier, scales each antenna's weights by a reliability score derived per resource block from clipping and power, and adds its result to the partial sum of the slice upstream. Four slices are chained on the chip. The block is hardened flat in ASAP7 at 1.125 GHz (889 ps) with nine SRAM macros and about 52,000 logic cells (64,000 cells with scan, clock tree and repair).
 
-![placed ulc_slice](doc/images/ulc_slice_placed.png)
+![routed ulc_slice](doc/images/ulc_slice_routed_run08.png)
 
-The placed block of run 04 (runs/04_placement_lane_wait.rst): the nine SRAM columns in one band, the register file region in the middle with the lane regions north and south of it.
+The routed and filled block of run 08 (runs/08_routed_block.rst): the nine SRAM columns in one band, the register file region in the middle with the lane regions north and south of it.
 
 The specification is in doc/plan.rst, the ports and registers in doc/interface.rst, and the review of the plan in doc/design_review.rst.
 
@@ -12,10 +12,10 @@ The specification is in doc/plan.rst, the ports and registers in doc/interface.r
 
 | target | required | measured | source |
 |---|---|---|---|
-| compute clock at SS, setup | 889 ps, WNS >= 0 | -15.5 ps, TNS -105.6 ps, after global route and setup repair | run 06 |
+| compute clock at SS, setup | 889 ps, WNS >= 0 | -109.0 ps, 61 endpoints, 1.589 ns in all, sign-off on the routed block before repair; -28.0 ps after global route and setup repair | run 08 |
 | compute clock at SS, setup after placement | 889 ps, within 45 ps | +6.5 ps, TNS 0, ideal clocks | run 06 |
 | compute clock at SS, setup after the tree | 889 ps | +0.3 ps, TNS 0, placement parasitics | run 06 |
-| hold at FF | >= 0 | +1.8 ps after the tree; -54.6 ps at global route, on scan inputs of the register file | run 06 |
+| hold at FF | >= 0 | -32.0 ps, 329 endpoints, sign-off on the routed block before repair | run 08 |
 | sustained throughput | >= 92 M subcarriers/s | 105.38 | bench workload run |
 | detector-to-weight loop | <= 20 cycles | 17 cycles, fixed | sequencer assertion in every bench run |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | `make function` |
@@ -23,17 +23,17 @@ The specification is in doc/plan.rst, the ports and registers in doc/interface.r
 | lane count | 3 to 5, nearest 50,000 logic cells | 3 (52,028 logic cells) | run 01 |
 | utilization at RTL freeze | 52% | 51.6% (7,854 um2 of cells and 9,831 um2 of macros in 34,264 um2) | run 06 floorplan |
 | outline | about 1.6:1 | 233.28 x 146.88 um, 1.59:1, fixed at RTL freeze | run 06 |
-| SLVT share | <= 28% of cells | 12.2% | run 06, global route |
-| static IR drop per rail | <= 3% | 2.8% VDD, 2.8% VSS, the flow's estimate at global route | run 06 |
-| read-port paths, setup | reported at SS and FF | 221.9 ps SS, 488.1 ps FF, global route | run 06 |
-| read-port paths, hold | reported at SS and FF | 76.4 ps SS, 30.8 ps FF, global route | run 06 |
-| register file in one region abutting the lanes | placed design | held (66 of 66 floorplan items) | scripts/check_floorplan.tcl, run 06 |
-| global route overflow | 0 | 126 edges after 10 rounds | run 06 |
-| port register clock skew | near the mean arrival | 18 to 65 ps spread within an interface at SS, placement estimate on the global route database | `make measure`, run 06 |
-| scan chains | 7 equal clk chains, 1 hclk chain | 1,433 to 1,434 flops on clk, 97 on hclk, flushed | `make scan-shift`, placed netlist |
-| control outputs after reset | never unknown | known on RTL and placed netlist | `make xcheck` |
-| detailed routing | no violations | 10 after 47 rounds, still running when recorded | run 07 |
-| DRC, LVS, sign-off | SIGNOFF PASS | not reached yet | |
+| SLVT share | <= 28% of cells | 12.4% (7,866 of 63,672 cells) | `make measure`, run 08 final database |
+| static IR drop per rail | <= 3% | 4.51% VDD, 4.52% VSS, sign-off on the filled block | run 08 |
+| read-port paths, setup | reported at SS and FF | 308.5 ps SS, 551.0 ps FF, final database with its SPEF | `make measure`, run 08 |
+| read-port paths, hold | reported at SS and FF | 60.4 ps SS, 16.7 ps FF, final database with its SPEF | `make measure`, run 08 |
+| register file in one region abutting the lanes | placed design | held (66 of 66 floorplan items) | scripts/check_floorplan.tcl, run 08 placement |
+| global route overflow | 0 | 31 edges after 10 rounds | run 08 |
+| port register clock skew | near the mean arrival | 43.8 to 69.7 ps spread within an interface at SS, final database with its SPEF; sign-off's port skew fails (70.6 ps against 44.45 ps) | `make measure`, run 08 |
+| scan chains | 7 equal clk chains, 1 hclk chain | 1,433 to 1,434 flops on clk, 97 on hclk, flushed | `make scan-shift`, run 08 final netlist |
+| control outputs after reset | never unknown | known on RTL and the run 08 final netlist | `make xcheck` |
+| detailed routing | no violations | 2 M4 spacing markers at sample buffer pins after 30 rounds (1 h 13 min) | run 08 |
+| DRC, LVS, sign-off | SIGNOFF PASS | SIGNOFF FAIL: routing, ir, slack, clocks and electrical fail, 23 checks pass (lvs, drc on its sampled windows, equiv, gatesim, power and the rest); every miss is in signoff/pending | run 08 |
 
 The block is not signed off. The run records in runs/ say what each run checked. What is still open is listed under Open items and in signoff/pending.
 
@@ -63,14 +63,12 @@ The test command is `bash .ci/run`. It runs the function checks (lock, design, b
 
 ## Open items
 
-- No whole sign-off run has been made. The detailed router, run again from the global route database of run 06 (run 07), was still clearing its last markers when this was recorded (10 after 47 rounds, about five and a half hours), so fill, GDS, the routed-block repair stage and the sign-off command have not run on a routed block. Sign-off probes on a filled, unrouted copy passed rtl, equiv, structure, crossings, placement, grid and macros (run 07) and gatesim and size (run 06).
-- The router's last markers all lie in the north band, at the two ends of the north lane region where it widens over the MAP and WB0 columns. That band holds two of the three lanes, the chain and the psum_out flops in 23 um between the macro tops and the port band. The next floorplan must give it more room or take load out of it. Until then a bounded round count (`-droute_end_iter`) would give a routed database with a few markers for fill, GDS and the whole run. Moving the macro band 16 rows south broke up the register file placement in a probe (run 07).
-- The database that run 07 routes was placed before the chain pins were drawn one track wide, so a GDS from it would still break M5.W.3 at the 396 chain pins. Every later floorplan draws them 24 nm wide.
-- Hold at global route misses by up to 54.6 ps at FF, on scan inputs between register file flops whose gated clocks come out further apart than the placement estimate of the tree showed. It is to be repaired on the routed database.
-- Global routing leaves 126 edges over capacity after 10 rounds, at the same places as the router's last markers.
-- Hold repair with global route parasitics did not finish its first pass in 20 minutes, so the global route stage repairs setup only.
+- Sign-off of run 08 (runs/08_routed_block.rst) fails routing, ir, slack, clocks and electrical; each has a row in signoff/pending. Setup misses by 109.0 ps at SS (61 endpoints), hold by up to 32.0 ps at FF (329 endpoints), 423 pins break the 0.32 ns slew limit, port skew reaches 70.6 ps at SS against 44.45 ps, clock slew 111.2 ps at TT against 60 ps, and the static drop is 4.5% on each rail against 3%.
+- The repair stage on the routed block (flow/eco.tcl) stops with RSZ-0074, a changed net without a global route, in all four versions tried in run 08. `make signoff` from a clean checkout therefore stops at the repair stage; run 08 filled and streamed out the routed database with `ULC_FINAL_SOURCE=5_route`. The repair must time changed nets without the global router, for example by inserting and sizing by script on the SPEF, or by global routing from the routed database's own guides in a form that repair_timing accepts.
+- The stage report (flow/report.tcl) times routed databases with in-session extraction, which read +109.6 ps where sign-off and the SPEF read back read -109.0 ps; it is to read the SPEF instead.
+- The detailed router leaves two M4 spacing markers at the pins of g_sbuf[1] and g_sbuf[3] (lane_samples[0] and [96]). The repair stage reroutes the nets of the router's markers once it runs.
+- The static drop of 4.5% has not been analysed; its worst points lie in the west sample buffer column.
+- drc ran on 77 of the die's 384 windows, its own sample; the rest of the die has not been checked by the deck.
+- Hold repair with global route parasitics did not finish its first pass in 20 minutes (run 06), so the global route stage repairs setup only.
 - Two mutants survive: one moves an ERROR response one hclk earlier when `rst_n` comes in the first two cycles of the first compute access after `hresetn` (the interface allows both outcomes, so no run can tell them apart), and one removes the reset of the input ring address, which the prover did not settle and which no run has shown to change an output.
-- The static IR figures are the flow's own estimate with default activity. Sign-off's figure needs the routed block and the workload's activity.
 - The power grid has M5 and M6 straps every 2.7 um and M7 every 5.4 um, denser than planned, because straps every 10.8 um gave an 18.7% drop estimate in the lane regions. They take about a quarter of the M6 tracks.
-- The hand-off views have been written only from the placed database; the SPEF views need the routed one.
-- The routed-block repair stage (flow/eco.tcl) has not run yet.
