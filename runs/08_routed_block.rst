@@ -97,12 +97,17 @@ The misses, from the run's log::
    fail rules/Metal_Spacing/M4: 2 ... inst:g_sbuf[1].u_sbuf/u_ram and lane_samples[0] at 10.542 75.528 um,
         inst:g_sbuf[3].u_sbuf/u_ram and lane_samples[96] at 51.970 75.528 um
 
-Hold also misses at TT (83 endpoints, -26.6 ps) and SS (12, -20.8 ps), and the shift mode repeats the functional misses. Every miss now has a row in signoff/pending, with the repair stage's failure as a row of the project's own. The figures went to runs/signoff.csv (setup slack -0.109 ns, hold slack -0.032 ns, 82.6 mW, cell area 9,413.5 um2, wire length 702,438 um).
+Hold also misses at TT (83 endpoints, -26.6 ps) and SS (12, -20.8 ps), and the shift mode repeats the functional misses. Every miss now has a row in signoff/pending, with the repair stage's failure as a row of the project's own. A second whole run with those rows (``--out build/signoff/run08_pending``, same databases) ended::
+
+   SIGNOFF OPEN ulc_slice (not signed off): 24 passed; open: routing, ir, slack, clocks, electrical;
+   not applicable: frozen, antenna, rebuilt, levels, faults
+
+(record, not applicable in the first run, passed 16 of 16 items in the second, against the figures that the first wrote to runs/signoff.csv.) The figures went to runs/signoff.csv (setup slack -0.109 ns, hold slack -0.032 ns, 82.6 mW, cell area 9,413.5 um2, wire length 702,438 um).
 
 Own checks on the final netlist
 -------------------------------
 
-- ``make scan-shift xcheck ULC_CHECK_NETLIST=build/own/6_final.v``: all eight chains flushed (1,433 to 1,434 flops on clk, 97 on hclk, 0 mismatches), and no control output unknown in 600 cycles after both resets, on the RTL and on the netlist. The rejecting cases of both scripts were not run on this netlist.
+- ``make scan-shift xcheck ULC_CHECK_NETLIST=build/own/6_final.v``: all eight chains flushed (1,433 to 1,434 flops on clk, 97 on hclk, 0 mismatches), and no control output unknown in 600 cycles after both resets, on the RTL and on the netlist. ``make scan-shift-cases xcheck-cases`` on the same netlist: scan_shift.sh rejected the scan_cross and scan_cut cases and xcheck.sh the unreset case, as they must.
 - ``make views measure ULC_FINAL_SOURCE=5_route``: LEF, netlist, SPEF and timing views of the final database, and 25 measured items with no miss: utilization 56.7% (9,613 um2 of cells with the tree and repair), SLVT 12.4% of cells, chain pin order 198 bits at the same x, read ports 308.5 ps setup and 60.4 ps hold at SS, 551.0 ps and 16.7 ps at FF, and port register insertion 109.8 to 347.8 ps at SS with 43.8 to 69.7 ps of skew within an interface.
 
 Not done in this run

@@ -33,7 +33,7 @@ The specification is in doc/plan.rst, the ports and registers in doc/interface.r
 | scan chains | 7 equal clk chains, 1 hclk chain | 1,433 to 1,434 flops on clk, 97 on hclk, flushed | `make scan-shift`, run 08 final netlist |
 | control outputs after reset | never unknown | known on RTL and the run 08 final netlist | `make xcheck` |
 | detailed routing | no violations | 2 M4 spacing markers at sample buffer pins after 30 rounds (1 h 13 min) | run 08 |
-| DRC, LVS, sign-off | SIGNOFF PASS | SIGNOFF FAIL: routing, ir, slack, clocks and electrical fail, 23 checks pass (lvs, drc on its sampled windows, equiv, gatesim, power and the rest); every miss is in signoff/pending | run 08 |
+| DRC, LVS, sign-off | SIGNOFF PASS | SIGNOFF FAIL: routing, ir, slack, clocks and electrical fail, 23 checks pass (lvs, drc on its sampled windows, equiv, gatesim, power and the rest); every miss is in signoff/pending, and the run with those rows ends SIGNOFF OPEN | run 08 |
 
 The block is not signed off. The run records in runs/ say what each run checked. What is still open is listed under Open items and in signoff/pending.
 
