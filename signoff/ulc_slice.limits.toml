@@ -72,3 +72,9 @@ output_pct = [0.0, 40.0]
 [[goal]]
 figure = "bench_subcarrier_msps"
 min = 92.0
+
+# outline fixed at RTL freeze: core 233.28 x 146.88 um (52% utilization, 1.59:1) in a 2.16 um margin
+[[goal]]
+figure = "die_area_um2"
+min = 35900.0
+max = 35950.0
