@@ -2112,6 +2112,8 @@ module ulc_tb;
   // resets alone, together and overlapping, in traffic
   task automatic test_reset();
     int rb_count;
+    int gid;
+    int beats_before;
     realtime release_time;
     realtime fabric_done;
     bit [31:0] value;
@@ -2242,6 +2244,31 @@ module ulc_tb;
       wait_cycles(random_range(400, 700));
     end
     drain(40000);
+    check_traffic_errors(1'b1);
+
+    // rst_n inside an RB with the input ring far from word 0, then two whole symbols
+    // the first reset restarts the ring, so the second one comes near word 210
+    pulse_compute_reset(40.0);
+    release_time = $realtime;
+    recover_compute(release_time, 1'b0, 1'b1, rb_count, 32, 1'b0);
+    set_run(1'b1);
+    for (int s = 0; s < 5; s++)
+      gid = queue_symbol(s % 2 == 0, rb_count, 0, 0.0, STYLE_VARIED, FRAMING_NONE, 0, 0);
+    wait_label(label_of(gid, 0, 23), 5000);
+    reset_at(cycle + random_range(4, 12));
+    pulse_compute_reset(40.0);
+    release_time = $realtime;
+    recover_compute(release_time, 1'b1, 1'b1, rb_count, 32, 1'b0);
+    wait_source_empty(2000);
+    set_run(1'b1);
+    beats_before = head_beats;
+    for (int s = 0; s < 2; s++)
+      gid = queue_symbol(s == 0, rb_count, 0, 0.0, STYLE_VARIED, FRAMING_NONE, 0, 0);
+    drain(10000);
+    if (!started_gid.exists(gid - 1) || !started_gid.exists(gid))
+      fail("slice did not start the symbols after a reset inside an RB");
+    if (head_beats - beats_before != 2 * rb_count * 12)
+      fail($sformatf("%0d head beats after a reset inside an RB, expected %0d", head_beats - beats_before, 2 * rb_count * 12));
     check_traffic_errors(1'b1);
   endtask
 

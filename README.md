@@ -70,5 +70,5 @@ The test command is `bash .ci/run`. It runs the function checks (lock, design, b
 - The static drop of 4.5% has not been analysed; its worst points lie in the west sample buffer column.
 - drc ran on 77 of the die's 384 windows, its own sample; the rest of the die has not been checked by the deck.
 - Hold repair with global route parasitics did not finish its first pass in 20 minutes (run 06), so the global route stage repairs setup only.
-- Two mutants survive: one moves an ERROR response one hclk earlier when `rst_n` comes in the first two cycles of the first compute access after `hresetn` (the interface allows both outcomes, so no run can tell them apart), and one removes the reset of the input ring address, which the prover did not settle and which no run has shown to change an output.
+- Two mutants survive. One moves an ERROR response one hclk earlier when `rst_n` comes in the first two cycles of the first compute access after `hresetn`. The interface allows both outcomes, so no run can tell them apart. The other removes the reset of the input ring address and is equivalent. After `rst_n` every beat is discarded until a slot start with CTRL.RUN set, so every sample buffer word that the lanes read after a reset was written after it. The address is used only as the sample buffers' write address and, through the RB tag, as the base of the lanes' read addresses, so another start value moves every write and every read by the same amount modulo 256, while the register file halves, the throttle and the sequencer's queue are reset and count RBs. This rests on the discard rule of the interface's Sample stream section. The reset test checks it with a reset inside an RB with the ring near word 210, followed by two whole symbols against the model, and the port traces of the mutant and the RTL were identical in every bench run. A four-state simulation would show the unreset address as unknown, which the mutant check, being two-state, does not see.
 - The power grid has M5 and M6 straps every 2.7 um and M7 every 5.4 um, denser than planned, because straps every 10.8 um gave an 18.7% drop estimate in the lane regions. They take about a quarter of the M6 tracks.
