@@ -1,14 +1,14 @@
 # hand-off views
 # ULC_VIEW_ROUTED = 0 takes an unrouted database. Its Liberty views then rest on estimated
-# parasitics, and no SPEF is written.
+# parasitics, and no SPEF or layout is written.
 ULC_VIEW_DATABASE ?= $(ULC_BUILD)/6_final.odb
 ULC_VIEWS ?= $(ULC_BUILD)/views
 ULC_VIEW_ROUTED ?= 1
 
-ULC_VIEW_SCRIPTS = $(addprefix $(ULC_ROOT)/flow/,views.tcl clock_tree.tcl settings.tcl)
-ULC_VIEW_FILES = $(addprefix $(ULC_VIEWS)/ulc_slice,.lef .v _slow.lib _fast.lib _func.sdc _shift.sdc)
+ULC_VIEW_SCRIPTS = $(addprefix $(ULC_ROOT)/flow/,views.tcl clock_tree.tcl settings.tcl units.tcl)
+ULC_VIEW_FILES = $(addprefix $(ULC_VIEWS)/ulc_slice,.lef _chain_pins.csv .v _slow.lib _fast.lib _func.sdc _shift.sdc)
 ifeq ($(ULC_VIEW_ROUTED),1)
-ULC_VIEW_FILES += $(ULC_VIEWS)/ulc_slice_slow.spef $(ULC_VIEWS)/ulc_slice_fast.spef
+ULC_VIEW_FILES += $(addprefix $(ULC_VIEWS)/ulc_slice,.gds _slow.spef _fast.spef)
 ULC_VIEW_PARASITICS = $(ULC_VIEWS)/ulc_slice_%.spef
 endif
 
@@ -20,12 +20,20 @@ define view_session
 	  || { tail -20 $(ULC_VIEWS)/logs/$(2).log; exit 1; }
 endef
 
-.PHONY: views measure measure-cases
+.PHONY: views measure measure-cases check-abstract check-abstract-cases
 
 views: $(ULC_VIEW_FILES)
 
+# The layout is the stream-out of the final database, which sign-off's DRC and LVS read.
+$(ULC_VIEWS)/ulc_slice.gds: $(ULC_BUILD)/6_final.gds
+	@mkdir -p $(ULC_VIEWS)
+	cp $< $@
+
 $(ULC_VIEWS)/ulc_slice.lef: $(ULC_VIEW_DATABASE) $(ULC_VIEW_SCRIPTS)
 	$(call view_session,ULC_VIEW=lef,lef)
+
+$(ULC_VIEWS)/ulc_slice_chain_pins.csv: $(ULC_VIEW_DATABASE) $(ULC_VIEW_SCRIPTS)
+	$(call view_session,ULC_VIEW=pins,pins)
 
 $(ULC_VIEWS)/ulc_slice.v: $(ULC_VIEW_DATABASE) $(ULC_VIEW_SCRIPTS)
 	$(call view_session,ULC_VIEW=netlist,netlist)
@@ -38,6 +46,61 @@ $(ULC_VIEWS)/ulc_slice_%.lib: $(ULC_VIEW_DATABASE) $(ULC_VIEW_SCRIPTS) $(ULC_ROO
 
 $(ULC_VIEWS)/ulc_slice_%.sdc: $(ULC_VIEW_DATABASE) $(ULC_VIEW_SCRIPTS) $(ULC_ROOT)/constraints/%.sdc
 	$(call view_session,ULC_VIEW=sdc ULC_MODE=$*,sdc_$*)
+
+# abstract check
+# The layout part holds the LEF to the database. The timing part times the flat block on its
+# SPEF once per corner and then the Liberty view in a wrapper under the same constraints.
+ULC_ABSTRACT = $(ULC_VIEWS)/abstract
+ULC_ABSTRACT_VIEWS = $(addprefix $(ULC_VIEWS)/ulc_slice,.lef _slow.lib _fast.lib)
+
+$(ULC_ABSTRACT)/flat_%.txt: $(ULC_VIEW_DATABASE) $(ULC_VIEWS)/ulc_slice_%.spef $(ULC_ROOT)/scripts/check_abstract.tcl
+	@mkdir -p $(ULC_ABSTRACT)
+	ULC_ABSTRACT_STEP=flat ULC_CORNER=$* ULC_TABLE=$@ ULC_DATABASE=$(ULC_VIEW_DATABASE) ULC_SPEF=$(ULC_VIEWS)/ulc_slice_$*.spef \
+	  $(ULC_OPENROAD) $(ULC_ROOT)/scripts/check_abstract.tcl > $(ULC_ABSTRACT)/flat_$*.log 2>&1 \
+	  || { rm -f $@; tail -20 $(ULC_ABSTRACT)/flat_$*.log; exit 1; }
+
+# arguments: LEF, report
+define abstract_layout
+ULC_DATABASE=$(ULC_VIEW_DATABASE) ULC_LEF=$(1) \
+  $(ULC_OPENROAD) -python $(ULC_ROOT)/scripts/check_abstract.py > $(2) 2>&1
+endef
+
+# arguments: corner, Liberty, report
+define abstract_timing
+ULC_ABSTRACT_STEP=model ULC_CORNER=$(1) ULC_TABLE=$(basename $(3))_model.txt ULC_LEF=$(ULC_VIEWS)/ulc_slice.lef \
+  ULC_LIBERTY=$(2) ULC_FLAT=$(ULC_ABSTRACT)/flat_$(1).txt \
+  $(ULC_OPENROAD) $(ULC_ROOT)/scripts/check_abstract.tcl > $(3) 2>&1
+endef
+
+check-abstract: $(ULC_ABSTRACT_VIEWS) $(ULC_ABSTRACT)/flat_slow.txt $(ULC_ABSTRACT)/flat_fast.txt
+	@status=0; \
+	$(call abstract_layout,$(ULC_VIEWS)/ulc_slice.lef,$(ULC_ABSTRACT)/layout.txt) || status=1; \
+	sed -n '/^abstract /,$$p' $(ULC_ABSTRACT)/layout.txt; \
+	for corner in slow fast; do \
+	  $(call abstract_timing,$${corner},$(ULC_VIEWS)/ulc_slice_$${corner}.lib,$(ULC_ABSTRACT)/timing_$${corner}.txt) || status=1; \
+	  sed -n '/ against /,$$p' $(ULC_ABSTRACT)/timing_$${corner}.txt; \
+	done; \
+	if [ $$status -ne 0 ]; then tail -5 $(ULC_ABSTRACT)/*.txt; fi; \
+	exit $$status
+
+# Each case must fail on its own item, since a crash or a missing file fails the check as well.
+ULC_ABSTRACT_CASES = $(ULC_BUILD)/cases/abstract
+
+check-abstract-cases: $(ULC_ABSTRACT_VIEWS) $(ULC_ABSTRACT)/flat_slow.txt
+	@mkdir -p $(ULC_ABSTRACT_CASES)
+	python3 $(ULC_ROOT)/tests/cases/abstract_case.py moved_pin $(ULC_VIEWS)/ulc_slice.lef $(ULC_ABSTRACT_CASES)/moved_pin.lef
+	if $(call abstract_layout,$(ULC_ABSTRACT_CASES)/moved_pin.lef,$(ULC_ABSTRACT_CASES)/moved_pin.txt); then \
+	  echo "check_abstract passed the case moved_pin"; exit 1; fi
+	grep -E '^pins +MISS .*moved: psum_out_data\[5\] ' $(ULC_ABSTRACT_CASES)/moved_pin.txt
+	python3 $(ULC_ROOT)/tests/cases/abstract_case.py dropped_obstruction $(ULC_VIEWS)/ulc_slice.lef $(ULC_ABSTRACT_CASES)/dropped_obstruction.lef
+	if $(call abstract_layout,$(ULC_ABSTRACT_CASES)/dropped_obstruction.lef,$(ULC_ABSTRACT_CASES)/dropped_obstruction.txt); then \
+	  echo "check_abstract passed the case dropped_obstruction"; exit 1; fi
+	grep -E '^cover M6 +MISS ' $(ULC_ABSTRACT_CASES)/dropped_obstruction.txt
+	python3 $(ULC_ROOT)/tests/cases/abstract_case.py changed_arc $(ULC_VIEWS)/ulc_slice_slow.lib $(ULC_ABSTRACT_CASES)/changed_arc.lib
+	if $(call abstract_timing,slow,$(ULC_ABSTRACT_CASES)/changed_arc.lib,$(ULC_ABSTRACT_CASES)/changed_arc.txt); then \
+	  echo "check_abstract passed the case changed_arc"; exit 1; fi
+	grep -E '^ +psum_in_valid setup rise: ' $(ULC_ABSTRACT_CASES)/changed_arc.txt
+	grep -E '^check_abstract: slow, 1 arcs missed$$' $(ULC_ABSTRACT_CASES)/changed_arc.txt
 
 # measured results
 # The SPEF views are read when they are newer than the database.

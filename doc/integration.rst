@@ -1,0 +1,188 @@
+Acireale-ULC slice integration
+==============================
+
+The chip holds four ``ulc_slice`` instances, one in each corner of the die. They are chained by their partial sums from a head slice to the last slice, whose ``psum_out`` carries the chip's combined layers. Each instance is a hard macro of 237.6 x 151.2 um. Its signal pins lie on M4 at the west and east edges and on M5 at the north and south edges, its routing obstructions cover the whole outline on M1 to M8, and its supply pins are straps on M9. The ports and registers are given in the interface specification, and the timing rules and budgets in the slice specification.
+
+Every figure below comes from run 08 (section Views).
+
+Pins
+----
+
+======  =====  =====================================================================
+side    layer  ports
+======  =====  =====================================================================
+west    M4     ``clk``, ``rst_n``, ``s_axis_*``
+east    M4     ``hclk``, ``hresetn``, the AHB-Lite slave's ``h*``, ``irq``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+south   M5     ``psum_in_*``
+north   M5     ``psum_out_*``
+over    M9     ``VDD``, ``VSS``
+======  =====  =====================================================================
+
+Placement and orientation
+-------------------------
+
+Bit i of ``psum_in`` and bit i of ``psum_out`` lie at the same x, on 0.672 um centres from 65.964 to 198.348 um in the order of the pin order file ``ulc_slice_chain_pins.csv`` (data 0 to 191, first, symbol 0 to 3, valid). Each chain pin is an M5 shape 0.024 um wide and 0.384 um deep. Two slices in the same orientation, the second placed beyond the first's ``psum_out`` edge with the same x origin, therefore connect by straight wires of equal length. In R0 ``psum_out`` is on the north edge. R180 (S) moves it to the south edge and maps x to 237.6 - x on both edges, so a pair in R0 stacks northward and a pair in R180 stacks southward. A pair of mixed orientation does not line up.
+
+The chain runs north on the west side of the die, across its north side and south on the east side:
+
+=====  ==========  ===========  ==============  ==============================================
+slice  corner      orientation  ``CTRL.HEAD``   chain link
+=====  ==========  ===========  ==============  ==============================================
+0      south-west  R0           1               ``psum_out`` north, straight to slice 1
+1      north-west  R0           0               ``psum_out`` north, along the die's north side to slice 2
+2      north-east  R180         0               ``psum_in`` north, ``psum_out`` south, straight to slice 3
+3      south-east  R180         0               ``psum_out`` south, the chip's result
+=====  ==========  ===========  ==============  ==============================================
+
+Between slice 1 and slice 2 both pin rows face the die's north side, and R180 reverses the bit order of slice 2, so the 198 wires nest inside each other and none crosses another. MX (FS) would keep the order and make the wires of that link cross each other. R180 also turns the sample stream pins of the east column to the die edge, so both columns take their antenna streams from the edge and their fabric and scan ports from the centre. The head ignores ``psum_in``, which can be tied to 0.
+
+Chain timing
+------------
+
+No register may be added between two slices, because the chain's latency is fixed at 4 cycles per downstream slice. Every link must therefore close within one ``clk`` period. The figures below are those of the Liberty views and the flat block, counted from the ``clk`` pin, with 10 fF on ``psum_out`` and an ideal edge at ``psum_in``. A negative setup lets the data arrive after the edge at the ``clk`` pin.
+
+=========================================  ======================  ======================
+figure                                     SS                      FF
+=========================================  ======================  ======================
+``psum_out`` clock to output, late         410.1 to 467.0 ps       245.4 to 277.1 ps
+``psum_out`` clock to output, early        395.4 to 448.6 ps       237.2 to 267.4 ps
+``psum_in`` setup                          -197.0 to -121.8 ps     -139.4 to -91.4 ps
+``psum_in`` hold                           147.4 to 228.9 ps       107.1 to 161.3 ps
+=========================================  ======================  ======================
+
+With the ``clk`` pins of two neighbouring slices at the same arrival and 27 ps of setup uncertainty, 889 - 27 - 467.0 + 121.8 = 516.8 ps remain at SS for the link's wire and for a downstream ``clk`` pin that arrives early, 58% of the period. Hold at FF leaves 237.2 - 161.3 - 8 = 67.9 ps for a downstream ``clk`` pin that arrives late. The chip level's derates come off both margins. At the specification's port budgets, 578 ps outside the block on each side counted from the mean register arrival, the wire has 889 - 2 x 311 = 267 ps when both slices use their whole inside budget.
+
+The Liberty views carry one clock-to-output arc per output, the late one. Timed with the views, ``psum_out`` therefore appears up to 19.8 ps later at SS and 9.9 ps later at FF than in the flat block (early row above), and chain hold must keep that much slack at the chip level. For ``s_axis_tready`` the difference is 222.2 ps at SS and 161.2 ps at FF.
+
+Clocks
+------
+
+``clk`` and ``hclk`` are asynchronous. The block's clock trees start at its ``clk`` and ``hclk`` pins, and their latency is carried in the Liberty views as the clock tree path of each clock pin:
+
+=========  ======  ======================  ======================
+clock      corner  rise                    fall
+=========  ======  ======================  ======================
+``clk``    SS      233.4 to 381.1 ps       254.6 to 401.2 ps
+``clk``    FF      146.3 to 248.8 ps       152.8 to 263.3 ps
+``hclk``   SS      53.5 to 112.4 ps        61.0 to 116.7 ps
+``hclk``   FF      33.8 to 67.9 ps         34.7 to 68.9 ps
+=========  ======  ======================  ======================
+
+The port registers of each interface lie near the block's mean arrival. Their mean insertion, measured on the final database with its SPEF:
+
+====================  ======  ========  ========
+interface             clock   SS        FF
+====================  ======  ========  ========
+stream in (west)      clk     340.2 ps  208.8 ps
+stream out (west)     clk     304.6 ps  187.4 ps
+chain in (south)      clk     312.3 ps  194.3 ps
+chain out (north)     clk     347.8 ps  214.0 ps
+fabric in (east)      hclk    117.1 ps  69.0 ps
+fabric out (east)     hclk    109.8 ps  63.1 ps
+====================  ======  ========  ========
+
+The chip's ``clk`` tree must deliver the same arrival to the four ``clk`` pins, since the chain margins above assume it.
+
+Port budgets
+------------
+
+The block's constraints set these budgets, counted from the mean clock arrival at its registers, with ``BUFx4_ASAP7_75t_L`` driving every input and 10 fF on every output. The minimum delays are 0.
+
+=========================================  ======  ======================  ======================
+ports                                      clock   input delay             output delay
+=========================================  ======  ======================  ======================
+``s_axis_*``                               clk     355.6 ps (40%)          355.6 ps (40%)
+``psum_in_*``, ``psum_out_*``              clk     577.9 ps (65%)          577.9 ps (65%)
+AHB-Lite and ``irq``                       hclk    1.0 ns                  1.0 ns
+``scan_in[6:0]``, ``scan_out[6:0]``        clk     355.6 ps (40%)          355.6 ps (40%)
+``scan_in[7]``, ``scan_out[7]``            hclk    800 ps (40%)            800 ps (40%)
+every port in ``shift``, 10 ns clocks      both    4 ns (40%)              4 ns (40%)
+=========================================  ======  ======================  ======================
+
+``rst_n`` and ``hresetn`` are bounded by one ``clk`` period without clock latency and are not checked for hold.
+
+Supply
+------
+
+``VDD`` and ``VSS`` each have 12 straps on M9, 1.6 um wide on a 20 um pitch, from y = 2.151 to 149.049 um. In the block's own coordinates the ``VDD`` straps start at x = 9.56 + 20k um and the ``VSS`` straps at x = 6.36 + 20k um (k = 0 to 11). In R180 they lie at 237.6 - x, so the chip grid meets the two columns at different offsets.
+
+The feed model is given in the plan's power grid section.
+
+The block is specified for a static drop of at most 3% per rail. Sign-off read 4.51% on ``VDD`` and 4.52% on ``VSS`` (31.6 mV), so the limit is not met yet. Sign-off's power check read 82.6 mW on its workload at TT, 65.7 mW of it in the SRAMs, an estimate like every figure that rests on their models.
+
+Resets
+------
+
+Both resets are active low and asserted asynchronously. ``hresetn`` must be released synchronously to ``hclk``.
+
+================  ==================  ==========================================================================
+reset             shortest assertion  end
+================  ==================  ==========================================================================
+``rst_n``         40 ns               ``s_axis_tready`` rises at most 160 ``clk`` cycles after the release, ``COMPUTE_READY`` 2 to 5 ``hclk`` cycles after it
+``hresetn``       40 ns               second rising edge of ``hclk`` after the release, before which no transfer may start
+================  ==================  ==========================================================================
+
+The resets may be asserted in any order. A slice that is reset while the chain runs loses the rest of the current symbol, as the slice specification's Downstream section gives.
+
+Head and downstream settings
+----------------------------
+
+One slice, the first of the chain, is the head. The settings below are written while ``STATUS.RUNNING`` is 0.
+
+=================  ======================  ===========================================================
+register           head (slice 0)          downstream (slices 1 to 3)
+=================  ======================  ===========================================================
+``CTRL.HEAD``      1                       0
+``HEAD_DELAY``     D, reset value 300      not used
+``HEAD_PERIOD``    P, reset value 0x0C43   not used
+``RB_COUNT``       273 for the carrier     273 for the carrier
+=================  ======================  ===========================================================
+
+D is the start delay in ``clk`` cycles from the head's first accepted beat of a symbol. It must cover the lag of every downstream slice's first beat behind the head's, as the slice specification's integration rule for the start delay gives, and its reset value of 300 cycles covers 76 cycles of input skew. P is an 8.8 fixed-point number of cycles per subcarrier. Its reset value 0x0C43 (3,139 / 256 = 12.262 cycles) suits the 100 MHz carrier. Each downstream slice sends a chain beat 4 cycles after it arrives.
+
+Scan
+----
+
+Each slice has 8 scan chains of its own, shifted in the ``shift`` mode (``scan_en`` and ``test_mode`` at 1, both clocks at 10 ns). In the functional mode both are held at 0 and ``scan_out`` is 0.
+
+=====  ========  ================  =================  ===============
+chain  clock     scan in           scan out           flops
+=====  ========  ================  =================  ===============
+0-6    ``clk``   ``scan_in[6:0]``  ``scan_out[6:0]``  1,433 or 1,434
+7      ``hclk``  ``scan_in[7]``    ``scan_out[7]``    97
+=====  ========  ================  =================  ===============
+
+The Liberty views model the functional mode only, so the ``shift`` mode is timed at the chip level from the netlist and SPEF with the ``shift`` constraints.
+
+Views
+-----
+
+``make views`` writes the hand-off views into ``build/ulc_slice/views``, each view and each corner in an OpenROAD session of its own:
+
+================================================  =========================================================================
+file                                              content
+================================================  =========================================================================
+``ulc_slice.gds``                                 the final layout, the stream-out that sign-off's DRC and LVS read
+``ulc_slice.lef``                                 pins, obstructions on M1 to M8 over the outline, supply pins on M9
+``ulc_slice_chain_pins.csv``                      chain bit, ``psum_in`` pin, ``psum_out`` pin and x in um
+``ulc_slice.v``                                   netlist without taps and fill
+``ulc_slice_slow.spef``, ``ulc_slice_fast.spef``  parasitics, alike at both corners (ASAP7 has one set of extraction rules)
+``ulc_slice_slow.lib``, ``ulc_slice_fast.lib``    timing model at SS and FF of the functional mode
+``ulc_slice_func.sdc``, ``ulc_slice_shift.sdc``   constraints of each mode
+================================================  =========================================================================
+
+The SRAM cells of the layout are empty, because the kit's SRAMs are abstracts without layout. The Liberty views are written from the functional constraints without their ``set_driving_cell``, since write_timing_model would otherwise count the ``clk`` pin's driver into every arc (about 25 ps). They leave out the uncertainty and the derates, which the chip level applies.
+
+``make check-abstract`` holds the views to the routed block. Its layout part reads the LEF beside the final database and compares the size and origin with the die, every pin's name, direction, layer and rectangle with the database's port, and checks that each wire, via and instance shape on a routing layer lies under an obstruction of its layer or under a pin of its own net. Its timing part times the flat block on its SPEF and then the Liberty view in a wrapper, both with the same bare constraints, and compares the setup and hold of every input, the late clock-to-output time of every output and the clock latency. An arc that one side has and the other lacks fails. ``make check-abstract-cases`` plants a pin moved by one M5 track and a missing M6 obstruction in the LEF and a setup 10 ps larger in the Liberty, and each must fail on its own item.
+
+==========================================  ===================================================
+check on run 08                             result
+==========================================  ===================================================
+size, origin, pins                          237.6 x 151.2 um at 0 0, 611 pins, none moved
+obstructions                                every shape on M1 to M8 covered, M9 shapes are supply pins
+SS, 1,442 input and 468 output arcs         largest difference 3.5 ps (``s_axis_tready``)
+FF, 1,442 input and 468 output arcs         largest difference 3.8 ps (``s_axis_tready``)
+planted cases                               all three fail on their own item
+==========================================  ===================================================
+
+The views of this release were made from the final database of run 08, the routed database filled and streamed out without the repair stage (``ULC_FINAL_SOURCE = 5_route``), of the frozen RTL at commit cc19165 and the flow at commit 5856f19. The block is not signed off, so these views stand for a block that still misses setup, hold, slew, port skew and static drop at sign-off.
