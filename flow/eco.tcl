@@ -12,12 +12,12 @@ set block [ord::get_db_block]
 set reports $::env(ULC_BUILD)/reports
 
 # routed parasitics
-# Nets that the repair changes are timed on placement estimates. On global routes, which the
-# routed database does not hold, repair_timing stopped with RSZ-0074, with the guides read back
-# and after a new global route alike. The SPEF then overrides the estimate on every net.
-global_route -start_incremental
+# Nets that the repair changes are timed on placement estimates, and all others on the SPEF of
+# each corner. With global routes loaded, fresh or incremental, repair_timing stopped with RSZ-0074
+# on nets whose routes missed some pins, so none are loaded until the edits are done.
 estimate_parasitics -placement
-read_spef $::env(ULC_BUILD)/5_route.spef
+read_spef -corner slow $::env(ULC_BUILD)/5_route.spef
+read_spef -corner fast $::env(ULC_BUILD)/5_route.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -28,7 +28,8 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-repair_timing -setup -repair_tns 100 -max_utilization 75
+repair_design
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 75
 repair_timing -hold -hold_margin 10 -max_utilization 75
 
 # hold endpoints left by the repair
@@ -80,9 +81,11 @@ set markers [open $reports/5_route_drc.rpt]
 foreach line [split [read $markers] "\n"] {
   if {![regexp {^\s*srcs:} $line]} continue
   foreach token [regexp -all -inline {net:\S+} $line] {
-    set name [string map {\\ ""} [string range $token 4 end]]
+    set name [string range $token 4 end]
     set net [$block findNet $name]
+    if {$net eq "NULL"} { set net [$block findNet [string map {\\ ""} $name]] }
     if {$net eq "NULL"} { error "marker net $name is not in the design" }
+    set name [$net getName]
     if {[$net getSigType] in {SIGNAL CLOCK}} { dict set touched $name $net }
   }
 }
@@ -92,7 +95,11 @@ dict for {name net} $touched {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 puts "eco: [dict size $touched] nets routed again"
-global_route -end_incremental -allow_congestion
+
+# route
+# A fresh global route gives the new nets their guides. The detailed router keeps the wires of
+# every net that still has them and routes only the others.
+global_route -congestion_iterations 10 -allow_congestion
 detailed_route -output_drc $reports/5_eco_drc.rpt \
   -droute_end_iter $::env(ULC_DRT_ITERS) -or_seed 42 -verbose 1
 global_connect

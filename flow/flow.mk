@@ -58,7 +58,7 @@ $(ULC_BUILD)/stamps/place: ulc-force
 	$(call content_stamp,$@,$(addprefix $(ULC_ROOT)/flow/,place.tcl legalize.tcl scan_stitch.tcl picture.py) $(ULC_FLOW_TCL) $(ULC_SDC),$(ULC_GPL_PAD) $(ULC_DPL_PAD))
 
 $(ULC_BUILD)/stamps/cts: ulc-force
-	$(call content_stamp,$@,$(addprefix $(ULC_ROOT)/flow/,cts.tcl legalize.tcl) $(ULC_FLOW_TCL) $(ULC_SDC),$(ULC_DPL_PAD))
+	$(call content_stamp,$@,$(addprefix $(ULC_ROOT)/flow/,cts.tcl legalize.tcl port_clock.tcl) $(ULC_FLOW_TCL) $(ULC_SDC),$(ULC_DPL_PAD))
 
 $(ULC_BUILD)/stamps/global_route: ulc-force
 	$(call content_stamp,$@,$(addprefix $(ULC_ROOT)/flow/,global_route.tcl legalize.tcl) $(ULC_FLOW_TCL) $(ULC_SDC),$(ULC_DPL_PAD))
@@ -142,11 +142,16 @@ $(ULC_BUILD)/5_route.odb: $(ULC_BUILD)/5_grt.odb $(ULC_BUILD)/stamps/route
 	  || { tail -20 $(ULC_BUILD)/logs/5_route.log; exit 1; }
 
 # timing repair on the routed block, with extracted parasitics
-eco: $(ULC_BUILD)/5_eco.odb
+eco: $(ULC_BUILD)/5_eco.odb $(ULC_BUILD)/reports/5_eco.rpt
 
-$(ULC_BUILD)/5_route.spef: $(ULC_BUILD)/5_route.odb $(ULC_BUILD)/stamps/extract
-	ULC_EXTRACT_SOURCE=5_route $(ULC_OPENROAD) $(ULC_ROOT)/flow/extract.tcl > $(ULC_BUILD)/logs/5_route_extract.log 2>&1 \
-	  || { tail -20 $(ULC_BUILD)/logs/5_route_extract.log; exit 1; }
+$(ULC_BUILD)/%.spef: $(ULC_BUILD)/%.odb $(ULC_BUILD)/stamps/extract
+	ULC_EXTRACT_SOURCE=$* $(ULC_OPENROAD) $(ULC_ROOT)/flow/extract.tcl > $(ULC_BUILD)/logs/$*_extract.log 2>&1 \
+	  || { tail -20 $(ULC_BUILD)/logs/$*_extract.log; exit 1; }
+
+# routed stages are reported on their SPEF
+$(ULC_BUILD)/reports/5_route.rpt: $(ULC_BUILD)/5_route.spef
+$(ULC_BUILD)/reports/5_eco.rpt: $(ULC_BUILD)/5_eco.spef
+$(ULC_BUILD)/reports/6_final.rpt: $(ULC_BUILD)/$(ULC_FINAL_SOURCE).spef
 
 $(ULC_BUILD)/5_eco.odb: $(ULC_BUILD)/5_route.odb $(ULC_BUILD)/5_route.spef $(ULC_BUILD)/stamps/eco
 	$(ULC_OPENROAD) $(ULC_ROOT)/flow/eco.tcl > $(ULC_BUILD)/logs/5_eco.log 2>&1 \

@@ -4,14 +4,17 @@ source $flow_dir/units.tcl
 
 # stage database
 # Stages from the clock tree on are timed with propagated clocks, the global route with its own
-# parasitic estimate, and routed ones with extracted parasitics.
+# parasitic estimate, and routed ones on the SPEF that the extraction stage wrote. Extraction in
+# this session read +109.6 ps of setup slack where the same SPEF read back gave -109.0 (run 08).
 set stage [expr {[info exists ::env(ULC_STAGE)] ? $::env(ULC_STAGE) : "4_place"}]
 read_db $::env(ULC_BUILD)/$stage.odb
 source $flow_dir/settings.tcl
 set ::clock_tree_built [expr {$stage ne "4_place"}]
 read_sdc $::env(ULC_SDC)
 if {$stage in {5_route 5_eco} || [string match 6_* $stage]} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set spef $::env(ULC_BUILD)/[expr {[string match 6_* $stage] ? $::env(ULC_FINAL_SOURCE) : $stage}].spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
 } elseif {[string match 5_grt* $stage]} {
   estimate_parasitics -global_routing
 } else {
