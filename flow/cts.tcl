@@ -2,6 +2,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/libraries.tcl
 source $flow_dir/units.tcl
 source $flow_dir/legalize.tcl
+source $flow_dir/port_clock.tcl
 
 read_db $::env(ULC_BUILD)/4_place.odb
 source $flow_dir/settings.tcl
@@ -12,19 +13,24 @@ set block [ord::get_db_block]
 # clock gate cloning
 # A gate that clocks hundreds of flops spread over a unit gets a deep tree of its own, so its
 # flops come late and its enable arrives early against the gate's clock pin. Each gate is split
-# by location into clones of at most 16 flops, placed at their flops' centre, which drive their
-# flops directly as the tree's leaves. The clones share the original enable.
+# by location into clones of at most 16 flops within 30 um (half perimeter), placed at their
+# flops' centre, which drive their flops directly as the tree's leaves. The clones share the
+# original enable. Clones split by count alone spanned up to 158 um and broke the clock slew
+# limit (run 08).
 set gate_sinks_max 16
+set gate_span_max [dbu 30.0]
 set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_L]
-proc split_sinks {sinks limit} {
-  if {[llength $sinks] <= $limit} { return [list $sinks] }
+proc split_sinks {sinks limit span_limit} {
   set xs [lsort -real [lmap sink $sinks { lindex $sink 1 }]]
   set ys [lsort -real [lmap sink $sinks { lindex $sink 2 }]]
-  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $sinks] <= $limit && $width + $height <= $span_limit} { return [list $sinks] }
+  set axis [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -real -index $axis $sinks]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [split_sinks [lrange $sorted $half end] $limit]]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit $span_limit] \
+    [split_sinks [lrange $sorted $half end] $limit $span_limit]]
 }
 
 set clones 0
@@ -37,7 +43,7 @@ foreach gate [$block getInsts] {
     lassign [[$iterm getInst] getLocation] x y
     lappend sinks [list $iterm $x $y]
   }
-  set clusters [split_sinks $sinks $gate_sinks_max]
+  set clusters [split_sinks $sinks $gate_sinks_max $gate_span_max]
   set index 0
   foreach cluster $clusters {
     set x [expr {round([tcl::mathop::+ {*}[lmap sink $cluster { lindex $sink 1 }]] / double([llength $cluster]))}]
@@ -165,11 +171,16 @@ foreach inst [$block getInsts] {
   puts "cts: [$inst getName] to ${base}_L"
 }
 
-# timing against the built tree
-# The SDC is read again so that the port budgets count from the mean clock arrival.
+# port registers
+# The SDC is read again so that the port budgets count from the mean clock arrival, once before
+# the port registers are balanced and once after.
 set ::clock_tree_built 1
 read_sdc $::env(ULC_SDC)
 estimate_parasitics -placement
+balance_port_clocks $block clk 10 5 1
+read_sdc $::env(ULC_SDC)
+
+# timing against the built tree
 report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -116,7 +116,12 @@ set columns {
   {macros wbank2 MY}
   {logic registers 1.0}
 }
-set band_height 84.0
+# The sample buffers stand two to a column with a gap of six M4 tracks between them, so that
+# their pins stay on the track grid. Abutted, the upper one's lowest M4 pin lay 48 nm from the
+# lower one's M4 obstruction, under the 72 nm that wide metal needs, and its wire kept a spacing
+# marker through every router round (run 08).
+set stack_gap 0.288
+set band_height [expr {84.0 + $stack_gap}]
 set halo 2.0
 set min_channel 8.0
 set edge_keepout 20.0
@@ -161,6 +166,7 @@ foreach column $columns {
         set y [expr {$y - [um [[$inst getMaster] getHeight]]}]
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $value
         $inst setPlacementStatus FIRM
+        set y [expr {$y - $stack_gap}]
       }
       set x [expr {$x + [um [[$inst getMaster] getWidth]]}]
     }

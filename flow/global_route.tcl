@@ -27,8 +27,10 @@ report_worst_slack -min -digits 1
 # repair on routed parasitics
 # Hold is repaired at the clock tree and again on the routed block. Here, with global route
 # parasitics, its first pass over 901 endpoints had not ended after 20 minutes.
-repair_design
-repair_timing -setup -repair_tns 100 -max_utilization 75
+# Global routes missed the extracted load slew by 16% on nets of 31 loads and more, and the worst
+# lane paths by about 50 ps even with the fitted capacitance (run 08).
+repair_design -slew_margin 20
+repair_timing -setup -setup_margin 50 -repair_tns 100 -max_utilization 75
 global_route -start_incremental
 legalize $block 1
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_grt_congestion_repair.rpt
