@@ -106,7 +106,7 @@ Supply
 
 ``VDD`` and ``VSS`` each have 12 straps on M9, 1.6 um wide on a 20 um pitch, from y = 2.151 to 149.049 um. In the block's own coordinates the ``VDD`` straps start at x = 9.56 + 20k um and the ``VSS`` straps at x = 6.36 + 20k um (k = 0 to 11). In R180 they lie at 237.6 - x, so the chip grid meets the two columns at different offsets.
 
-The feed model is given in the plan's power grid section.
+Each bump of the chip, about 16 um wide on a 40 um lattice for each net, is modelled as points one strap width apart along every M9 strap of its net under the pad, as the plan's Power grid section gives. A chip grid that feeds the block at single points instead puts most of the drop into the thin M9 straps.
 
 The block is specified for a static drop of at most 3% per rail. Sign-off read 4.51% on ``VDD`` and 4.52% on ``VSS`` (31.6 mV), so the limit is not met yet. Sign-off's power check read 82.6 mW on its workload at TT, 65.7 mW of it in the SRAMs, an estimate like every figure that rests on their models.
 

@@ -248,9 +248,64 @@ Utilization is (standard-cell area + macro area) / core area and starts at 52%. 
    +-------------------------------------------------------------------------+
    south: psum_in pins and port flops
 
-The macros stand in one horizontal band through the middle of the core, 84 um tall, in R0 (pins west) or MY (pins east) only, so their M4 pins stay on a vertical edge facing the logic that uses them. The sample buffer columns stand back to back between the input register and the sample read logic, MAP0 and MAP1 face each other across the detector, WB0 and WB1 face each other across the scaler, and WB2 faces the register block that loads it. Buses that pass a column cross it on M5 to M7 above the macros' M1 to M4 obstructions. Channels of at least 8 um leave room for the hold buffers that the SRAM inputs need at FF, and the macros sit at least 20 um from the north and south edges. The register file is one exclusive region in the middle of the core, with the lanes in regions that abut it on its north and south sides, and the chain pins are spread over the lanes' x range. The ``clk`` tree is balanced from the core centre, so the port flops at the north, south and west edges lie near the mean arrival.
+The macros stand in one horizontal band through the middle of the core, 84.3 um tall, in R0 (pins west) or MY (pins east) only, so their M4 pins stay on a vertical edge facing the logic that uses them. The sample buffer columns stand back to back between the input register and the sample read logic, MAP0 and MAP1 face each other across the detector, WB0 and WB1 face each other across the scaler, and WB2 faces the register block that loads it. The two sample buffers of a column stand 0.288 um apart (six M4 tracks), because the upper one's lowest pin lies 48 nm above its edge and needs 72 nm to the lower one's M4 obstruction. Buses that pass a column cross it on M5 to M7 above the macros' M1 to M4 obstructions. Channels of at least 8 um leave room for the hold buffers that the SRAM inputs need at FF, and the macros sit at least 20 um from the north and south edges. The register file is one exclusive region in the middle of the core, with the lanes in regions that abut it on its north and south sides, and the chain pins are spread over the lanes' x range. The ``clk`` tree is balanced from the core centre, so the port flops at the north, south and west edges lie near the mean arrival.
 
-Signals route on M1 to M7. The power grid has M1 and M2 rails, straps on M5 to M7 and a mesh on M8 and M9 with the supply pins on M9. Static IR drop is at most 3% per rail, counting 3 mW per ``fakeram_256x64`` and 5 mW per ``fakeram_256x128``, with the supply fed at points on a 40 um pitch. SLVT cells are at most 28% of the cell count, LVT is the main flavour, and flops and clock buffers are LVT.
+Signals route on M1 to M7. SLVT cells are at most 28% of the cell count, LVT is the main flavour, and flops and clock buffers are LVT.
+
+Power grid
+----------
+
+=====  =========  ==========  =================================================
+layer  width      pitch       use
+=====  =========  ==========  =================================================
+M1/M2  0.018 um   0.54 um     rails on every row
+M5     0.12 um    5.4 um      vertical straps, and 2.16 um over the SRAMs
+M6     0.288 um   10.8 um     horizontal straps
+M7     0.544 um   5.4 um      vertical straps
+M8     1.6 um     20 um       horizontal mesh, one strap of each net per pitch
+M9     1.6 um     20 um       vertical mesh and the block's supply pins
+=====  =========  ==========  =================================================
+
+The SRAM supply pins are M4 stripes, joined to the core grid's M6 by M5 straps over each macro. Static IR drop is at most 3% per rail, counting 3 mW per ``fakeram_256x64`` and 5 mW per ``fakeram_256x128``.
+
+The supply enters the block from the chip's bumps, which lie on a 40 um lattice for each net, offset by half a pitch between VDD and VSS, and are about 16 um wide. Each bump meets the M9 straps of its net along the whole width of its pad, so its feed is modelled by points one strap width apart on every M9 strap under the pad (10 points a bump, 240 on VDD and 180 on VSS). The grid stage writes them, and sign-off reads them as the power sources. A single point a bump forced each bump's current of about 5 mA through one square of the thin M9 (0.4 ohm a square) and put 25 of the 31.6 mV of the worst VDD drop into the M9 straps (run 08). With the pad feed, the M5 and M6 straps went from 2.7 um to their pitches above, which frees about 134,000 um of M6 track and 50,000 um of M5 track. M5 stays the denser, because below M8 the rails and the M2 to M5 via stacks carry most of the remaining drop.
+
+==========================================  =========  =========
+grid on run 08's placement, sign-off's ir   VDD        VSS
+==========================================  =========  =========
+single point a bump, M5 and M6 at 2.7 um    4.51%      4.52%
+pad feed, M5 at 5.4 um and M6 at 10.8 um    1.34%      1.63%
+==========================================  =========  =========
+
+Clock tree
+----------
+
+The ``clk`` tree is an H-tree of LVT buffers (``BUFx4`` to ``BUFx12``) from the core centre, estimated on M5 and routed on M4 to M7. The flow infers one clock gate per enable, and each gate is split into clones of at most 16 flops within 30 um (half perimeter), placed at their flops' centre, which are the tree's leaves. Clones split by count alone spanned up to 158 um and gave 111 ps of clock slew at TT against 60 ps (run 08). The SRAM clock pins are taken off the tree while it is built and then each hangs on a buffer of its own, driven from the net above the nearest ungated leaf, so the SRAMs are clocked at the flops' depth.
+
+Port budgets count from the mean arrival at the port registers, which must all lie within 5% of the period (44.45 ps) of that mean. Registers behind a gate clone arrive about 35 ps after those on a plain leaf, so after the tree the port registers of ``clk`` (538) are grouped by their clock driver, and each group that arrives more than 10 ps before the 90th percentile of the group arrivals gets a clock buffer in front of it (in front of the clone, where every sink of the clone is a port register), one buffer a round for up to five rounds. On run 08's tree this took the port registers from 290 to 372 ps to 354 to 379 ps at SS.
+
+Parasitic estimates
+-------------------
+
+The stages before routing repair what their estimates show, so the estimates are fitted to the extracted parasitics of a routed block. On run 08 (64,581 routed nets) the placement estimate gave 0.85 of the extracted capacitance and 0.78 of the resistance, short mostly in length, since routes detour where placement trees run straight. The global route matched the capacitance over all nets (1.00) but was about 6% low on the long nets that set the slack, and the platform's capacitance per um was low on M3 to M7.
+
+=========  ====================  ====================
+layer      platform C (fF/um)    fitted C (fF/um)
+=========  ====================  ====================
+M2         0.185                 0.180
+M3         0.154                 0.175
+M4         0.189                 0.205
+M5         0.172                 0.182
+M6         0.176                 0.186
+M7         0.147                 0.177
+=========  ====================  ====================
+
+The flow therefore uses the fitted capacitance per layer with the platform's resistance for global routes, and a placement wire of 0.204 fF/um and 41.4 ohm/um, the platform's values divided by the placement ratios. On run 08's netlist these read -99.5 ps at placement and -60.2 ps on a global route, against -109.0 ps on the SPEF. Repair after global routing keeps a setup margin of 50 ps and a slew margin of 20% for the rest of the gap, since the global route gave 84% of the extracted slew on nets of 31 loads or more. Every stage repairs to a fanout of 30, because the worst slews at sign-off (run 08) were on lane nets of 53 to 59 loads, whose placement estimate gave 55% of the extracted slew. scripts/correlate.tcl makes the comparison on a routed database.
+
+Hand-off views
+--------------
+
+The LEF, the Liberty views at SS and FF, the netlist, the SPEF per corner, the SDC per mode, the GDS and the chain pin order are written from the final database, each corner in a session of its own. The Liberty views are written from an SDC without ``set_driving_cell``, so that their arcs do not carry the port driver. The abstract check holds every arc of the Liberty views to the flat block, timed on its own SPEF under the same bare constraints, within 5 ps. That is 0.6% of the period and a fifth of the 25 ps that the clock port's driving cell adds to every arc, so a view written with the driver fails. Size, origin and pin rectangles must match the database exactly, and the LEF's obstructions must cover every routed shape on M1 to M8. The early clock-to-output time is reported and not judged, because a view carries one arc for both analyses.
 
 Size estimate
 -------------
