@@ -44,7 +44,7 @@ signoff: $(ULC_BUILD)/6_final.gds
 	cmp $(ULC_BUILD)/power_sources.toml signoff/power_sources.toml
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory views check-abstract check-abstract-cases || status=1; \
 	$(MAKE) --no-print-directory measure measure-cases || status=1; \
 	$(MAKE) --no-print-directory $(ULC_FINAL_CHECKS) scan-shift scan-shift-cases xcheck xcheck-cases || status=1; \
 	exit $$status

@@ -13,15 +13,17 @@ proc port_registers {clock_name} {
   set pins [dict create]
   foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
     if {![$path is_check]} continue
-    dict set pins [get_full_name [[$path target_clk_path] pin]] 1
+    set pin [[$path target_clk_path] pin]
+    dict set pins [get_full_name $pin] $pin
   }
   foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
-    if {[get_property $pin direction] eq "input"} { dict set pins [get_full_name $pin] 1 }
+    set name [get_full_name $pin]
+    if {[string first / $name] >= 0 && [get_property $pin direction] eq "input"} { dict set pins $name $pin }
   }
   set result {}
-  foreach name [dict keys $pins] {
-    set pin [get_pins $name]
-    if {[get_full_name [get_property $pin clocks]] eq $clock_name} { lappend result $pin }
+  dict for {name pin} $pins {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 1 && [get_full_name $clocks] eq $clock_name} { lappend result $pin }
   }
   return $result
 }
