@@ -1,6 +1,8 @@
 ULC_ROOT := $(CURDIR)
 SIGNOFF_CONFIG := signoff/ulc_slice.toml
 SIGNOFF_CORES ?= 8
+# extra flags of the whole run, such as --record
+SIGNOFF_ARGS ?=
 
 include flow/flow.mk
 include flow/checks.mk
@@ -37,14 +39,16 @@ early: $(ULC_BUILD)/4_place.odb
 # whole sign-off
 # The command's verdict and the project's own checks of the final netlist and database are all
 # run, and the target fails if any of them failed. The feed points that the power grid stage
-# writes must match the committed copy that the sign-off configuration includes.
+# writes must match the committed copy that the sign-off configuration includes. The views are
+# built first, since sign-off compares the committed LEF and Liberty views with them.
 ULC_FINAL_CHECKS = ULC_CHECK_NETLIST=$(ULC_BUILD)/6_final.v
 
 signoff: $(ULC_BUILD)/6_final.gds
 	cmp $(ULC_BUILD)/power_sources.toml signoff/power_sources.toml
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
-	$(MAKE) --no-print-directory views check-abstract check-abstract-cases || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory check-abstract check-abstract-cases || status=1; \
 	$(MAKE) --no-print-directory measure measure-cases || status=1; \
 	$(MAKE) --no-print-directory $(ULC_FINAL_CHECKS) scan-shift scan-shift-cases xcheck xcheck-cases || status=1; \
 	exit $$status

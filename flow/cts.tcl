@@ -86,6 +86,14 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
+# sinks of the port nets, to be checked once the tree is built
+set port_sinks {}
+foreach port {clk hclk} {
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    lappend port_sinks [list $iterm $port]
+  }
+}
+
 # tree
 # LVT buffers only, built from the core centre outwards as an H-tree. Only the port nets get a
 # tree, so the gates stay the leaves.
@@ -117,6 +125,30 @@ foreach inst [$block getInsts] {
   if {![string match clkbuf_leaf* [$inst getName]]} continue
   lassign [$inst getLocation] x y
   lappend leaves [list $inst $x $y]
+}
+
+# sinks left off the tree
+# The tree builder left one clock gate clone with its clock pin unconnected in run 09, so its
+# flops had no clock. Every sink of a port net that has no net after the tree is hung on the
+# nearest ungated leaf of its clock.
+foreach entry $port_sinks {
+  lassign $entry iterm port
+  if {[$iterm getNet] ne "NULL"} continue
+  lassign [[$iterm getInst] getLocation] sink_x sink_y
+  set best ""
+  set best_distance 1e12
+  foreach leaf $leaves {
+    lassign $leaf inst x y
+    set distance [expr {abs($x - $sink_x) + abs($y - $sink_y)}]
+    if {$distance < $best_distance && [ungated_leaf $inst $port]} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { error "cts: no ungated $port leaf for [[$iterm getInst] getName]" }
+  $iterm connect [[$best findITerm Y] getNet]
+  puts [format "cts: %s/%s left off the tree, hung on %s, %.1f um away" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$best getName] [um $best_distance]]
 }
 set ram_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 foreach entry $ram_clock_pins {

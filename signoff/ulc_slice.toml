@@ -73,3 +73,16 @@ reason = "held in the compute domain until the acknowledge toggle, synchronized 
 scheme = "qualified"
 from = ["u_ahb.host_address", "u_ahb.host_write", "u_ahb.host_write_data"]
 reason = "held in the fabric domain from the request toggle until its acknowledge; the compute side reads them on the synchronized toggle edge"
+
+# hand-off views, committed from make views on the final database
+[[rebuilt]]
+committed = "views/ulc_slice.lef"
+built = "build/ulc_slice/views/ulc_slice.lef"
+
+[[rebuilt]]
+committed = "views/ulc_slice_*.lib"
+built = "build/ulc_slice/views/ulc_slice_*.lib"
+
+[[rebuilt]]
+committed = "views/ulc_slice_chain_pins.csv"
+built = "build/ulc_slice/views/ulc_slice_chain_pins.csv"
