@@ -108,7 +108,7 @@ Supply
 
 Each bump of the chip, about 16 um wide on a 40 um lattice for each net, is modelled as points one strap width apart along every M9 strap of its net under the pad, as the plan's Power grid section gives. A chip grid that feeds the block at single points instead puts most of the drop into the thin M9 straps.
 
-The block is specified for a static drop of at most 3% per rail. Sign-off read 4.51% on ``VDD`` and 4.52% on ``VSS`` (31.6 mV), so the limit is not met yet. Sign-off's power check read 82.6 mW on its workload at TT, 65.7 mW of it in the SRAMs, an estimate like every figure that rests on their models.
+The block is specified for a static drop of at most 3% per rail. With single-point feeds, sign-off read 4.51% on ``VDD`` and 4.52% on ``VSS`` (31.6 mV, run 08). With the pad feed and the grid of run 09 it read 1.34% and 1.63% on run 08's placement, and run 09's own drop has not been measured. Sign-off's power check read 82.6 mW on its workload at TT, 65.7 mW of it in the SRAMs, an estimate like every figure that rests on their models.
 
 Resets
 ------

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each run that decided something has a record beside this table. Figures are from the run's own reports: WNS and hold in the functional mode, placement parasitics up to the clock tree, global route parasitics after global routing, and on the routed block of run 08 the SPEF written in its own session and read back. Overflow is the global router's count of edges over capacity.
+Each run that decided something has a record beside this table. Figures are from the run's own reports: WNS and hold in the functional mode, placement parasitics up to the clock tree, global route parasitics after global routing, and on routed blocks (runs 08 and 09) the SPEF written in its own session and read back. Overflow is the global router's count of edges over capacity.
 
 ===  ========  ===================  ==========  ==========  =============  ========  =====  ==============================
 run  commit    stage reached        WNS (SS)    TNS         hold (FF)      overflow  DRC    area
@@ -13,5 +13,6 @@ run  commit    stage reached        WNS (SS)    TNS         hold (FF)      overf
 05   90605bd   clock tree           +0.7 ps     0.0 ps      +6.3 ps        none      none   clock gate clones, flow mode
 06   95225cb   global route         -15.5 ps    -105.6 ps   -54.6 ps       126       none   64,113 cells, core 34,264 um2
 07   2cddb19   detailed route       as run 06   as run 06   as run 06      126       10     router markers after 47 rounds
-08   this      fill, GDS, sign-off  -109.0 ps   -1,587 ps   -31.5 ps (SS)  31        2      63,672 cells; SPEF read back
+08   cee01fd   fill, GDS, sign-off  -109.0 ps   -1,587 ps   -31.5 ps (SS)  31        2      63,672 cells; SPEF read back
+09   this      fill, GDS, sign-off  -72.1 ps    -956.3 ps   -54.8 ps       17        0      66,187 cells; repair stopped
 ===  ========  ===================  ==========  ==========  =============  ========  =====  ==============================
