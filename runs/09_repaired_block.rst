@@ -91,7 +91,7 @@ constrained, power
 drc, lvs                       pass                                        pass
 =============================  ==========================================  ==========================================
 
-The project's own checks of the final database ran in the same target: the abstract check (12 layout items and every Liberty arc at SS and FF within 5 ps, 0 missed, and the three planted cases rejected), the measured items (25 items, 0 missed: read ports 304.3 ps setup and 62.9 ps hold at SS, 543.3 and 22.4 ps at FF), and the scan shift and reset checks of the final netlist. Every miss has a row in signoff/pending.
+The project's own checks of the final database ran in the same target: the abstract check (12 layout items and every Liberty arc at SS and FF within 5 ps, 0 missed, and the three planted cases rejected), the measured items (25 items, 0 missed: read ports 304.3 ps setup and 62.9 ps hold at SS, 543.3 and 22.4 ps at FF), and the four-state reset check of the final netlist, which passed and rejected its unreset case. The scan shift simulation of the final netlist timed out, since the four unclocked flops stop one chain, and ``make signoff`` ended there with its error. Every miss has a row in signoff/pending, and a second whole run with those rows (``--out build/signoff/run09_pending``) ended SIGNOFF OPEN with 19 checks passing.
 
 Not run
 -------

@@ -30,10 +30,10 @@ The specification is in doc/plan.rst, the ports and registers in doc/interface.r
 | register file in one region abutting the lanes | placed design | held (66 of 66 floorplan items; measured item held on the final database) | scripts/check_floorplan.tcl, `make measure`, run 09 |
 | global route overflow | 0 | 17 edges after 10 rounds | run 09 |
 | port register clock skew | within 44.45 ps of the mean | 78.3 ps at SS, 28 of 538 port registers over, worst the reset synchronizer u_rst_clk/second (late); clock slew 46.0 ps at TT against 60 ps | sign-off, run 09 |
-| scan chains | 7 equal clk chains, 1 hclk chain | 1,433 to 1,434 flops on clk, 97 on hclk, flushed | `make scan-shift`, run 08 final netlist |
-| control outputs after reset | never unknown | known on RTL and the run 08 final netlist | `make xcheck` |
+| scan chains | 7 equal clk chains, 1 hclk chain | flushed on the run 08 final netlist (1,433 to 1,434 flops on clk, 97 on hclk); the run 09 final netlist timed out, its unclocked clone stops one chain | `make scan-shift`, runs 08 and 09 |
+| control outputs after reset | never unknown | known on RTL and the run 09 final netlist | `make xcheck` |
 | detailed routing | no violations | none, after 17 rounds (51 min, twelve threads) | run 09 |
-| DRC, LVS, sign-off | SIGNOFF PASS | SIGNOFF FAIL, 17 checks pass (drc, lvs, routing, grid, macros, placement, corners, parasitics, sdc, bench and the rest); slack, electrical, clocks and ir are open, and gatesim, equiv, rtl, structure, crossings, constrained and power fail on one clock gate clone that the tree builder left unclocked; every miss is in signoff/pending | run 09 |
+| DRC, LVS, sign-off | SIGNOFF PASS | SIGNOFF FAIL, 17 checks pass (drc, lvs, routing, grid, macros, placement, corners, parasitics, sdc, bench and the rest); slack, electrical, clocks and ir are open, and gatesim, equiv, rtl, structure, crossings, constrained and power fail on one clock gate clone that the tree builder left unclocked; every miss is in signoff/pending, and the run with those rows ends SIGNOFF OPEN (19 passed) | run 09 |
 
 The block is not signed off. The run records in runs/ say what each run checked. What is still open is listed under Open items and in signoff/pending.
 
