@@ -127,14 +127,8 @@ foreach inst [$block getInsts] {
   lappend leaves [list $inst $x $y]
 }
 
-# sinks left off the tree
-# The tree builder left one clock gate clone with its clock pin unconnected in run 09, so its
-# flops had no clock. Every sink of a port net that has no net after the tree is hung on the
-# nearest ungated leaf of its clock.
-foreach entry $port_sinks {
-  lassign $entry iterm port
-  if {[$iterm getNet] ne "NULL"} continue
-  lassign [[$iterm getInst] getLocation] sink_x sink_y
+# nearest ungated leaf of a port clock, as {instance distance}
+proc nearest_leaf {leaves port sink_x sink_y} {
   set best ""
   set best_distance 1e12
   foreach leaf $leaves {
@@ -145,11 +139,24 @@ foreach entry $port_sinks {
       set best_distance $distance
     }
   }
+  return [list $best $best_distance]
+}
+
+# sinks left off the tree
+# The tree builder left one clock gate clone with its clock pin unconnected in run 09, so its
+# flops had no clock. Every sink of a port net that has no net after the tree is hung on the
+# nearest ungated leaf of its clock.
+foreach entry $port_sinks {
+  lassign $entry iterm port
+  if {[$iterm getNet] ne "NULL"} continue
+  lassign [[$iterm getInst] getLocation] sink_x sink_y
+  lassign [nearest_leaf $leaves $port $sink_x $sink_y] best best_distance
   if {$best eq ""} { error "cts: no ungated $port leaf for [[$iterm getInst] getName]" }
   $iterm connect [[$best findITerm Y] getNet]
   puts [format "cts: %s/%s left off the tree, hung on %s, %.1f um away" [[$iterm getInst] getName] \
     [[$iterm getMTerm] getName] [$best getName] [um $best_distance]]
 }
+
 set ram_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 foreach entry $ram_clock_pins {
   lassign $entry pin port
@@ -157,16 +164,7 @@ foreach entry $ram_clock_pins {
   set pin_box [$pin getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set best ""
-  set best_distance 1e12
-  foreach leaf $leaves {
-    lassign $leaf inst x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance && [ungated_leaf $inst $port]} {
-      set best $inst
-      set best_distance $distance
-    }
-  }
+  lassign [nearest_leaf $leaves $port $pin_x $pin_y] best best_distance
   if {$best eq ""} { error "cts: no ungated $port leaf for [$ram getName]" }
   set ram_box [$ram getBBox]
   if {$pin_x - [$ram_box xMin] < [$ram_box xMax] - $pin_x} {
