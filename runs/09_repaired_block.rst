@@ -61,7 +61,7 @@ The repair stage repaired 5 slew violations (1 buffer), 40 setup endpoints (11 r
 
    63547  21910  19869  17727
 
-after four rounds and 45 minutes with twelve threads (peak 32.3 GB), against 9,787 and 868 after the first two rounds of the trial on run 08, so it was stopped. The stage's fresh global route runs without the layer adjustment of the global-route stage and ended with congestion (GRT-0115), and its guides came to 914,015 um against 722,946 um of routed wire, so the new guides of the changed nets run where the kept wires already use the tracks. That is the next change to try, together with fewer changed nets (hold buffers placed beside their loads). Fill and stream-out took the routed database (``ULC_FINAL_SOURCE = 5_route``).
+after four rounds and 45 minutes with twelve threads (peak 32.3 GB), against 9,787 and 868 after the first two rounds of the trial on run 08, so it was stopped. The stage's fresh global route runs without the layer adjustment of the global-route stage and ended with congestion (GRT-0115), and its guides came to 914,015 um against 722,946 um of routed wire, A trial of the same stage on run 09's routed block with the global-route stage's layer adjustment (0.25 on M2 to M7) before that global route ended its first round with exactly 63,547 markers again and was stopped, so the adjustment is not the cause. The cause has not been found; the next candidates are the number of changed nets (686 hold buffers, against 327 on run 08) and the kept nets' wires, which the fresh guides do not follow. Fill and stream-out took the routed database (``ULC_FINAL_SOURCE = 5_route``).
 
 Sign-off
 --------

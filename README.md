@@ -65,7 +65,7 @@ The test command is `bash .ci/run`. It runs the function checks (lock, design, b
 ## Open items
 
 - Sign-off of run 09 (runs/09_repaired_block.rst) is not signed off. The tree builder left the clock pin of one clock gate clone (`u_det/g_sum[1].u_sum_gate/u_icg_9`) unconnected, so four detector flops had no clock, and gatesim, equiv, rtl, structure, crossings, constrained, power and ir fail on that alone. The tree stage now hangs any sink that the builder leaves off on its nearest ungated leaf, but the stages from the tree on have not been run again with it.
-- The repair stage (flow/eco.tcl) runs on the routed block: it times the repair on the SPEF of each corner, with placement estimates for changed nets, and then routes the changed nets again. On run 08 it took setup from -109.0 to -52.2 ps and hold at FF from -31.5 to +4.8 ps. In run 09 its detailed routing of 5,123 changed nets (686 hold buffers) had not converged after four rounds (17,727 markers) and was stopped, so run 09 was filled from the routed database (`ULC_FINAL_SOURCE=5_route`) and `make signoff` from a clean checkout does not yet reach fill through the repair stage. Its fresh global route runs without the global-route stage's layer adjustment and ended with congestion, which is the first thing to change.
+- The repair stage (flow/eco.tcl) runs on the routed block: it times the repair on the SPEF of each corner, with placement estimates for changed nets, and then routes the changed nets again. On run 08 it took setup from -109.0 to -52.2 ps and hold at FF from -31.5 to +4.8 ps. In run 09 its detailed routing of 5,123 changed nets (686 hold buffers) had not converged after four rounds (17,727 markers) and was stopped, so run 09 was filled from the routed database (`ULC_FINAL_SOURCE=5_route`) and `make signoff` from a clean checkout does not yet reach fill through the repair stage. A trial with the global-route stage's layer adjustment ended its first round at the same 63,547 markers, so the cause is still open.
 - Run 09 before repair misses setup by 72.1 ps at SS (34 endpoints) and hold by 54.8 ps at FF (477 endpoints), and 19 pins break the 0.32 ns slew limit (423 in run 08).
 - Port skew is 78.3 ps at SS against 44.45 ps (28 of 538 port registers). The port registers are balanced after the tree, but the reset synchronizer `u_rst_clk/second` arrives 78 ps after the mean and is not moved by that step.
 - The static drop of run 09 was not measured, since its workload fails. With the pad feed and the new strap pitches, sign-off's ir read 1.34% VDD and 1.63% VSS on run 08's placement. The stage report's own drop estimate still feeds single bumps and reads about 5%; it is not the sign-off model.
