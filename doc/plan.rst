@@ -280,9 +280,11 @@ pad feed, M5 at 5.4 um and M6 at 10.8 um    1.34%      1.63%
 Clock tree
 ----------
 
-The ``clk`` tree is an H-tree of LVT buffers (``BUFx4`` to ``BUFx12``) from the core centre, estimated on M5 and routed on M4 to M7. The flow infers one clock gate per enable, and each gate is split into clones of at most 16 flops within 30 um (half perimeter), placed at their flops' centre, which are the tree's leaves. Clones split by count alone spanned up to 158 um and gave 111 ps of clock slew at TT against 60 ps (run 08). The SRAM clock pins are taken off the tree while it is built and then each hangs on a buffer of its own, driven from the net above the nearest ungated leaf, so the SRAMs are clocked at the flops' depth.
+The ``clk`` tree is an H-tree of LVT buffers (``BUFx4`` to ``BUFx12``) from the core centre, estimated on M5 and routed on M4 to M7. The flow infers one clock gate per enable, and each gate is split into clones of at most 16 flops within 30 um (half perimeter), placed at their flops' centre, which are the tree's leaves. Clones split by count alone spanned up to 158 um and gave 111 ps of clock slew at TT against 60 ps (run 08). The SRAM clock pins are taken off the tree while it is built. Each SRAM then gets a ``BUFx8`` of its own, placed beside the driver of the net that feeds the nearest ungated leaf and driving the SRAM pin over a wire of its own, so the SRAMs are clocked at the flops' depth. With the buffer at the SRAM pin instead, at the far end of an 80 um trunk net, its input slew was 169 ps at FF and the weight banks were clocked about 100 ps after the flops that feed them, which cost 212 hold misses on SRAM inputs (run 09).
 
 Port budgets count from the mean arrival at the port registers, which must all lie within 5% of the period (44.45 ps) of that mean. Registers behind a gate clone arrive about 35 ps after those on a plain leaf, so after the tree the port registers of ``clk`` (538) are grouped by their clock driver, and each group that arrives more than 10 ps before the 90th percentile of the group arrivals gets a clock buffer in front of it (in front of the clone, where every sink of the clone is a port register), one buffer a round for up to five rounds. On run 08's tree this took the port registers from 290 to 372 ps to 354 to 379 ps at SS.
+
+The placement estimate of the tree is not close enough for that bar: groups that it had put 50 to 80 ps early came out late on the SPEF of run 09. The repair stage on the routed block therefore balances the port registers again on the SPEF, against their mean and within 20 ps of it. A group that is late loses its balancing buffer, or, where it has none, the clock pin of its clone (or of up to four registers on a plain leaf) moves to the net that feeds its leaf. A group that is early gets a buffer. This is repeated for up to five rounds before the timing repair, and the changed clock nets are routed again with the repaired nets.
 
 Parasitic estimates
 -------------------
@@ -301,6 +303,8 @@ M7         0.147                 0.177
 =========  ====================  ====================
 
 The flow therefore uses the fitted capacitance per layer with the platform's resistance for global routes, and a placement wire of 0.204 fF/um and 41.4 ohm/um, the platform's values divided by the placement ratios. On run 08's netlist these read -99.5 ps at placement and -60.2 ps on a global route, against -109.0 ps on the SPEF. Repair after global routing keeps a setup margin of 50 ps and a slew margin of 20% for the rest of the gap, since the global route gave 84% of the extracted slew on nets of 31 loads or more. Every stage repairs to a fanout of 30, because the worst slews at sign-off (run 08) were on lane nets of 53 to 59 loads, whose placement estimate gave 55% of the extracted slew. scripts/correlate.tcl makes the comparison on a routed database.
+
+Hold is repaired three times. After the tree it is repaired on the placement estimate with a margin of 10 ps. After the setup repair of the global-route stage the global routes' parasitics are written out as SPEF and read back in a session of their own, and hold is repaired on them with a margin of 15 ps, since on run 09 hold at FF read -43.0 ps on the global routes and -54.8 ps on the SPEF. The repair stage on the routed block then takes what is left, on the SPEF, with a margin of 10 ps. Repair directly on the global routes had not ended its first pass after 20 minutes (run 06).
 
 Hand-off views
 --------------

@@ -102,8 +102,11 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L -clk_
   -sink_clustering_enable -repair_clock_nets
 
 # SRAM clock pins onto the register tree
-# Each SRAM gets a buffer of its own beside its clock pin, driven from the net that feeds the
-# nearest ungated leaf buffer, so that the SRAM is clocked at the same depth as the flops.
+# Each SRAM gets a buffer of its own, driven from the net that feeds the nearest ungated leaf
+# buffer, so that the SRAM is clocked at the same depth as the flops. The buffer stands beside
+# that net's driver and drives the SRAM pin over a wire of its own. Standing at the SRAM pin, at
+# the far end of a trunk net of 80 um, it saw a 169 ps input slew at FF, and the SRAMs were
+# clocked 70 ps later than estimated here, which cost 212 hold misses on SRAM inputs (run 09).
 proc ungated_leaf {inst port} {
   set current $inst
   for {set depth 0} {$depth < 32} {incr depth} {
@@ -157,7 +160,7 @@ foreach entry $port_sinks {
     [[$iterm getMTerm] getName] [$best getName] [um $best_distance]]
 }
 
-set ram_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set ram_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 foreach entry $ram_clock_pins {
   lassign $entry pin port
   set ram [$pin getInst]
@@ -166,22 +169,20 @@ foreach entry $ram_clock_pins {
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   lassign [nearest_leaf $leaves $port $pin_x $pin_y] best best_distance
   if {$best eq ""} { error "cts: no ungated $port leaf for [$ram getName]" }
-  set ram_box [$ram getBBox]
-  if {$pin_x - [$ram_box xMin] < [$ram_box xMax] - $pin_x} {
-    set x [expr {[$ram_box xMin] - [dbu 3.0]}]
-  } else {
-    set x [expr {[$ram_box xMax] + [dbu 2.0]}]
-  }
+  set trunk [[$best findITerm A] getNet]
+  set driver [[$trunk getFirstOutput] getInst]
+  lassign [$driver getLocation] x y
   set name [regsub -all {[^A-Za-z0-9]+} [$ram getName] _]
   set buffer [odb::dbInst_create $block $ram_buffer clkbuf_ram_$name]
   set net [odb::dbNet_create $block clk_ram_$name]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm A] connect $trunk
   [$buffer findITerm Y] connect $net
   $pin connect $net
-  $buffer setLocation $x $pin_y
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  puts [format "cts: %s clocked beside %s, %.1f um away" [$ram getName] [$best getName] [um $best_distance]]
+  puts [format "cts: %s clocked from %s beside %s, %.1f um from the pin" [$ram getName] [$trunk getName] \
+    [$driver getName] [um [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]]
 }
 global_connect
 
@@ -207,6 +208,7 @@ foreach inst [$block getInsts] {
 set ::clock_tree_built 1
 read_sdc $::env(ULC_SDC)
 estimate_parasitics -placement
+set ::port_clock_stage cts
 balance_port_clocks $block clk 10 5 1
 read_sdc $::env(ULC_SDC)
 

@@ -2,6 +2,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/libraries.tcl
 source $flow_dir/units.tcl
 source $flow_dir/legalize.tcl
+source $flow_dir/port_clock.tcl
 
 read_db $::env(ULC_BUILD)/5_route.odb
 source $flow_dir/settings.tcl
@@ -21,14 +22,23 @@ read_spef -corner fast $::env(ULC_BUILD)/5_route.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# repair
 # Cells that exist before the repair are locked around legalization, so that only new and
 # resized cells move. Every net whose pins changed loses its wires and is routed again.
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-repair_design
+
+# port clocks on the SPEF
+set ::port_clock_stage eco
+balance_port_clocks $block clk 20 5 0 mean
+set port_clock_nets $::port_clock_nets
+read_sdc $::env(ULC_SDC)
+
+# repair
+# Sign-off read 19 pins over the slew limit, up to 0.465 ns at the far ends of long nets, where
+# the repair on the same SPEF saw five (run 09), so slew is repaired with a margin.
+repair_design -slew_margin 20
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 75
 repair_timing -hold -hold_margin 10 -max_utilization 75
 
@@ -76,6 +86,11 @@ foreach inst [$block getInsts] {
     }
   }
 }
+foreach name $port_clock_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} { dict set touched $name $net }
+}
+
 # nets named in the router's last markers are routed again as well
 set markers [open $reports/5_route_drc.rpt]
 foreach line [split [read $markers] "\n"] {

@@ -63,6 +63,9 @@ $(ULC_BUILD)/stamps/cts: ulc-force
 $(ULC_BUILD)/stamps/global_route: ulc-force
 	$(call content_stamp,$@,$(addprefix $(ULC_ROOT)/flow/,global_route.tcl legalize.tcl) $(ULC_FLOW_TCL) $(ULC_SDC),$(ULC_DPL_PAD))
 
+$(ULC_BUILD)/stamps/global_route_hold: ulc-force
+	$(call content_stamp,$@,$(addprefix $(ULC_ROOT)/flow/,global_route_hold.tcl legalize.tcl) $(ULC_FLOW_TCL) $(ULC_SDC),$(ULC_DPL_PAD))
+
 $(ULC_BUILD)/stamps/route: ulc-force
 	$(call content_stamp,$@,$(ULC_ROOT)/flow/detail_route.tcl $(ULC_FLOW_TCL),$(ULC_DRT_ITERS))
 
@@ -70,7 +73,7 @@ $(ULC_BUILD)/stamps/extract: ulc-force
 	$(call content_stamp,$@,$(ULC_ROOT)/flow/extract.tcl $(ULC_FLOW_TCL))
 
 $(ULC_BUILD)/stamps/eco: ulc-force
-	$(call content_stamp,$@,$(addprefix $(ULC_ROOT)/flow/,eco.tcl legalize.tcl) $(ULC_FLOW_TCL) $(ULC_SDC),$(ULC_DPL_PAD) $(ULC_DRT_ITERS))
+	$(call content_stamp,$@,$(addprefix $(ULC_ROOT)/flow/,eco.tcl legalize.tcl port_clock.tcl) $(ULC_FLOW_TCL) $(ULC_SDC),$(ULC_DPL_PAD) $(ULC_DRT_ITERS))
 
 $(ULC_BUILD)/stamps/final: ulc-force
 	$(call content_stamp,$@,$(ULC_ROOT)/flow/final.tcl $(ULC_FLOW_TCL) $(ULC_SDC),$(ULC_FINAL_SOURCE))
@@ -131,9 +134,14 @@ $(ULC_BUILD)/5_cts.odb: $(ULC_BUILD)/4_place.odb $(ULC_BUILD)/stamps/cts
 
 global-route: $(ULC_BUILD)/5_grt.odb $(ULC_BUILD)/reports/5_grt.rpt
 
-$(ULC_BUILD)/5_grt.odb: $(ULC_BUILD)/5_cts.odb $(ULC_BUILD)/stamps/global_route
+# setup repair on global routes, then hold repair on their parasitics and the last global route
+$(ULC_BUILD)/5_grt_setup.odb: $(ULC_BUILD)/5_cts.odb $(ULC_BUILD)/stamps/global_route
 	$(ULC_OPENROAD) $(ULC_ROOT)/flow/global_route.tcl > $(ULC_BUILD)/logs/5_grt.log 2>&1 \
 	  || { tail -20 $(ULC_BUILD)/logs/5_grt.log; exit 1; }
+
+$(ULC_BUILD)/5_grt.odb: $(ULC_BUILD)/5_grt_setup.odb $(ULC_BUILD)/stamps/global_route_hold
+	$(ULC_OPENROAD) $(ULC_ROOT)/flow/global_route_hold.tcl > $(ULC_BUILD)/logs/5_grt_hold.log 2>&1 \
+	  || { tail -20 $(ULC_BUILD)/logs/5_grt_hold.log; exit 1; }
 
 route: $(ULC_BUILD)/5_route.odb $(ULC_BUILD)/reports/5_route.rpt
 

@@ -19,14 +19,12 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # route
 # About a hundred edges over capacity are left to the detailed router rather than to many more
 # rip-up rounds, which cost over a minute each here. The report lists them.
-global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $reports/5_grt_congestion.rpt -verbose
+global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $reports/5_grt_congestion_setup.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # repair on routed parasitics
-# Hold is repaired at the clock tree and again on the routed block. Here, with global route
-# parasitics, its first pass over 901 endpoints had not ended after 20 minutes.
 # Global routes missed the extracted load slew by 16% on nets of 31 loads and more, and the worst
 # lane paths by about 50 ps even with the fitted capacitance (run 08).
 repair_design -slew_margin 20
@@ -35,11 +33,5 @@ global_route -start_incremental
 legalize $block 1
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_grt_congestion_repair.rpt
 global_connect
-check_placement -verbose
-estimate_parasitics -global_routing
-report_clock_skew -digits 1
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-write_guides $::env(ULC_BUILD)/5_grt.guide
-write_db $::env(ULC_BUILD)/5_grt.odb
+estimate_parasitics -global_routing -spef_file $::env(ULC_BUILD)/5_grt_setup.spef
+write_db $::env(ULC_BUILD)/5_grt_setup.odb
