@@ -304,7 +304,7 @@ M7         0.147                 0.177
 
 The flow therefore uses the fitted capacitance per layer with the platform's resistance for global routes, and a placement wire of 0.204 fF/um and 41.4 ohm/um, the platform's values divided by the placement ratios. On run 08's netlist these read -99.5 ps at placement and -60.2 ps on a global route, against -109.0 ps on the SPEF. Repair after global routing keeps a setup margin of 50 ps and a slew margin of 20% for the rest of the gap, since the global route gave 84% of the extracted slew on nets of 31 loads or more. Every stage repairs to a fanout of 30, because the worst slews at sign-off (run 08) were on lane nets of 53 to 59 loads, whose placement estimate gave 55% of the extracted slew. scripts/correlate.tcl makes the comparison on a routed database.
 
-Hold is repaired three times. After the tree it is repaired on the placement estimate with a margin of 10 ps. After the setup repair of the global-route stage the global routes' parasitics are written out as SPEF and read back in a session of their own, and hold is repaired on them with a margin of 15 ps, since on run 09 hold at FF read -43.0 ps on the global routes and -54.8 ps on the SPEF. The repair stage on the routed block then takes what is left, on the SPEF, with a margin of 10 ps. Repair directly on the global routes had not ended its first pass after 20 minutes (run 06).
+Hold is repaired three times. After the tree it is repaired on the placement estimate with a margin of 10 ps. After the setup repair of the global-route stage the global routes' parasitics are written out as SPEF and read back in a session of their own, and hold is repaired on them with a margin of 5 ps, with the cells that existed before locked while the hold buffers are legalized. On run 09 hold at FF read -43.0 ps on the global routes and -54.8 ps on the SPEF, but a margin of 15 ps took 3,973 hold buffers where 439 endpoints were below zero, and the crowding left the detailed router at 3,106 markers after eight rounds (run 10), so the rest is left to the repair stage. The repair stage on the routed block then takes what is left, on the SPEF, with a margin of 10 ps. Repair directly on the global routes had not ended its first pass after 20 minutes (run 06).
 
 Hand-off views
 --------------

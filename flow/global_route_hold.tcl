@@ -27,6 +27,10 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # hold
+# The margin is small, because the buffers crowd the routing. With 15 ps, 3,202 endpoints took
+# 3,973 hold buffers where 439 were below zero, the next global route had 503 edges over
+# capacity against 3 before, and the detailed router stood at 3,106 markers after eight rounds
+# (run 10, first try). The repair stage on the routed block takes the rest.
 # The cells that exist before the repair are locked while the hold buffers are legalized.
 # Legalized with the rest free, 3,973 hold buffers moved 41,340 cells, and setup fell from -10.8
 # to -351.4 ps on the next global route (run 10, first try).
@@ -34,7 +38,7 @@ set before {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} { lappend before $inst }
 }
-repair_timing -hold -hold_margin 15 -max_utilization 75
+repair_timing -hold -hold_margin 5 -max_utilization 75
 foreach inst $before {
   $inst setPlacementStatus LOCKED
 }

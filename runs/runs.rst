@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each run that decided something has a record beside this table. Figures are from the run's own reports: WNS and hold in the functional mode, placement parasitics up to the clock tree, global route parasitics after global routing, and on routed blocks (runs 08 and 09) the SPEF written in its own session and read back. Overflow is the global router's count of edges over capacity.
+Each run that decided something has a record beside this table. Figures are from the run's own reports: WNS and hold in the functional mode, placement parasitics up to the clock tree, global route parasitics after global routing, and on routed blocks (runs 08 and 09) the SPEF written in its own session and read back. Run 10 was tried three times (runs/10_clock_and_hold.rst); try b changed only the tree builder's options, was stopped in the tree stage's repair and reverted, and its figures are from before that repair. Overflow is the global router's count of edges over capacity.
 
 ===  ========  ===================  ==========  ==========  =============  ========  =====  ==============================
 run  commit    stage reached        WNS (SS)    TNS         hold (FF)      overflow  DRC    area
@@ -14,5 +14,8 @@ run  commit    stage reached        WNS (SS)    TNS         hold (FF)      overf
 06   95225cb   global route         -15.5 ps    -105.6 ps   -54.6 ps       126       none   64,113 cells, core 34,264 um2
 07   2cddb19   detailed route       as run 06   as run 06   as run 06      126       10     router markers after 47 rounds
 08   cee01fd   fill, GDS, sign-off  -109.0 ps   -1,587 ps   -31.5 ps (SS)  31        2      63,672 cells; SPEF read back
-09   this      fill, GDS, sign-off  -72.1 ps    -956.3 ps   -54.8 ps       17        0      66,187 cells; repair stopped
+09   4605709   fill, GDS, sign-off  -72.1 ps    -956.3 ps   -54.8 ps       17        0      66,187 cells; repair stopped
+10a  9d996f8   detailed route       -3.0 ps     -3.0 ps     -2.6 ps        503       3,106  70,197 cells; route stopped
+10b  9d996f8   clock tree           -392.8 ps   not read    -73.4 ps       none      none   before repair; 6,496 hold buffers
+10c  this      global route         +3.0 ps     0.0 ps      -6.4 ps        66        none   67,154 cells; routing runs
 ===  ========  ===================  ==========  ==========  =============  ========  =====  ==============================
