@@ -1,7 +1,7 @@
 SRAM clocks, hold at global route and port clocks on the SPEF
 ==============================================================
 
-Run 10 took run 09's placement through the tree and global route again, with the reconnection of left-off sinks and a fix for each cause below, and then into detailed routing. The tree and global route ran with eight threads and detailed routing with fourteen. It was tried three times: the first try's detailed routing did not converge and was stopped, the second changed the tree and was stopped at the tree stage, and the third lowered the hold margin at global route. None reached the repair stage or sign-off in this record, so the sign-off figures of run 09 still stand.
+Run 10 took run 09's placement through the tree and global route again, with the reconnection of left-off sinks and a fix for each cause below, and then into detailed routing. The tree and global route ran with eight threads and detailed routing with fourteen. It was tried three times: the first try's detailed routing did not converge and was stopped, the second changed the tree and was stopped at the tree stage, and the third lowered the hold margin at global route. None reached the repair stage or sign-off, so the sign-off figures of run 09 still stand.
 
 SRAM clocks
 -----------
@@ -29,11 +29,11 @@ Second try: the tree builder was run without ``-no_insertion_delay``, so that it
 
 Third try: the hold margin at global route is 5 ps.
 
-Third try: 589 endpoints were below the 5 ps margin, and the repair took 1,012 hold buffers. The global route after it had 66 edges over capacity (503 in the first try), read -87.5 ps of setup and -6.4 ps of hold at FF, and after the setup and slew repair (129 buffers for 89 slew violations, 1,209 resized cells of which 1,071 were Vt swaps, 64 buffers) the stage ended at +3.0 ps of setup at SS with no negative endpoint and -6.4 ps of hold at FF on its global routes, with 67,154 cells and 13.9% SLVT. Detailed routing started from that block with fourteen threads and stood at 403 markers after nine rounds and 53 minutes::
+Third try: 589 endpoints were below the 5 ps margin, and the repair took 1,012 hold buffers. The global route after it had 66 edges over capacity (503 in the first try), read -87.5 ps of setup and -6.4 ps of hold at FF, and after the setup and slew repair (129 buffers for 89 slew violations, 1,209 resized cells of which 1,071 were Vt swaps, 64 buffers) the stage ended at +3.0 ps of setup at SS with no negative endpoint and -6.4 ps of hold at FF on its global routes, with 67,154 cells and 13.9% SLVT. Detailed routing of that block took all 30 rounds (91 minutes with fourteen threads) and ended at 4 markers, M2 to M4 spacing and end-of-line markers at about (188, 131) um, north of the weight banks where the first try's global route was most crowded::
 
-   27234  7923  6775  1361  851  683  620  472  403
+   27234  7923  6775  1361  851  683  620  472  403  408  220  165  148  105  93  25  16  18  9  9  9  5  5  5  5  5  5  4  4  4
 
-Its end, the routed SPEF and the repair stage are not part of this record.
+On the SPEF the stage report reads -61.4 ps of setup at SS (TNS -483.1 ps), -15.7 ps of hold at FF and -26.2 ps at SS (run 09: -72.1, -54.8 and -29.0 ps). The gap between the global route's setup and the SPEF's grew to 64 ps (run 09: 47 ps). The repair stage, which also routes the markers' nets again, was not run.
 
 ============================  ================  ================  ================
 global-route stage            run 09            run 10, first     run 10, third

@@ -65,7 +65,7 @@ The test command is `bash .ci/run`. It runs the function checks (lock, design, b
 ## Open items
 
 - Sign-off of run 09 (runs/09_repaired_block.rst) is not signed off. The tree builder left the clock pin of one clock gate clone (`u_det/g_sum[1].u_sum_gate/u_icg_9`) unconnected, so four detector flops had no clock, and gatesim, equiv, rtl, structure, crossings, constrained, power and ir fail on that alone. The tree stage now hangs any sink that the builder leaves off on its nearest ungated leaf, and in run 10 it hung this one on `clkbuf_leaf_18_clk`, but run 10 has not reached sign-off.
-- Run 10 (runs/10_clock_and_hold.rst) clocks each SRAM from a buffer beside its trunk driver and repairs hold at global route on the global routes' parasitics. With a 15 ps hold margin the global-route stage ended at -3.0 ps of setup and -2.6 ps of hold on its global routes, but the 3,973 hold buffers (9,129 with the tree stage's) crowded the routing around the weight banks, and detailed routing stood at 3,106 markers after eight rounds and was stopped. A try of the tree with the gates' insertion delay counted needed more hold buffers and was reverted. With a 5 ps hold margin at global route (1,012 hold buffers, 66 edges over capacity) the stage ended at +3.0 ps of setup and -6.4 ps of hold at FF on its global routes; its detailed routing stood at 403 markers after nine rounds (run 10, third try), and the repair stage and sign-off of that block have not been run.
+- Run 10 (runs/10_clock_and_hold.rst) clocks each SRAM from a buffer beside its trunk driver and repairs hold at global route on the global routes' parasitics. With a 15 ps hold margin the global-route stage ended at -3.0 ps of setup and -2.6 ps of hold on its global routes, but the 3,973 hold buffers (9,129 with the tree stage's) crowded the routing around the weight banks, and detailed routing stood at 3,106 markers after eight rounds and was stopped. A try of the tree with the gates' insertion delay counted needed more hold buffers and was reverted. With a 5 ps hold margin at global route (1,012 hold buffers, 66 edges over capacity) the stage ended at +3.0 ps of setup and -6.4 ps of hold at FF on its global routes; its detailed routing ended at 4 markers after 30 rounds, and on the SPEF the routed block reads -61.4 ps of setup at SS and -15.7 ps of hold at FF (-26.2 ps at SS) before repair (run 10, third try). The repair stage and sign-off of that block have not been run.
 - The repair stage (flow/eco.tcl) runs on the routed block: it balances the port registers on the SPEF, times the repair on the SPEF of each corner, with placement estimates for changed nets, and then routes the changed nets again after a fresh global route. On run 08 it took setup from -109.0 to -52.2 ps and hold at FF from -31.5 to +4.8 ps. In run 09 its detailed routing of 5,123 changed nets (2,872 hold buffer cells, which legalization pushed up to 64 um from their pins) had not converged after four rounds and was stopped, so run 09 was filled from the routed database (`ULC_FINAL_SOURCE=5_route`) and `make signoff` from a clean checkout does not yet reach fill through the repair stage. An incremental global route of the changed nets (`-start_incremental`, `-end_incremental`) on run 09's routed block had not ended after 13 minutes, so the stage keeps the fresh global route.
 - Run 09 before repair misses setup by 72.1 ps at SS (34 endpoints) and hold by 54.8 ps at FF (477 endpoints), and 19 pins break the 0.32 ns slew limit (423 in run 08). The repair stage now repairs slew with a 20% margin.
 - Port skew is 78.3 ps at SS against 44.45 ps (28 of 538 port registers, run 09). The reset synchronizer `u_rst_clk/second` and the output clones of `u_chain` were late because the tree stage had delayed them on its placement estimate. The repair stage now balances the port registers again on the SPEF; on run 09's routed block this took them from 346.9-447.1 ps to 352.2-382.1 ps by its own timing, which sign-off has not yet read.
