@@ -23,10 +23,20 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Cells that exist before the repair are locked around legalization, so that only new and
-# resized cells move. Every net whose pins changed loses its wires and is routed again.
+# resized cells move. Every net whose pins changed loses its wires and is routed again, and so
+# does every net whose set of pins changed, since repair_timing also swaps pins and the port
+# clock balancing moves clock pins.
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
+}
+
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [net_pins $net]
 }
 
 # port clocks on the SPEF
@@ -86,6 +96,13 @@ foreach inst [$block getInsts] {
     }
   }
 }
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
 foreach name $port_clock_nets {
   set net [$block findNet $name]
   if {$net ne "NULL"} { dict set touched $name $net }
@@ -105,17 +122,55 @@ foreach line [split [read $markers] "\n"] {
   }
 }
 close $markers
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+
+# Routing only the changed nets on run 10's routed block stalled at 4,039 markers from the
+# eighth round on (run 11), so ULC_ECO_ROUTE full routes every net again on the fresh guides.
+proc destroy_wires {nets} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
 }
-puts "eco: [dict size $touched] nets routed again"
+
+set full_route [expr {$::env(ULC_ECO_ROUTE) eq "full"}]
+if {$full_route} {
+  destroy_wires [lmap net [$block getNets] { expr {[$net getSigType] in {SIGNAL CLOCK} ? $net : [continue]} }]
+  puts "eco: [dict size $touched] nets changed, every net routed again"
+} else {
+  destroy_wires [dict values $touched]
+  puts "eco: [dict size $touched] nets routed again"
+}
 
 # route
 # A fresh global route gives the new nets their guides. The detailed router keeps the wires of
 # every net that still has them and routes only the others.
 global_route -congestion_iterations 10 -allow_congestion
-detailed_route -output_drc $reports/5_eco_drc.rpt \
-  -droute_end_iter $::env(ULC_DRT_ITERS) -or_seed 42 -verbose 1
+
+# The router can stop with DRT-1231 on a pin without access point, on a net that kept its
+# wires (run 11). Every net of that pin's cell then loses its wires and the route starts again.
+# On any other stop every signal wire is destroyed and the nets are routed again in full on
+# the same guides, once.
+for {set attempt 1} {1} {incr attempt} {
+  set failed [catch {
+    tee -variable route_log [list detailed_route -output_drc $reports/5_eco_drc.rpt \
+      -droute_end_iter $::env(ULC_DRT_ITERS) -or_seed 42 -drc_report_iter_step 8 -verbose 1]
+  } message]
+  if {!$failed} break
+  if {$attempt == 8 || $full_route} { error $message }
+  if {![regexp {DRT-1231\] Pin (\S+)/\S+ does not have access point} $route_log -> inst_name]} {
+    set full_route 1
+    destroy_wires [lmap net [$block getNets] { expr {[$net getSigType] in {SIGNAL CLOCK} ? $net : [continue]} }]
+    puts "eco: attempt $attempt stopped with $message, every net routed again"
+    continue
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} { error "eco: cell $inst_name of DRT-1231 is not in the design" }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    destroy_wires [list $net]
+    puts "eco: attempt $attempt stopped at $inst_name, [$net getName] routed again"
+  }
+}
 global_connect
 write_db $::env(ULC_BUILD)/5_eco.odb

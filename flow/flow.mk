@@ -21,6 +21,7 @@ export ULC_GPL_PAD ?= 2
 export ULC_DPL_PAD ?= 1
 # the detailed router's last round
 export ULC_DRT_ITERS ?= 30
+export ULC_ECO_ROUTE ?= full
 export ULC_NETLIST = $(ULC_BUILD)/synth/1_synth.v
 export ULC_SDC = $(ULC_ROOT)/constraints/func.sdc
 export QT_QPA_PLATFORM = offscreen
@@ -73,7 +74,7 @@ $(ULC_BUILD)/stamps/extract: ulc-force
 	$(call content_stamp,$@,$(ULC_ROOT)/flow/extract.tcl $(ULC_FLOW_TCL))
 
 $(ULC_BUILD)/stamps/eco: ulc-force
-	$(call content_stamp,$@,$(addprefix $(ULC_ROOT)/flow/,eco.tcl legalize.tcl port_clock.tcl) $(ULC_FLOW_TCL) $(ULC_SDC),$(ULC_DPL_PAD) $(ULC_DRT_ITERS))
+	$(call content_stamp,$@,$(addprefix $(ULC_ROOT)/flow/,eco.tcl legalize.tcl port_clock.tcl) $(ULC_FLOW_TCL) $(ULC_SDC),$(ULC_DPL_PAD) $(ULC_DRT_ITERS) $(ULC_ECO_ROUTE))
 
 $(ULC_BUILD)/stamps/final: ulc-force
 	$(call content_stamp,$@,$(ULC_ROOT)/flow/final.tcl $(ULC_FLOW_TCL) $(ULC_SDC),$(ULC_FINAL_SOURCE))
