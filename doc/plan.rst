@@ -214,7 +214,7 @@ mode       ``scan_en``  ``test_mode``  clocks
 ``shift``  1            1              both 10 ns
 =========  ===========  =============  ===============================
 
-``test_mode`` bypasses the reset synchronizers so that scan controls the resets. There are 8 scan chains of SDFH flops, stitched by location: chains 0 to 6 hold the ``clk`` flops in equal lengths and chain 7 the ``hclk`` flops alone, so no chain mixes clocks and none needs a lockup latch. The reset synchronizer flops are left out of the chains. Each ``scan_out`` bit is gated by ``scan_en``, so it is 0 in ``func``.
+``test_mode`` bypasses the reset synchronizers so that scan controls the resets. There are 8 scan chains of SDFH flops. Chains 0 to 6 hold the ``clk`` flops in equal lengths and chain 7 the ``hclk`` flops alone, so no chain mixes clocks and none needs a lockup latch. The chains are stitched by location after placement, and the ``clk`` chains again by clock group once the tree stage has cloned the clock gates, so that a chain moves to another leaf's clock only between groups. A scan input fed from another leaf needs a hold buffer wherever the skew between the two leaves exceeds the clock-to-output time, and stitched by location alone three of every four scan inputs were fed that way (run 12). The reset synchronizer flops are left out of the chains. Each ``scan_out`` bit is gated by ``scan_en``, so it is 0 in ``func``.
 
 Timing budgets
 --------------
@@ -305,6 +305,8 @@ M7         0.147                 0.177
 The flow therefore uses the fitted capacitance per layer with the platform's resistance for global routes, and a placement wire of 0.204 fF/um and 41.4 ohm/um, the platform's values divided by the placement ratios. On run 08's netlist these read -99.5 ps at placement and -60.2 ps on a global route, against -109.0 ps on the SPEF. Repair after global routing keeps a setup margin of 50 ps and a slew margin of 20% for the rest of the gap, since the global route gave 84% of the extracted slew on nets of 31 loads or more. Every stage repairs to a fanout of 30, because the worst slews at sign-off (run 08) were on lane nets of 53 to 59 loads, whose placement estimate gave 55% of the extracted slew. scripts/correlate.tcl makes the comparison on a routed database.
 
 Hold is repaired three times. After the tree it is repaired on the placement estimate with a margin of 10 ps. After the setup repair of the global-route stage the global routes' parasitics are written out as SPEF and read back in a session of their own, and hold is repaired on them with a margin of 5 ps, with the cells that existed before locked while the hold buffers are legalized. On run 09 hold at FF read -43.0 ps on the global routes and -54.8 ps on the SPEF, but a margin of 15 ps took 3,973 hold buffers where 439 endpoints were below zero, and the crowding left the detailed router at 3,106 markers after eight rounds (run 10), so the rest is left to the repair stage. The repair stage on the routed block then takes what is left, on the SPEF, with a margin of 10 ps. Repair directly on the global routes had not ended its first pass after 20 minutes (run 06).
+
+After its repair the stage gives the block a fresh global route and routes every net again on it. Routing only the changed nets, with the wires of the others kept, first stopped on a pin without access point on an unchanged cell and then on a net whose pins ``repair_timing`` had swapped, and once both were handled it stalled at 4,039 markers from its eighth round on (run 11). A full route takes about 90 minutes with fourteen threads. A net counts as changed where a cell on it is new, moved or resized, or where its set of pins changed, and ``ULC_ECO_ROUTE = changed`` routes only those. The stages that lock the existing cells around a legalization free only the cells that they locked, because the floorplan keeps the tap cells locked from the start, and taps freed with the rest were moved (run 11).
 
 Hand-off views
 --------------

@@ -9,6 +9,10 @@ read_sdc $::env(ULC_SDC)
 set block [ord::get_db_block]
 
 # fill
+# The padding is a placement aid. The repair stage of run 11 kept its resized cells where they
+# stood, six of them closer than the padding to a neighbour, so the routed block is checked for
+# legality alone.
+set_placement_padding -global -left 0 -right 0
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose

@@ -1,10 +1,10 @@
 # Acireale-ULC uplink combiner slice
 
-`ulc_slice` is the saturation-aware uplink combiner slice of a 32T32R massive-MIMO radio unit ASIC. It combines eight antennas of 12-bit I/Q samples into four uplink layers per subcarrier over a 100 MHz carrier, scales each antenna's weights by a reliability score derived per resource block from clipping and power, and adds its result to the partial sum of the slice upstream. Four slices are chained on the chip. The block is hardened flat in ASAP7 at 1.125 GHz (889 ps) with nine SRAM macros and about 52,000 logic cells (64,000 cells with scan, clock tree and repair).
+`ulc_slice` is the saturation-aware uplink combiner slice of a 32T32R massive-MIMO radio unit ASIC. It combines eight antennas of 12-bit I/Q samples into four uplink layers per subcarrier over a 100 MHz carrier, scales each antenna's weights by a reliability score derived per resource block from clipping and power, and adds its result to the partial sum of the slice upstream. Four slices are chained on the chip. The block is hardened flat in ASAP7 at 1.125 GHz (889 ps) with nine SRAM macros and about 52,000 logic cells (67,797 cells with scan, clock tree and repair in run 11).
 
-![routed ulc_slice](doc/images/ulc_slice_routed_run09.png)
+![routed ulc_slice](doc/images/ulc_slice_routed_run11.png)
 
-The routed and filled block of run 09 (runs/09_repaired_block.rst): the nine SRAM columns in one band, the register file region in the middle with the lane regions north and south of it.
+The routed and filled block of run 11 (runs/11_repair_stage.rst): the nine SRAM columns in one band, the register file region in the middle with the lane regions north and south of it.
 
 The specification is in doc/plan.rst, the ports and registers in doc/interface.rst, and the review of the plan in doc/design_review.rst.
 
@@ -12,10 +12,10 @@ The specification is in doc/plan.rst, the ports and registers in doc/interface.r
 
 | target | required | measured | source |
 |---|---|---|---|
-| compute clock at SS, setup | 889 ps, WNS >= 0 | -72.1 ps, 34 endpoints, 0.956 ns in all, sign-off on the routed block before repair (run 09); -3.0 ps on global routes after the global-route stage's setup and hold repair (run 10, first try) | runs 09 and 10 |
+| compute clock at SS, setup | 889 ps, WNS >= 0 | -68.1 ps, 13 endpoints, 0.389 ns in all, sign-off after the repair stage (run 11); +50.4 ps on global routes at the end of the global-route stage with the scan chains stitched by clock group (run 12) | runs 11 and 12 |
 | compute clock at SS, setup after placement | 889 ps, within 45 ps | +6.5 ps, TNS 0, ideal clocks | run 06 |
 | compute clock at SS, setup after the tree | 889 ps | +0.3 ps, TNS 0, placement parasitics | run 06 |
-| hold at FF | >= 0 | -54.8 ps, 477 endpoints (TT -38.2 ps, SS -29.0 ps), sign-off on the routed block before repair (run 09); -2.6 ps on global routes after the global-route stage's hold repair (run 10, first try) | runs 09 and 10 |
+| hold at FF | >= 0 | -11.3 ps, 13 endpoints (TT -0.5 ps, 1 endpoint; SS passes), sign-off after the repair stage (run 11); -8.9 ps on global routes at the end of the global-route stage (run 12) | runs 11 and 12 |
 | sustained throughput | >= 92 M subcarriers/s | 105.38 | bench workload run |
 | detector-to-weight loop | <= 20 cycles | 17 cycles, fixed | sequencer assertion in every bench run |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | `make function` |
@@ -23,17 +23,18 @@ The specification is in doc/plan.rst, the ports and registers in doc/interface.r
 | lane count | 3 to 5, nearest 50,000 logic cells | 3 (52,028 logic cells) | run 01 |
 | utilization at RTL freeze | 52% | 51.6% (7,854 um2 of cells and 9,831 um2 of macros in 34,264 um2) | run 06 floorplan |
 | outline | about 1.6:1 | 233.28 x 146.88 um, 1.59:1, fixed at RTL freeze | run 06 |
-| SLVT share | <= 28% of cells | 13.2% of 66,187 cells | stage report, run 09 routed database |
-| static IR drop per rail | <= 3% | not measured in run 09 (its workload fails, see Open items); 1.34% VDD and 1.63% VSS by sign-off on run 08's placement with the new grid and feed model | run 09 |
-| read-port paths, setup | reported at SS and FF | 304.3 ps SS, 543.3 ps FF, final database with its SPEF | `make measure`, run 09 |
-| read-port paths, hold | reported at SS and FF | 62.9 ps SS, 22.4 ps FF, final database with its SPEF | `make measure`, run 09 |
-| register file in one region abutting the lanes | placed design | held (66 of 66 floorplan items; measured item held on the final database) | scripts/check_floorplan.tcl, `make measure`, run 09 |
-| global route overflow | 0 | 17 edges after 10 rounds (run 09); 66 after the hold repair at global route with a 5 ps margin, 503 with 15 ps (run 10) | runs 09 and 10 |
-| port register clock skew | within 44.45 ps of the mean | 78.3 ps at SS, 28 of 538 port registers over, worst the reset synchronizer u_rst_clk/second (late); clock slew 46.0 ps at TT against 60 ps | sign-off, run 09 |
-| scan chains | 7 equal clk chains, 1 hclk chain | flushed on the run 08 final netlist (1,433 to 1,434 flops on clk, 97 on hclk); the run 09 final netlist timed out, its unclocked clone stops one chain | `make scan-shift`, runs 08 and 09 |
-| control outputs after reset | never unknown | known on RTL and the run 09 final netlist | `make xcheck` |
-| detailed routing | no violations | none, after 17 rounds (51 min, twelve threads) (run 09); 3,106 markers after eight rounds with 9,129 hold buffers in the block, stopped (run 10, first try) | runs 09 and 10 |
-| DRC, LVS, sign-off | SIGNOFF PASS | SIGNOFF FAIL, 17 checks pass (drc, lvs, routing, grid, macros, placement, corners, parasitics, sdc, bench and the rest); slack, electrical, clocks and ir are open, and gatesim, equiv, rtl, structure, crossings, constrained and power fail on one clock gate clone that the tree builder left unclocked; every miss is in signoff/pending, and the run with those rows ends SIGNOFF OPEN (19 passed) | run 09 |
+| SLVT share | <= 28% of cells | 13.8% of 67,797 cells | `make measure`, run 11 final database |
+| static IR drop per rail | <= 3% | 1.63% VDD, 1.42% VSS | sign-off, run 11 |
+| read-port paths, setup | reported at SS and FF | 297.6 ps SS, 533.0 ps FF, final database with its SPEF | `make measure`, run 11 |
+| read-port paths, hold | reported at SS and FF | 68.7 ps SS, 30.9 ps FF, final database with its SPEF | `make measure`, run 11 |
+| register file in one region abutting the lanes | placed design | held: 5,708 standard cells, none outside the region, both lane regions abut it (final database) | scripts/check_floorplan.tcl, `make measure`, run 11 |
+| global route overflow | 0 | 1 edge after the global-route stage's hold repair (run 12; 66 in run 10); the repair stage's own global route of run 11 ended congested, its count was not reported | runs 11 and 12 |
+| port register clock skew | within 44.45 ps of the mean | 60.3 ps at SS and 49.6 ps at TT, 1 of 538 port registers over (g_lane[1] output register, late); FF and clock slew pass | sign-off, run 11 |
+| scan chains | 7 equal clk chains, 1 hclk chain | flushed on the run 11 final netlist (1,433 to 1,434 flops on clk, 97 on hclk), and on run 12's global-route netlist with the chains stitched by clock group | `make scan-shift`, runs 11 and 12 |
+| control outputs after reset | never unknown | known on RTL, the run 11 final netlist and run 12's global-route netlist | `make xcheck`, runs 11 and 12 |
+| detailed routing | no violations | 1 M3 spacing marker after the repair stage's full route (31 rounds, 121 min, fourteen threads) | run 11 |
+| DRC, LVS, sign-off | SIGNOFF PASS | SIGNOFF FAIL, 14 checks pass; slack, clocks and electrical are open; placement, lvs and drc fail on tap cells that the global-route stage let move, and routing on one marker; gatesim, equiv, rtl, structure, crossings, constrained, power and ir pass every item of their own and were reported FAIL only for pending rows that this run made stale (removed since); every miss is in signoff/pending | run 11 |
+| power on the workload at TT | figure | 83.6 mW, an estimate, since it rests on the SRAM models | sign-off, run 11 |
 
 The block is not signed off. The run records in runs/ say what each run checked. What is still open is listed under Open items and in signoff/pending.
 
@@ -43,7 +44,7 @@ The RTL is frozen at commit cc19165. Its synthesized netlist has 7,854 um2 of st
 
 ## Building
 
-The project needs the installed `signoff` command, OpenROAD-flow-scripts in `$FLOW_HOME` (synthesis only), OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog and KLayout, with the ASAP7 platform of the flow. `build/` holds every result and is not committed. views/ holds the LEF, the Liberty views and the chain pin order of run 09's final database, written by `make views`; sign-off compares them with a rebuild. doc/integration.rst gives the integration notes.
+The project needs the installed `signoff` command, OpenROAD-flow-scripts in `$FLOW_HOME` (synthesis only), OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog and KLayout, with the ASAP7 platform of the flow. `build/` holds every result and is not committed. views/ holds the LEF, the Liberty views and the chain pin order of run 11's final database, written by `make views`; sign-off compares them with a rebuild. doc/integration.rst gives the integration notes.
 
 | command | what it does |
 |---|---|
@@ -64,13 +65,12 @@ The test command is `bash .ci/run`. It runs the function checks (lock, design, b
 
 ## Open items
 
-- Sign-off of run 09 (runs/09_repaired_block.rst) is not signed off. The tree builder left the clock pin of one clock gate clone (`u_det/g_sum[1].u_sum_gate/u_icg_9`) unconnected, so four detector flops had no clock, and gatesim, equiv, rtl, structure, crossings, constrained, power and ir fail on that alone. The tree stage now hangs any sink that the builder leaves off on its nearest ungated leaf, and in run 10 it hung this one on `clkbuf_leaf_18_clk`, but run 10 has not reached sign-off.
-- Run 10 (runs/10_clock_and_hold.rst) clocks each SRAM from a buffer beside its trunk driver and repairs hold at global route on the global routes' parasitics. With a 15 ps hold margin the global-route stage ended at -3.0 ps of setup and -2.6 ps of hold on its global routes, but the 3,973 hold buffers (9,129 with the tree stage's) crowded the routing around the weight banks, and detailed routing stood at 3,106 markers after eight rounds and was stopped. A try of the tree with the gates' insertion delay counted needed more hold buffers and was reverted. With a 5 ps hold margin at global route (1,012 hold buffers, 66 edges over capacity) the stage ended at +3.0 ps of setup and -6.4 ps of hold at FF on its global routes; its detailed routing ended at 4 markers after 30 rounds, and on the SPEF the routed block reads -61.4 ps of setup at SS and -15.7 ps of hold at FF (-26.2 ps at SS) before repair (run 10, third try). The repair stage and sign-off of that block have not been run.
-- The repair stage (flow/eco.tcl) runs on the routed block: it balances the port registers on the SPEF, times the repair on the SPEF of each corner, with placement estimates for changed nets, and then routes the changed nets again after a fresh global route. On run 08 it took setup from -109.0 to -52.2 ps and hold at FF from -31.5 to +4.8 ps. In run 09 its detailed routing of 5,123 changed nets (2,872 hold buffer cells, which legalization pushed up to 64 um from their pins) had not converged after four rounds and was stopped, so run 09 was filled from the routed database (`ULC_FINAL_SOURCE=5_route`) and `make signoff` from a clean checkout does not yet reach fill through the repair stage. An incremental global route of the changed nets (`-start_incremental`, `-end_incremental`) on run 09's routed block had not ended after 13 minutes, so the stage keeps the fresh global route.
-- Run 09 before repair misses setup by 72.1 ps at SS (34 endpoints) and hold by 54.8 ps at FF (477 endpoints), and 19 pins break the 0.32 ns slew limit (423 in run 08). The repair stage now repairs slew with a 20% margin.
-- Port skew is 78.3 ps at SS against 44.45 ps (28 of 538 port registers, run 09). The reset synchronizer `u_rst_clk/second` and the output clones of `u_chain` were late because the tree stage had delayed them on its placement estimate. The repair stage now balances the port registers again on the SPEF; on run 09's routed block this took them from 346.9-447.1 ps to 352.2-382.1 ps by its own timing, which sign-off has not yet read.
-- The static drop of run 09 was not measured, since its workload fails. With the pad feed and the new strap pitches, sign-off's ir read 1.34% VDD and 1.63% VSS on run 08's placement. The stage report's own drop estimate still feeds single bumps and reads about 5%; it is not the sign-off model.
-- The gap between the global-route estimate and the SPEF fell from 81 ps (run 08) to 47 ps with the fitted estimates, against an aim of about 20 ps.
-- drc ran on 77 of the die's 384 windows, its own sample (run 09); the rest of the die has not been checked by the deck.
-- Hold is repaired after the tree, at global route on the global routes' parasitics written as SPEF and read back (repair on the global routes themselves had not ended a first pass over 901 endpoints after 20 minutes, run 06), and on the routed block. Most of the hold buffers serve flop-to-flop paths whose capture clock comes late in the tree, so the tree's skew (143 ps of setup skew at SS in the tree stage's own report) is the next cause to fix.
+- Run 11 (runs/11_repair_stage.rst) took run 10's routed block through the repair stage, fill, views and sign-off. The stage's setup repair reached +15.6 ps on the old routes, but its full detailed route of every net undid it, and sign-off reads -68.1 ps of setup at SS (13 endpoints) and -11.3 ps of hold at FF. Routing only the changed nets stalled at 4,039 markers, so the stage routes the whole block again (121 minutes), and its repair margin of 10 ps does not cover what a new route changes. The next repair stage needs either a working incremental route or a margin derived from two routes of one netlist.
+- The global-route hold stage freed the tap cells, which the floorplan locks, together with its own locked cells, and a later legalization moved some of them. Placement (13,235 cells on a well without a tap), LVS (169 n-wells) and DRC (2 latch-up markers) fail on that alone in run 11. Both stages that lock cells now free only their own (run 12 keeps all 6,830 taps locked), which no sign-off run has read yet.
+- 42 pins break the 0.32 ns slew limit at SS (worst 0.435 ns), on routes that the repair stage did not see.
+- Port skew is 60.3 ps at SS against 44.45 ps, on one of 538 port registers (run 11; 78.3 ps and 28 registers in run 09). The repair stage balanced the port registers on the old routes.
+- Run 12 (runs/12_scan_order.rst) stitches the clk scan chains again by clock group after the gate cloning. At the global-route stage it needed 21 hold buffers where run 10 needed 1,012, the tree stage 3,361 where run 10 needed 5,337, and it ended at +50.4 ps of setup with one edge of overflow and 3,184 fewer cells. Its global-route netlist passes the scan shift simulation and the four-state check, but it has not been routed or signed off.
+- The rest of the hold buffers serve flop-to-flop paths across the tree's early branches: the register clocks spread by 49 ps at FF (5th to 95th percentile), and the east half of the core is 30 ps later than the west.
+- The gap between the global-route estimate and the SPEF was 64 ps in run 10, against an aim of about 20 ps.
+- drc runs on 77 of the die's 384 windows, its own sample, so the rest of the die has not been checked by the deck.
 - Two mutants survive. One moves an ERROR response one hclk earlier when `rst_n` comes in the first two cycles of the first compute access after `hresetn`. The interface allows both outcomes, so no run can tell them apart. The other removes the reset of the input ring address and is equivalent. After `rst_n` every beat is discarded until a slot start with CTRL.RUN set, so every sample buffer word that the lanes read after a reset was written after it. The address is used only as the sample buffers' write address and, through the RB tag, as the base of the lanes' read addresses, so another start value moves every write and every read by the same amount modulo 256, while the register file halves, the throttle and the sequencer's queue are reset and count RBs. This rests on the discard rule of the interface's Sample stream section. The reset test checks it with a reset inside an RB with the ring near word 210, followed by two whole symbols against the model, and the port traces of the mutant and the RTL were identical in every bench run. A four-state simulation would show the unreset address as unknown, which the mutant check, being two-state, does not see.
