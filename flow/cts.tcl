@@ -3,6 +3,7 @@ source $flow_dir/libraries.tcl
 source $flow_dir/units.tcl
 source $flow_dir/legalize.tcl
 source $flow_dir/port_clock.tcl
+source $flow_dir/scan_order.tcl
 
 read_db $::env(ULC_BUILD)/4_place.odb
 source $flow_dir/settings.tcl
@@ -73,6 +74,12 @@ foreach gate [$block getInsts] {
 }
 puts "cts: $clones clock gate clones"
 global_connect
+
+# scan order by clock group
+# Chains stitched by location alone put three of every four clk flops after a flop on another
+# clock net, and each of the 387 scan inputs below the hold margin at FF on run 10's SPEF was
+# one of those, so the chains are stitched again on the clones.
+restitch_clk_chains $block 10.0 5.0
 
 # SRAM clock pins off the tree
 # The tree builder would give the SRAMs a macro tree of their own, clocked well ahead of the

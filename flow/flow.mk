@@ -56,10 +56,10 @@ $(ULC_BUILD)/stamps/pdn: ulc-force
 	$(call content_stamp,$@,$(ULC_ROOT)/flow/pdn.tcl $(ULC_FLOW_TCL))
 
 $(ULC_BUILD)/stamps/place: ulc-force
-	$(call content_stamp,$@,$(addprefix $(ULC_ROOT)/flow/,place.tcl legalize.tcl scan_stitch.tcl picture.py) $(ULC_FLOW_TCL) $(ULC_SDC),$(ULC_GPL_PAD) $(ULC_DPL_PAD))
+	$(call content_stamp,$@,$(addprefix $(ULC_ROOT)/flow/,place.tcl legalize.tcl scan_stitch.tcl scan_order.tcl picture.py) $(ULC_FLOW_TCL) $(ULC_SDC),$(ULC_GPL_PAD) $(ULC_DPL_PAD))
 
 $(ULC_BUILD)/stamps/cts: ulc-force
-	$(call content_stamp,$@,$(addprefix $(ULC_ROOT)/flow/,cts.tcl legalize.tcl port_clock.tcl) $(ULC_FLOW_TCL) $(ULC_SDC),$(ULC_DPL_PAD))
+	$(call content_stamp,$@,$(addprefix $(ULC_ROOT)/flow/,cts.tcl legalize.tcl port_clock.tcl scan_order.tcl) $(ULC_FLOW_TCL) $(ULC_SDC),$(ULC_DPL_PAD))
 
 $(ULC_BUILD)/stamps/global_route: ulc-force
 	$(call content_stamp,$@,$(addprefix $(ULC_ROOT)/flow/,global_route.tcl legalize.tcl) $(ULC_FLOW_TCL) $(ULC_SDC),$(ULC_DPL_PAD))

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] scan_order.tcl]
+
 set block [ord::get_db_block]
 set enable_net [[$block findBTerm scan_en] getNet]
 set chain_bin 10.0
@@ -13,57 +15,12 @@ foreach inst [$block getInsts] {
   dict lappend domains $clock $inst
 }
 
-# walk the flops in rows of chain_bin um, west to east and back, so that neighbours in a
-# chain are neighbours on the die.
-proc serpentine {insts bin} {
-  set keyed {}
-  foreach inst $insts {
-    lassign [$inst getLocation] x y
-    set row [expr {int([um $y] / $bin)}]
-    set key [expr {$row % 2 ? -[um $x] : [um $x]}]
-    lappend keyed [list $row $key $inst]
-  }
-  return [lmap item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $item 2 }]
-}
-
-# A chain must not end on the first stage of a synchronizer, whose D comes from the other clock
-# through at most a reset gate or two.
-proc crossing_cone {iterm clock depth} {
-  set net [$iterm getNet]
-  if {$net eq "NULL" || $depth > 3} { return 0 }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} { return 0 }
-  set source [$driver getInst]
-  if {[$source findITerm CLK] ne "NULL" && [[$source getMaster] isSequential]} {
-    return [expr {[clock_source [$source findITerm CLK]] ne $clock}]
-  }
-  foreach input [$source getITerms] {
-    if {[$input isInputSignal] && [crossing_cone $input $clock [expr {$depth + 1}]]} { return 1 }
-  }
-  return 0
-}
-
-proc first_stage {inst} {
-  return [crossing_cone [$inst findITerm D] [clock_source [$inst findITerm CLK]] 0]
-}
-
 # chains 0 to 6 share the clk flops, chain 7 holds hclk
-set clk_flops [serpentine [dict get $domains clk] $chain_bin]
-set chains {}
-set count [llength $clk_flops]
-for {set chain 0} {$chain < 7} {incr chain} {
-  lappend chains [lrange $clk_flops [expr {$chain * $count / 7}] [expr {($chain + 1) * $count / 7 - 1}]]
-}
-lappend chains [serpentine [dict get $domains hclk] $chain_bin]
+set chains [clk_chains [serpentine [dict get $domains clk] $chain_bin]]
+lappend chains [chain_end_safe [serpentine [dict get $domains hclk] $chain_bin]]
 
 set chain 0
 foreach flops $chains {
-  set last [expr {[llength $flops] - 1}]
-  for {set index $last} {$index > 0 && [first_stage [lindex $flops $index]]} {incr index -1} {}
-  if {$index != $last} {
-    set flops [concat [lreplace $flops $index $index] [list [lindex $flops $index]]]
-  }
-
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set previous [$scan_in getNet]
   if {$previous eq "NULL"} {
