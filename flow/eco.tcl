@@ -77,18 +77,23 @@ for {set round 1} {$round <= 3} {incr round} {
     incr index
   }
 }
+# Resized cells stay free, since a cell that grows in place can break the padding (run 11).
+set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
 legalize $block 1
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
   if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -144,7 +149,7 @@ if {$full_route} {
 # route
 # A fresh global route gives the new nets their guides. The detailed router keeps the wires of
 # every net that still has them and routes only the others.
-global_route -congestion_iterations 10 -allow_congestion
+global_route -congestion_iterations 10 -allow_congestion -verbose
 
 # The router can stop with DRT-1231 on a pin without access point, on a net that kept its
 # wires (run 11). Every net of that pin's cell then loses its wires and the route starts again.

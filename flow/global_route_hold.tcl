@@ -43,8 +43,10 @@ foreach inst $before {
   $inst setPlacementStatus LOCKED
 }
 legalize $block 1
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+# Only the cells locked here are freed again. The tap cells are locked from the floorplan on,
+# and freed with the rest they were moved by the next legalization (run 11).
+foreach inst $before {
+  $inst setPlacementStatus PLACED
 }
 global_connect
 report_worst_slack -max -digits 1
