@@ -1,7 +1,7 @@
 Scan order by clock group
 =========================
 
-Run 12 took run 10's placement through the tree and global-route stages again with the scan chains stitched by clock group. Both stages ran with one thread, beside the detailed routing of run 11, so their figures can differ slightly from a run with eight. It was not routed.
+Run 12 took run 10's placement through the tree and global-route stages again with the scan chains stitched by clock group. Both stages ran with one thread, beside the detailed routing of run 11, so their figures can differ slightly from a run with eight. Detailed routing then ran with fourteen threads.
 
 Cause
 -----
@@ -44,7 +44,16 @@ Checks
 
 On the netlist of this run's global-route stage, the scan shift simulation flushed all eight chains (1,433 to 1,434 flops on ``clk``, 97 on ``hclk``, no mismatch), and the four-state check found no control output unknown after reset. The global-route hold stage was run a second time once it kept the tap cells locked (runs/11_repair_stage.rst). The figures above are from that second run, which differs from the first only in hold at FF (-8.9 ps against -8.8 ps), and all 6,830 tap cells are still locked at its end.
 
+Detailed route
+--------------
+
+The router ended without markers after nine rounds and 38 minutes with fourteen threads (peak 28.8 GB), where run 10's third try took 30 rounds and 91 minutes to 4 markers::
+
+   24050  5889  4476  332  100  18  1  1  0
+
+On the SPEF the stage report reads +27.7 ps of setup at SS with no negative endpoint, -16.4 ps of hold at FF and -14.7 ps at SS, with the read ports at 315.3 ps (SS) and 549.4 ps (FF) of setup slack. The gap between the global route's setup and the SPEF's is 22.7 ps (run 10: 64 ps).
+
 Not run
 -------
 
-Detailed routing, the repair stage and sign-off of this run. The floorplan check reads the placed design, whose chains are the placement stage's.
+The repair stage and sign-off of this run. The floorplan check reads the placed design, whose chains are the placement stage's.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each run that decided something has a record beside this table. Figures are from the run's own reports: WNS and hold in the functional mode, placement parasitics up to the clock tree, global route parasitics after global routing, and on routed blocks (runs 08 and 09) the SPEF written in its own session and read back. Run 10 was tried three times (runs/10_clock_and_hold.rst). Try a gives the global-route stage's figures and the detailed router's markers when it was stopped, and try c the routed SPEF read back. Try b changed only the tree builder's options, was stopped in the tree stage's repair and reverted, and its figures are from before that repair. Run 11 is run 10c's routed block after the repair stage, read by sign-off. Run 12 took run 10's placement through the tree and global-route stages again with one thread. Overflow is the global router's count of edges over capacity.
+Each run that decided something has a record beside this table. Figures are from the run's own reports: WNS and hold in the functional mode, placement parasitics up to the clock tree, global route parasitics after global routing, and on routed blocks (runs 08 and 09) the SPEF written in its own session and read back. Run 10 was tried three times (runs/10_clock_and_hold.rst). Try a gives the global-route stage's figures and the detailed router's markers when it was stopped, and try c the routed SPEF read back. Try b changed only the tree builder's options, was stopped in the tree stage's repair and reverted, and its figures are from before that repair. Run 11 is run 10c's routed block after the repair stage, read by sign-off. Run 12 took run 10's placement through the tree and global-route stages again with one thread, and its routed block is read on its SPEF. Overflow is the global router's count of edges over capacity.
 
 ===  ========  ===================  ==========  ==========  =============  ========  =====  ==============================
 run  commit    stage reached        WNS (SS)    TNS         hold (FF)      overflow  DRC    area
@@ -19,5 +19,5 @@ run  commit    stage reached        WNS (SS)    TNS         hold (FF)      overf
 10b  9d996f8   clock tree           -392.8 ps   not read    -73.4 ps       none      none   before repair; 6,496 hold buffers
 10c  110a6ce   detailed route       -61.4 ps    -483.1 ps   -15.7 ps       66        4      67,154 cells; SPEF read back
 11   1eb39d5   fill, GDS, sign-off  -68.1 ps    -388.9 ps   -11.3 ps       not read  1      67,797 cells; repair stage, full route
-12   61fb75c   global route         +50.4 ps    0.0 ps      -8.9 ps        1         none   63,970 cells; scan order by clock group
+12   61fb75c   detailed route       +27.7 ps    0.0 ps      -16.4 ps       1         0      63,970 cells; scan order by clock group
 ===  ========  ===================  ==========  ==========  =============  ========  =====  ==============================

@@ -12,10 +12,10 @@ The specification is in doc/plan.rst, the ports and registers in doc/interface.r
 
 | target | required | measured | source |
 |---|---|---|---|
-| compute clock at SS, setup | 889 ps, WNS >= 0 | -68.1 ps, 13 endpoints, 0.389 ns in all, sign-off after the repair stage (run 11); +50.4 ps on global routes at the end of the global-route stage with the scan chains stitched by clock group (run 12) | runs 11 and 12 |
+| compute clock at SS, setup | 889 ps, WNS >= 0 | -68.1 ps, 13 endpoints, 0.389 ns in all, sign-off after the repair stage (run 11); +27.7 ps, TNS 0, on the SPEF of the routed block before repair with the scan chains stitched by clock group (run 12) | runs 11 and 12 |
 | compute clock at SS, setup after placement | 889 ps, within 45 ps | +6.5 ps, TNS 0, ideal clocks | run 06 |
 | compute clock at SS, setup after the tree | 889 ps | +0.3 ps, TNS 0, placement parasitics | run 06 |
-| hold at FF | >= 0 | -11.3 ps, 13 endpoints (TT -0.5 ps, 1 endpoint; SS passes), sign-off after the repair stage (run 11); -8.9 ps on global routes at the end of the global-route stage (run 12) | runs 11 and 12 |
+| hold at FF | >= 0 | -11.3 ps, 13 endpoints (TT -0.5 ps, 1 endpoint; SS passes), sign-off after the repair stage (run 11); -16.4 ps on the SPEF of the routed block before repair (run 12) | runs 11 and 12 |
 | sustained throughput | >= 92 M subcarriers/s | 105.38 | bench workload run |
 | detector-to-weight loop | <= 20 cycles | 17 cycles, fixed | sequencer assertion in every bench run |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | `make function` |
@@ -32,7 +32,7 @@ The specification is in doc/plan.rst, the ports and registers in doc/interface.r
 | port register clock skew | within 44.45 ps of the mean | 60.3 ps at SS and 49.6 ps at TT, 1 of 538 port registers over (g_lane[1] output register, late); FF and clock slew pass | sign-off, run 11 |
 | scan chains | 7 equal clk chains, 1 hclk chain | flushed on the run 11 final netlist (1,433 to 1,434 flops on clk, 97 on hclk), and on run 12's global-route netlist with the chains stitched by clock group | `make scan-shift`, runs 11 and 12 |
 | control outputs after reset | never unknown | known on RTL, the run 11 final netlist and run 12's global-route netlist | `make xcheck`, runs 11 and 12 |
-| detailed routing | no violations | 1 M3 spacing marker after the repair stage's full route (31 rounds, 121 min, fourteen threads) | run 11 |
+| detailed routing | no violations | none after 9 rounds (38 min, fourteen threads) (run 12); 1 M3 spacing marker after the repair stage's full route (31 rounds, 121 min) (run 11) | runs 11 and 12 |
 | DRC, LVS, sign-off | SIGNOFF PASS | SIGNOFF FAIL, 14 checks pass; slack, clocks and electrical are open; placement, lvs and drc fail on tap cells that the global-route stage let move, and routing on one marker; gatesim, equiv, rtl, structure, crossings, constrained, power and ir pass every item of their own and were reported FAIL only for pending rows that this run made stale (removed since); every miss is in signoff/pending | run 11 |
 | power on the workload at TT | figure | 83.6 mW, an estimate, since it rests on the SRAM models | sign-off, run 11 |
 
@@ -69,8 +69,8 @@ The test command is `bash .ci/run`. It runs the function checks (lock, design, b
 - The global-route hold stage freed the tap cells, which the floorplan locks, together with its own locked cells, and a later legalization moved some of them. Placement (13,235 cells on a well without a tap), LVS (169 n-wells) and DRC (2 latch-up markers) fail on that alone in run 11. Both stages that lock cells now free only their own (run 12 keeps all 6,830 taps locked), which no sign-off run has read yet.
 - 42 pins break the 0.32 ns slew limit at SS (worst 0.435 ns), on routes that the repair stage did not see.
 - Port skew is 60.3 ps at SS against 44.45 ps, on one of 538 port registers (run 11; 78.3 ps and 28 registers in run 09). The repair stage balanced the port registers on the old routes.
-- Run 12 (runs/12_scan_order.rst) stitches the clk scan chains again by clock group after the gate cloning. At the global-route stage it needed 21 hold buffers where run 10 needed 1,012, the tree stage 3,361 where run 10 needed 5,337, and it ended at +50.4 ps of setup with one edge of overflow and 3,184 fewer cells. Its global-route netlist passes the scan shift simulation and the four-state check, but it has not been routed or signed off.
+- Run 12 (runs/12_scan_order.rst) stitches the clk scan chains again by clock group after the gate cloning. At the global-route stage it needed 21 hold buffers where run 10 needed 1,012, the tree stage 3,361 where run 10 needed 5,337, and it ended at +50.4 ps of setup with one edge of overflow and 3,184 fewer cells. Its global-route netlist passes the scan shift simulation and the four-state check, and its detailed route ended without markers after nine rounds at +27.7 ps of setup at SS (TNS 0) and -16.4 ps of hold at FF on the SPEF, with a global-route-to-SPEF gap of 22.7 ps. Its repair stage and sign-off have not been run.
 - The rest of the hold buffers serve flop-to-flop paths across the tree's early branches: the register clocks spread by 49 ps at FF (5th to 95th percentile), and the east half of the core is 30 ps later than the west.
-- The gap between the global-route estimate and the SPEF was 64 ps in run 10, against an aim of about 20 ps.
+- The gap between the global-route estimate and the SPEF was 64 ps in run 10 and 22.7 ps in run 12, against an aim of about 20 ps.
 - drc runs on 77 of the die's 384 windows, its own sample, so the rest of the die has not been checked by the deck.
 - Two mutants survive. One moves an ERROR response one hclk earlier when `rst_n` comes in the first two cycles of the first compute access after `hresetn`. The interface allows both outcomes, so no run can tell them apart. The other removes the reset of the input ring address and is equivalent. After `rst_n` every beat is discarded until a slot start with CTRL.RUN set, so every sample buffer word that the lanes read after a reset was written after it. The address is used only as the sample buffers' write address and, through the RB tag, as the base of the lanes' read addresses, so another start value moves every write and every read by the same amount modulo 256, while the register file halves, the throttle and the sequencer's queue are reset and count RBs. This rests on the discard rule of the interface's Sample stream section. The reset test checks it with a reset inside an RB with the ring near word 210, followed by two whole symbols against the model, and the port traces of the mutant and the RTL were identical in every bench run. A four-state simulation would show the unreset address as unknown, which the mutant check, being two-state, does not see.
