@@ -48,23 +48,17 @@ proc balancing_buffer {block driver} {
 }
 
 # the loads of a balancing buffer go back to its input net
+# The resizer removes the buffer, since removing it with disconnect_pin and delete_instance left
+# the parasitics estimate behind, and the next insert_buffer stopped with EST-0104 (run 12).
 proc remove_balancing_buffer {block buffer} {
-  set input [[$buffer findITerm A] getNet]
-  set output [[$buffer findITerm Y] getNet]
-  set input_name [$input getName]
-  set output_name [$output getName]
-  set loads {}
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] ne $buffer} { lappend loads [$iterm getName] }
+  set name [$buffer getName]
+  set load ""
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm getInst] ne $buffer} { set load $iterm }
   }
-  set buffer_name [$buffer getName]
-  foreach load $loads {
-    disconnect_pin $output_name $load
-    connect_pin $input_name $load
-  }
-  delete_instance $buffer_name
-  delete_net $output_name
-  return [$block findNet $input_name]
+  if {$load eq "" || [llength [get_cells $name]] != 1} { error "port clocks: balancing buffer $name not found" }
+  remove_buffers $name
+  return [$load getNet]
 }
 
 # A late group that has no balancing buffer is advanced by one tree buffer: the clock pin of its
