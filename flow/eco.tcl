@@ -128,8 +128,9 @@ foreach line [split [read $markers] "\n"] {
 }
 close $markers
 
-# Routing only the changed nets on run 10's routed block stalled at 4,039 markers from the
-# eighth round on (run 11), so ULC_ECO_ROUTE full routes every net again on the fresh guides.
+# ULC_ECO_ROUTE full routes every net again on the fresh guides, and changed only the nets that
+# the repair touched. Routing only the changed nets stalled at 4,039 markers on run 10's routed
+# block (run 11) and stopped four times on pins without access point on run 12's (run 13).
 proc destroy_wires {nets} {
   foreach net $nets {
     set wire [$net getWire]
@@ -153,19 +154,26 @@ global_route -congestion_iterations 10 -allow_congestion -verbose
 
 # The router can stop with DRT-1231 on a pin without access point, on a net that kept its
 # wires (run 11). Every net of that pin's cell then loses its wires and the route starts again.
-# On any other stop every signal wire is destroyed and the nets are routed again in full on
-# the same guides, once.
+# On run 12's routed block it stopped so four times in a row, each time on the SE or SI pin of
+# another flop (run 13), so a fourth stop, any other stop, and markers left after routing only
+# the changed nets send every net to a full route on the same guides, once.
 for {set attempt 1} {1} {incr attempt} {
   set failed [catch {
     tee -variable route_log [list detailed_route -output_drc $reports/5_eco_drc.rpt \
       -droute_end_iter $::env(ULC_DRT_ITERS) -or_seed 42 -drc_report_iter_step 8 -verbose 1]
   } message]
-  if {!$failed} break
-  if {$attempt == 8 || $full_route} { error $message }
-  if {![regexp {DRT-1231\] Pin (\S+)/\S+ does not have access point} $route_log -> inst_name]} {
+  if {$failed && $full_route} { error $message }
+  if {!$failed} {
+    set report [open $reports/5_eco_drc.rpt]
+    set markers [regexp -all -line {^violation type:} [read $report]]
+    close $report
+    if {!$markers || $full_route} break
+    puts "eco: $markers markers left after routing the changed nets"
+  }
+  if {!$failed || $attempt > 3 || ![regexp {DRT-1231\] Pin (\S+)/\S+ does not have access point} $route_log -> inst_name]} {
     set full_route 1
     destroy_wires [lmap net [$block getNets] { expr {[$net getSigType] in {SIGNAL CLOCK} ? $net : [continue]} }]
-    puts "eco: attempt $attempt stopped with $message, every net routed again"
+    puts "eco: attempt $attempt ended, every net routed again"
     continue
   }
   set inst [$block findInst $inst_name]
