@@ -47,10 +47,12 @@ read_sdc $::env(ULC_SDC)
 
 # repair
 # Sign-off read 19 pins over the slew limit, up to 0.465 ns at the far ends of long nets, where
-# the repair on the same SPEF saw five (run 09), so slew is repaired with a margin.
+# the repair on the same SPEF saw five (run 09), so slew is repaired with a margin. The new route
+# of the signal nets after the repair cost the worst setup path 26 ps and the worst hold path
+# 16 ps in run 13, so the timing margins cover that.
 repair_design -slew_margin 20
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 75
-repair_timing -hold -hold_margin 10 -max_utilization 75
+repair_timing -setup -setup_margin 30 -repair_tns 100 -max_utilization 75
+repair_timing -hold -hold_margin 15 -max_utilization 75
 
 # hold endpoints left by the repair
 # repair_timing stops with RSZ-0064 on some SRAM data inputs although their setup slack is large.
@@ -128,9 +130,11 @@ foreach line [split [read $markers] "\n"] {
 }
 close $markers
 
-# ULC_ECO_ROUTE full routes every net again on the fresh guides, and changed only the nets that
-# the repair touched. Routing only the changed nets stalled at 4,039 markers on run 10's routed
-# block (run 11) and stopped four times on pins without access point on run 12's (run 13).
+# ULC_ECO_ROUTE full routes every signal net again on the fresh guides and keeps the wires of
+# the clock nets that the repair did not touch, since a new route of the tree moved the register
+# clocks by -13 to +2 ps at SS (5th to 95th percentile, run 13). changed routes only the nets that
+# the repair touched. It stalled at 4,039 markers on run 10's routed block (run 11) and stopped
+# four times on pins without access point on run 12's (run 13).
 proc destroy_wires {nets} {
   foreach net $nets {
     set wire [$net getWire]
@@ -138,12 +142,15 @@ proc destroy_wires {nets} {
   }
 }
 
-set full_route [expr {$::env(ULC_ECO_ROUTE) eq "full"}]
-if {$full_route} {
-  destroy_wires [lmap net [$block getNets] { expr {[$net getSigType] in {SIGNAL CLOCK} ? $net : [continue]} }]
-  puts "eco: [dict size $touched] nets changed, every net routed again"
+proc nets_of_type {block types} {
+  return [lmap net [$block getNets] { expr {[$net getSigType] in $types ? $net : [continue]} }]
+}
+
+destroy_wires [dict values $touched]
+if {$::env(ULC_ECO_ROUTE) eq "full"} {
+  destroy_wires [nets_of_type $block SIGNAL]
+  puts "eco: [dict size $touched] nets changed, every signal net routed again"
 } else {
-  destroy_wires [dict values $touched]
   puts "eco: [dict size $touched] nets routed again"
 }
 
@@ -155,24 +162,25 @@ global_route -congestion_iterations 10 -allow_congestion -verbose
 # The router can stop with DRT-1231 on a pin without access point, on a net that kept its
 # wires (run 11). Every net of that pin's cell then loses its wires and the route starts again.
 # On run 12's routed block it stopped so four times in a row, each time on the SE or SI pin of
-# another flop (run 13), so a fourth stop, any other stop, and markers left after routing only
-# the changed nets send every net to a full route on the same guides, once.
+# another flop (run 13), so a fourth stop, any other stop, and markers left with some wires kept
+# send every net to a route on the same guides, once.
+set every_net 0
 for {set attempt 1} {1} {incr attempt} {
   set failed [catch {
     tee -variable route_log [list detailed_route -output_drc $reports/5_eco_drc.rpt \
       -droute_end_iter $::env(ULC_DRT_ITERS) -or_seed 42 -drc_report_iter_step 8 -verbose 1]
   } message]
-  if {$failed && $full_route} { error $message }
+  if {$failed && $every_net} { error $message }
   if {!$failed} {
     set report [open $reports/5_eco_drc.rpt]
     set markers [regexp -all -line {^violation type:} [read $report]]
     close $report
-    if {!$markers || $full_route} break
-    puts "eco: $markers markers left after routing the changed nets"
+    if {!$markers || $every_net} break
+    puts "eco: $markers markers left with the wires of unchanged nets kept"
   }
   if {!$failed || $attempt > 3 || ![regexp {DRT-1231\] Pin (\S+)/\S+ does not have access point} $route_log -> inst_name]} {
-    set full_route 1
-    destroy_wires [lmap net [$block getNets] { expr {[$net getSigType] in {SIGNAL CLOCK} ? $net : [continue]} }]
+    set every_net 1
+    destroy_wires [nets_of_type $block {SIGNAL CLOCK}]
     puts "eco: attempt $attempt ended, every net routed again"
     continue
   }
