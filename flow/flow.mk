@@ -41,7 +41,7 @@ define content_stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: synth floorplan scan pdn place cts global-route route eco final gds check-floorplan check-floorplan-cases ulc-force
+.PHONY: synth floorplan scan pdn place cts global-route route eco vt-swap final gds check-floorplan check-floorplan-cases ulc-force
 
 $(ULC_BUILD)/stamps/synth: ulc-force
 	$(call content_stamp,$@,$(ULC_RTL_FILES) $(ULC_ROOT)/flow/config.mk,$(ULC_DONT_USE))
@@ -75,6 +75,9 @@ $(ULC_BUILD)/stamps/extract: ulc-force
 
 $(ULC_BUILD)/stamps/eco: ulc-force
 	$(call content_stamp,$@,$(addprefix $(ULC_ROOT)/flow/,eco.tcl legalize.tcl port_clock.tcl) $(ULC_FLOW_TCL) $(ULC_SDC),$(ULC_DPL_PAD) $(ULC_DRT_ITERS) $(ULC_ECO_ROUTE))
+
+$(ULC_BUILD)/stamps/vt_swap: ulc-force
+	$(call content_stamp,$@,$(ULC_ROOT)/flow/vt_swap.tcl $(ULC_FLOW_TCL) $(ULC_SDC))
 
 $(ULC_BUILD)/stamps/final: ulc-force
 	$(call content_stamp,$@,$(ULC_ROOT)/flow/final.tcl $(ULC_FLOW_TCL) $(ULC_SDC),$(ULC_FINAL_SOURCE))
@@ -160,15 +163,23 @@ $(ULC_BUILD)/%.spef: $(ULC_BUILD)/%.odb $(ULC_BUILD)/stamps/extract
 # routed stages are reported on their SPEF
 $(ULC_BUILD)/reports/5_route.rpt: $(ULC_BUILD)/5_route.spef
 $(ULC_BUILD)/reports/5_eco.rpt: $(ULC_BUILD)/5_eco.spef
+$(ULC_BUILD)/reports/5_vt.rpt: $(ULC_BUILD)/5_vt.spef
 $(ULC_BUILD)/reports/6_final.rpt: $(ULC_BUILD)/$(ULC_FINAL_SOURCE).spef
 
 $(ULC_BUILD)/5_eco.odb: $(ULC_BUILD)/5_route.odb $(ULC_BUILD)/5_route.spef $(ULC_BUILD)/stamps/eco
 	$(ULC_OPENROAD) $(ULC_ROOT)/flow/eco.tcl > $(ULC_BUILD)/logs/5_eco.log 2>&1 \
 	  || { tail -20 $(ULC_BUILD)/logs/5_eco.log; exit 1; }
 
-# Fill normally follows the repair stage. ULC_FINAL_SOURCE = 5_route takes the routed block
-# as it is, for a first look at sign-off before the repair has run.
-export ULC_FINAL_SOURCE ?= 5_eco
+# Vt swaps on the repaired block's SPEF, with no change of wires
+vt-swap: $(ULC_BUILD)/5_vt.odb $(ULC_BUILD)/reports/5_vt.rpt
+
+$(ULC_BUILD)/5_vt.odb: $(ULC_BUILD)/5_eco.odb $(ULC_BUILD)/5_eco.spef $(ULC_BUILD)/stamps/vt_swap
+	$(ULC_OPENROAD) $(ULC_ROOT)/flow/vt_swap.tcl > $(ULC_BUILD)/logs/5_vt.log 2>&1 \
+	  || { tail -20 $(ULC_BUILD)/logs/5_vt.log; exit 1; }
+
+# Fill normally follows the Vt swaps. ULC_FINAL_SOURCE = 5_route takes the routed block as it
+# is, for a first look at sign-off before the repair has run.
+export ULC_FINAL_SOURCE ?= 5_vt
 
 final: $(ULC_BUILD)/6_final.odb
 
