@@ -46,4 +46,18 @@ foreach inst [$block getInsts] {
 }
 if {[dict size $before] != [llength [$block getInsts]]} { error "vt swap: cells were removed" }
 puts "vt swap: $swapped cells"
+
+# The global router's callback drops the wires of every net on a swapped cell (run 15), so
+# those nets are routed again.
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+puts "vt swap: $unrouted nets without wires"
+if {$unrouted} {
+  detailed_route -output_drc $::env(ULC_BUILD)/reports/5_vt_drc.rpt -droute_end_iter $::env(ULC_DRT_ITERS) \
+    -or_seed 42 -verbose 1
+}
 write_db $::env(ULC_BUILD)/5_vt.odb
