@@ -3,7 +3,7 @@ Acireale-ULC slice integration
 
 The chip holds four ``ulc_slice`` instances, one in each corner of the die. They are chained by their partial sums from a head slice to the last slice, whose ``psum_out`` carries the chip's combined layers. Each instance is a hard macro of 237.6 x 151.2 um. Its signal pins lie on M4 at the west and east edges and on M5 at the north and south edges, its routing obstructions cover the whole outline on M1 to M8, and its supply pins are straps on M9. The ports and registers are given in the interface specification, and the timing rules and budgets in the slice specification.
 
-Every figure below comes from run 08 unless it names another run. The committed views are those of run 11 (section Views).
+Every figure below comes from run 08 unless it names another run. The committed views are those of run 15 (section Views).
 
 Pins
 ----
@@ -185,4 +185,4 @@ FF, 1,442 input and 468 output arcs         largest difference 3.8 ps (``s_axis_
 planted cases                               all three fail on their own item
 ==========================================  ===================================================
 
-The figures above were taken from the views of run 08's final database (frozen RTL at commit cc19165, flow at commit 5856f19). The views committed in the repository's views folder were made from the final database of run 11, which is run 10's routed block after the repair stage, filled and streamed out with the flow at commit 1eb39d5 and the fill stage's padding change of the commit that records run 11. The abstract check passed on them: size, origin, all 611 pins and every routed shape on M1 to M9 match, and no judged arc at SS or FF differs from the flat block by more than 2.7 ps. The block is not signed off. Run 11's database misses setup by 68.1 ps at SS, hold by 11.3 ps at FF, the slew limit on 42 pins and the port skew bar on one port register, and some of its tap cells were moved, so these views will be replaced.
+The figures above were taken from the views of run 08's final database (frozen RTL at commit cc19165, flow at commit 5856f19). The views committed in the repository's views folder were made from the final database of run 15, which is run 12's routed block after the repair stage of commit 897eff5 and the Vt swap stage of commit 529fe1a, filled and streamed out. Sign-off passes that database (SIGNOFF PASS), and the abstract check passed on its views: size, origin, all 611 pins and every routed shape on M1 to M9 match, and no judged arc differs from the flat block by more than 2.2 ps at SS or 1.8 ps at FF. The database was built in a work tree from run 12's routed block and not yet by one ``make signoff`` from a clean checkout.

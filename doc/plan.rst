@@ -304,9 +304,11 @@ M7         0.147                 0.177
 
 The flow therefore uses the fitted capacitance per layer with the platform's resistance for global routes, and a placement wire of 0.204 fF/um and 41.4 ohm/um, the platform's values divided by the placement ratios. On run 08's netlist these read -99.5 ps at placement and -60.2 ps on a global route, against -109.0 ps on the SPEF. Repair after global routing keeps a setup margin of 50 ps and a slew margin of 20% for the rest of the gap, since the global route gave 84% of the extracted slew on nets of 31 loads or more. Every stage repairs to a fanout of 30, because the worst slews at sign-off (run 08) were on lane nets of 53 to 59 loads, whose placement estimate gave 55% of the extracted slew. scripts/correlate.tcl makes the comparison on a routed database.
 
-Hold is repaired three times. After the tree it is repaired on the placement estimate with a margin of 10 ps. After the setup repair of the global-route stage the global routes' parasitics are written out as SPEF and read back in a session of their own, and hold is repaired on them with a margin of 5 ps, with the cells that existed before locked while the hold buffers are legalized. On run 09 hold at FF read -43.0 ps on the global routes and -54.8 ps on the SPEF, but a margin of 15 ps took 3,973 hold buffers where 439 endpoints were below zero, and the crowding left the detailed router at 3,106 markers after eight rounds (run 10), so the rest is left to the repair stage. The repair stage on the routed block then takes what is left, on the SPEF, with a margin of 10 ps. Repair directly on the global routes had not ended its first pass after 20 minutes (run 06).
+Hold is repaired three times. After the tree it is repaired on the placement estimate with a margin of 10 ps. After the setup repair of the global-route stage the global routes' parasitics are written out as SPEF and read back in a session of their own, and hold is repaired on them with a margin of 5 ps, with the cells that existed before locked while the hold buffers are legalized. On run 09 hold at FF read -43.0 ps on the global routes and -54.8 ps on the SPEF, but a margin of 15 ps took 3,973 hold buffers where 439 endpoints were below zero, and the crowding left the detailed router at 3,106 markers after eight rounds (run 10), so the rest is left to the repair stage. The repair stage on the routed block then takes what is left, on the SPEF, with a margin of 15 ps. Repair directly on the global routes had not ended its first pass after 20 minutes (run 06).
 
-After its repair the stage gives the block a fresh global route and routes every net again on it. Routing only the changed nets, with the wires of the others kept, first stopped on a pin without access point on an unchanged cell and then on a net whose pins ``repair_timing`` had swapped, and once both were handled it stalled at 4,039 markers from its eighth round on (run 11). A full route takes about 90 minutes with fourteen threads. A net counts as changed where a cell on it is new, moved or resized, or where its set of pins changed, and ``ULC_ECO_ROUTE = changed`` routes only those. The stages that lock the existing cells around a legalization free only the cells that they locked, because the floorplan keeps the tap cells locked from the start, and taps freed with the rest were moved (run 11).
+After its repair the stage gives the block a fresh global route and routes every signal net again on it, while the clock nets that the repair did not touch keep their wires. Routing only the changed nets, with the wires of the others kept, stalled at 4,039 markers on run 10's routed block (run 11), and on run 12's it stopped four times in a row on pins of unchanged flops that had no access point (run 13). A full route of every net, the tree included, moved the register clocks by -13 to +2 ps at SS (5th to 95th percentile) and cost 26 ps of setup slack and 16 ps of hold slack against the SPEF that the repair had seen (run 13). The stage therefore repairs setup to a margin of 30 ps and hold to 15 ps, and keeps the tree's wires. A net counts as changed where a cell on it is new, moved or resized, or where its set of pins changed, and ``ULC_ECO_ROUTE = changed`` routes only those. After three stops on a pin without access point, after any other stop of the router, and where markers are left while some wires are kept, every net is routed again once. The stages that lock the existing cells around a legalization free only the cells that they locked, because the floorplan keeps the tap cells locked from the start, and taps freed with the rest were moved (run 11).
+
+Even with the tree's wires kept, the new route of the signal nets moved single paths by up to 40 ps of setup (run 14), where a long net of a weak driver took another way. The setup misses that are left on the routed block are therefore taken by a stage of Vt swaps alone (flow/vt_swap.tcl), on the SPEF of the repair stage's route. An LVT cell and its SLVT twin share footprint and pin shapes, so the placement is not touched. Flops keep LVT. The global router's callback drops the wires of the nets on a swapped cell, so those nets alone are routed again (run 15).
 
 Hand-off views
 --------------
