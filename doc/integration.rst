@@ -185,4 +185,4 @@ FF, 1,442 input and 468 output arcs         largest difference 3.8 ps (``s_axis_
 planted cases                               all three fail on their own item
 ==========================================  ===================================================
 
-The figures above were taken from the views of run 08's final database (frozen RTL at commit cc19165, flow at commit 5856f19). The views committed in the repository's views folder were made from the final database of run 15, which is run 12's routed block after the repair stage of commit 897eff5 and the Vt swap stage of commit 529fe1a, filled and streamed out. Sign-off passes that database (SIGNOFF PASS), and the abstract check passed on its views: size, origin, all 611 pins and every routed shape on M1 to M9 match, and no judged arc differs from the flat block by more than 2.2 ps at SS or 1.8 ps at FF. The database was built in a work tree from run 12's routed block and not yet by one ``make signoff`` from a clean checkout.
+The figures above were taken from the views of run 08's final database (frozen RTL at commit cc19165, flow at commit 5856f19). The views committed in the repository's views folder were made from the final database of run 15, which is run 12's routed block after the repair stage of commit 897eff5 and the Vt swap stage of commit 529fe1a, filled and streamed out. Sign-off passes that database (SIGNOFF PASS), and the abstract check passed on its views: size, origin, all 611 pins and every routed shape on M1 to M9 match, and no judged arc differs from the flat block by more than 2.2 ps at SS or 1.8 ps at FF. ``make signoff`` from a clean checkout of commit 1af7ec4 (run 16) rebuilt the same database byte for byte and views equal to the committed ones.

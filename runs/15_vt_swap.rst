@@ -54,4 +54,4 @@ The worst setup path is still in ``g_lane[1]``, from ``drain_active`` to ``round
 Not run
 -------
 
-This run was built in a work tree from run 12's routed block, and run 12's stages up to detailed routing ran with one thread (tree and global route) and fourteen (detailed route). A build of commit 897eff5 from a clean checkout with eight threads gave databases identical byte for byte to run 12's at placement, tree, global route and detailed route, and was then stopped in its repair stage, after a detailed route of this run's first swap try beside it had run the machine out of memory and been killed by the kernel. ``make signoff`` from a clean checkout has therefore not yet run through to sign-off.
+This run was built in a work tree from run 12's routed block, and run 12's stages up to detailed routing ran with one thread (tree and global route) and fourteen (detailed route). A build of commit 897eff5 from a clean checkout with eight threads gave databases identical byte for byte to run 12's at placement, tree, global route and detailed route, and was then stopped in its repair stage, after a detailed route of this run's first swap try beside it had run the machine out of memory and been killed by the kernel. ``make signoff`` from a clean checkout ran through to sign-off later as run 16.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each run that decided something has a record beside this table. Figures are from the run's own reports: WNS and hold in the functional mode, placement parasitics up to the clock tree, global route parasitics after global routing, and on routed blocks (runs 08 and 09) the SPEF written in its own session and read back. Run 10 was tried three times (runs/10_clock_and_hold.rst). Try a gives the global-route stage's figures and the detailed router's markers when it was stopped, and try c the routed SPEF read back. Try b changed only the tree builder's options, was stopped in the tree stage's repair and reverted, and its figures are from before that repair. Run 11 is run 10c's routed block after the repair stage, read by sign-off. Run 12 took run 10's placement through the tree and global-route stages again with one thread, and its routed block is read on its SPEF. Runs 13 and 14 are run 12's routed block after two versions of the repair stage, timed on the stage's SPEF, and their overflow is that of the stage's own global route. Run 15 is run 14's block after the Vt swap stage, and its figures are sign-off's. Overflow is the global router's count of edges over capacity.
+Each run that decided something has a record beside this table. Figures are from the run's own reports: WNS and hold in the functional mode, placement parasitics up to the clock tree, global route parasitics after global routing, and on routed blocks (runs 08 and 09) the SPEF written in its own session and read back. Run 10 was tried three times (runs/10_clock_and_hold.rst). Try a gives the global-route stage's figures and the detailed router's markers when it was stopped, and try c the routed SPEF read back. Try b changed only the tree builder's options, was stopped in the tree stage's repair and reverted, and its figures are from before that repair. Run 11 is run 10c's routed block after the repair stage, read by sign-off. Run 12 took run 10's placement through the tree and global-route stages again with one thread, and its routed block is read on its SPEF. Runs 13 and 14 are run 12's routed block after two versions of the repair stage, timed on the stage's SPEF, and their overflow is that of the stage's own global route. Run 15 is run 14's block after the Vt swap stage, and its figures are sign-off's. Run 16 is ``make signoff`` from a clean checkout, whose databases equal those of runs 12, 14 and 15. Overflow is the global router's count of edges over capacity.
 
 ===  ========  ===================  ==========  ==========  =============  ========  =====  ==============================
 run  commit    stage reached        WNS (SS)    TNS         hold (FF)      overflow  DRC    area
@@ -23,4 +23,5 @@ run  commit    stage reached        WNS (SS)    TNS         hold (FF)      overf
 13   3d2d58a   fill, GDS, sign-off  +1.3 ps     0.0 ps      -5.6 ps        0         0      64,244 cells; repair stage, full route
 14   897eff5   fill, GDS, sign-off  -6.4 ps     -10.0 ps    +5.1 ps        7         0      64,829 cells; clock wires kept
 15   529fe1a   SIGNOFF PASS         +4.4 ps     0.0 ps      +6.0 ps        not read  0      64,829 cells; two Vt swaps
+16   1af7ec4   SIGNOFF PASS         +4.4 ps     0.0 ps      +6.0 ps        not read  0      64,829 cells; clean checkout
 ===  ========  ===================  ==========  ==========  =============  ========  =====  ==============================

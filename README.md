@@ -34,10 +34,10 @@ The specification is in doc/plan.rst, the ports and registers in doc/interface.r
 | scan chains | 7 equal clk chains, 1 hclk chain | flushed on the run 15 final netlist (1,433 to 1,434 flops on clk, 97 on hclk) | `make scan-shift`, run 15 |
 | control outputs after reset | never unknown | known on RTL and on the run 15 final netlist | `make xcheck`, run 15 |
 | detailed routing | no violations | none (run 15) | sign-off, run 15 |
-| DRC, LVS, sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 not applicable (frozen, antenna, levels, faults, record) | `make signoff`, run 15 |
+| DRC, LVS, sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, 4 not applicable (frozen, antenna, levels, faults) | `make signoff` from a clean checkout, run 16 (run 15: the same with record not applicable) |
 | power on the workload at TT | figure | 83.3 mW, an estimate, since it rests on the SRAM models | sign-off, run 15 |
 
-Run 15's final database is signed off. It was built in a work tree from run 12's routed block, not by one `make signoff` from a clean checkout, which has run through detailed routing only (see Open items). What is still open is listed there and in signoff/pending.
+The block is signed off. `make signoff` from a clean checkout of commit 1af7ec4 with an empty build/ (run 16, runs/16_clean_checkout.rst) rebuilt every database of run 15 byte for byte, gave SIGNOFF PASS with the same figures, and the project's own checks passed on its final database. What is still open is listed under Open items and in signoff/pending.
 
 ## RTL freeze
 
@@ -66,7 +66,6 @@ The test command is `bash .ci/run`. It runs the function checks (lock, design, b
 
 ## Open items
 
-- `make signoff` from a clean checkout with an empty build/ has not yet run through to sign-off. A build of commit 897eff5 from a clean checkout with eight threads gave databases identical byte for byte to run 12's at placement, tree, global route and detailed route, although run 12 had run the tree and global-route stages with one thread and the detailed router with fourteen. It was stopped in its repair stage, after a second detailed route beside it had run the machine out of memory. Runs 13 to 15 then took run 12's routed block through the repair stage, the new Vt swap stage and sign-off in a work tree.
 - The repair stage routes every signal net again after its repair, because routing only the changed nets stopped four times in a row with DRT-1231 on pins of unchanged flops (run 13), and an incremental global route had not ended after 13 minutes (run 09). The new route moved single setup paths by up to 40 ps (run 14), which the Vt swap stage takes back, so the setup margin at sign-off is 4.4 ps.
 - The hold buffers serve flop-to-flop paths across the tree's early branches: the register clocks spread by 49 ps at FF (5th to 95th percentile, run 12), and the east half of the core is 30 ps later than the west. The repair stage of run 14 added 856 hold buffers.
 - The gap between the global-route estimate and the SPEF was 64 ps in run 10 and 22.7 ps in run 12, against an aim of about 20 ps.
