@@ -3,7 +3,7 @@ Acireale-ULC slice integration
 
 The chip holds four ``ulc_slice`` instances, one in each corner of the die. They are chained by their partial sums from a head slice to the last slice, whose ``psum_out`` carries the chip's combined layers. Each instance is a hard macro of 237.6 x 151.2 um. Its signal pins lie on M4 at the west and east edges and on M5 at the north and south edges, its routing obstructions cover the whole outline on M1 to M8, and its supply pins are straps on M9. The ports and registers are given in the interface specification, and the timing rules and budgets in the slice specification.
 
-Every figure below comes from run 08 unless it names another run. The committed views are those of run 15 (section Views).
+Every figure below comes from the final database of release 1.0 and its views, built by run 17 from commit 30453c0, unless it names another run. The committed views are those of that database (section Views).
 
 Pins
 ----
@@ -44,15 +44,15 @@ No register may be added between two slices, because the chain's latency is fixe
 =========================================  ======================  ======================
 figure                                     SS                      FF
 =========================================  ======================  ======================
-``psum_out`` clock to output, late         410.1 to 467.0 ps       245.4 to 277.1 ps
-``psum_out`` clock to output, early        395.4 to 448.6 ps       237.2 to 267.4 ps
-``psum_in`` setup                          -197.0 to -121.8 ps     -139.4 to -91.4 ps
-``psum_in`` hold                           147.4 to 228.9 ps       107.1 to 161.3 ps
+``psum_out`` clock to output, late         423.0 to 491.1 ps       249.4 to 293.0 ps
+``psum_out`` clock to output, early        404.5 to 471.0 ps       240.9 to 282.3 ps
+``psum_in`` setup                          -186.7 to -132.9 ps     -125.0 to -103.0 ps
+``psum_in`` hold                           172.3 to 220.9 ps       118.8 to 148.3 ps
 =========================================  ======================  ======================
 
-With the ``clk`` pins of two neighbouring slices at the same arrival and 27 ps of setup uncertainty, 889 - 27 - 467.0 + 121.8 = 516.8 ps remain at SS for the link's wire and for a downstream ``clk`` pin that arrives early, 58% of the period. Hold at FF leaves 237.2 - 161.3 - 8 = 67.9 ps for a downstream ``clk`` pin that arrives late. The chip level's derates come off both margins. At the specification's port budgets, 578 ps outside the block on each side counted from the mean register arrival, the wire has 889 - 2 x 311 = 267 ps when both slices use their whole inside budget.
+With the ``clk`` pins of two neighbouring slices at the same arrival and 27 ps of setup uncertainty, 889 - 27 - 491.1 + 132.9 = 503.8 ps remain at SS for the link's wire and for a downstream ``clk`` pin that arrives early, 57% of the period. Hold at FF leaves 240.9 - 148.3 - 8 = 84.6 ps for a downstream ``clk`` pin that arrives late. The chip level's derates come off both margins. At the specification's port budgets, 578 ps outside the block on each side counted from the mean register arrival, the wire has 889 - 2 x 311 = 267 ps when both slices use their whole inside budget.
 
-The Liberty views carry one clock-to-output arc per output, the late one. Timed with the views, ``psum_out`` therefore appears up to 19.8 ps later at SS and 9.9 ps later at FF than in the flat block (early row above), and chain hold must keep that much slack at the chip level. For ``s_axis_tready`` the difference is 222.2 ps at SS and 161.2 ps at FF.
+The Liberty views carry one clock-to-output arc per output, the late one. Timed with the views, ``psum_out`` therefore appears up to 21.1 ps later at SS and 10.5 ps later at FF than in the flat block (early row above), and chain hold must keep that much slack at the chip level. For ``s_axis_tready`` the difference is 253.9 ps at SS and 196.1 ps at FF.
 
 Clocks
 ------
@@ -62,10 +62,10 @@ Clocks
 =========  ======  ======================  ======================
 clock      corner  rise                    fall
 =========  ======  ======================  ======================
-``clk``    SS      233.4 to 381.1 ps       254.6 to 401.2 ps
-``clk``    FF      146.3 to 248.8 ps       152.8 to 263.3 ps
-``hclk``   SS      53.5 to 112.4 ps        61.0 to 116.7 ps
-``hclk``   FF      33.8 to 67.9 ps         34.7 to 68.9 ps
+``clk``    SS      238.9 to 361.3 ps       260.2 to 380.2 ps
+``clk``    FF      151.1 to 233.3 ps       158.1 to 245.6 ps
+``hclk``   SS      56.3 to 107.8 ps        63.5 to 114.2 ps
+``hclk``   FF      35.0 to 66.5 ps         35.9 to 68.7 ps
 =========  ======  ======================  ======================
 
 The port registers of each interface lie near the block's mean arrival. Their mean insertion, measured on the final database with its SPEF:
@@ -73,12 +73,12 @@ The port registers of each interface lie near the block's mean arrival. Their me
 ====================  ======  ========  ========
 interface             clock   SS        FF
 ====================  ======  ========  ========
-stream in (west)      clk     340.2 ps  208.8 ps
-stream out (west)     clk     304.6 ps  187.4 ps
-chain in (south)      clk     312.3 ps  194.3 ps
-chain out (north)     clk     347.8 ps  214.0 ps
-fabric in (east)      hclk    117.1 ps  69.0 ps
-fabric out (east)     hclk    109.8 ps  63.1 ps
+stream in (west)      clk     347.0 ps  211.5 ps
+stream out (west)     clk     344.7 ps  212.1 ps
+chain in (south)      clk     352.5 ps  216.9 ps
+chain out (north)     clk     349.8 ps  215.1 ps
+fabric in (east)      hclk    111.6 ps  66.2 ps
+fabric out (east)     hclk    109.3 ps  62.4 ps
 ====================  ======  ========  ========
 
 The chip's ``clk`` tree must deliver the same arrival to the four ``clk`` pins, since the chain margins above assume it.
@@ -108,7 +108,7 @@ Supply
 
 Each bump of the chip, about 16 um wide on a 40 um lattice for each net, is modelled as points one strap width apart along every M9 strap of its net under the pad, as the plan's Power grid section gives. A chip grid that feeds the block at single points instead puts most of the drop into the thin M9 straps.
 
-The block is specified for a static drop of at most 3% per rail. With single-point feeds, sign-off read 4.51% on ``VDD`` and 4.52% on ``VSS`` (31.6 mV, run 08). With the pad feed and the grid of run 09 it read 1.34% and 1.63% on run 08's placement, and run 09's own drop has not been measured. Sign-off's power check read 82.6 mW on its workload at TT, 65.7 mW of it in the SRAMs, an estimate like every figure that rests on their models.
+The block is specified for a static drop of at most 3% per rail. With the pad feed, sign-off read 1.62% on ``VDD`` (11.4 mV) and 1.40% on ``VSS`` (9.8 mV). With single-point feeds on an earlier grid it had read 4.51% and 4.52% (31.6 mV, run 08). Sign-off's power check read 83.3 mW on its workload at TT, 65.6 mW of it in the SRAMs, an estimate like every figure that rests on their models.
 
 Resets
 ------
@@ -176,13 +176,13 @@ The SRAM cells of the layout are empty, because the kit's SRAMs are abstracts wi
 ``make check-abstract`` holds the views to the routed block. Its layout part reads the LEF beside the final database and compares the size and origin with the die, every pin's name, direction, layer and rectangle with the database's port, and checks that each wire, via and instance shape on a routing layer lies under an obstruction of its layer or under a pin of its own net. Its timing part times the flat block on its SPEF and then the Liberty view in a wrapper, both with the same bare constraints, and compares the setup and hold of every input, the late clock-to-output time of every output and the clock latency. An arc that one side has and the other lacks fails. ``make check-abstract-cases`` plants a pin moved by one M5 track and a missing M6 obstruction in the LEF and a setup 10 ps larger in the Liberty, and each must fail on its own item.
 
 ==========================================  ===================================================
-check on run 08                             result
+check on run 17                             result
 ==========================================  ===================================================
 size, origin, pins                          237.6 x 151.2 um at 0 0, 611 pins, none moved
 obstructions                                every shape on M1 to M8 covered, M9 shapes are supply pins
-SS, 1,442 input and 468 output arcs         largest difference 3.5 ps (``s_axis_tready``)
-FF, 1,442 input and 468 output arcs         largest difference 3.8 ps (``s_axis_tready``)
+SS, 1,442 input and 468 output arcs         largest difference 2.2 ps (``hreadyout``)
+FF, 1,442 input and 468 output arcs         largest difference 1.8 ps (``hreadyout``)
 planted cases                               all three fail on their own item
 ==========================================  ===================================================
 
-The figures above were taken from the views of run 08's final database (frozen RTL at commit cc19165, flow at commit 5856f19). The views committed in the repository's views folder were made from the final database of run 15, which is run 12's routed block after the repair stage of commit 897eff5 and the Vt swap stage of commit 529fe1a, filled and streamed out. Sign-off passes that database (SIGNOFF PASS), and the abstract check passed on its views: size, origin, all 611 pins and every routed shape on M1 to M9 match, and no judged arc differs from the flat block by more than 2.2 ps at SS or 1.8 ps at FF. ``make signoff`` from a clean checkout of commit 1af7ec4 (run 16) rebuilt the same database byte for byte and views equal to the committed ones.
+The views committed in the repository's views folder (LEF, Liberty at SS and FF, chain pin order) are those of release 1.0. Its final database is the routed block of the detailed-route stage after the repair stage and the Vt swap stage, filled and streamed out, and sign-off's rebuilt check found the committed views equal to the ones that run 17 built. The GDS, netlist, SPEF and SDC views are not committed and are rebuilt by ``make views``.

@@ -306,7 +306,7 @@ The flow therefore uses the fitted capacitance per layer with the platform's res
 
 Hold is repaired three times. After the tree it is repaired on the placement estimate with a margin of 10 ps. After the setup repair of the global-route stage the global routes' parasitics are written out as SPEF and read back in a session of their own, and hold is repaired on them with a margin of 5 ps, with the cells that existed before locked while the hold buffers are legalized. On run 09 hold at FF read -43.0 ps on the global routes and -54.8 ps on the SPEF, but a margin of 15 ps took 3,973 hold buffers where 439 endpoints were below zero, and the crowding left the detailed router at 3,106 markers after eight rounds (run 10), so the rest is left to the repair stage. The repair stage on the routed block then takes what is left, on the SPEF, with a margin of 15 ps. Repair directly on the global routes had not ended its first pass after 20 minutes (run 06).
 
-After its repair the stage gives the block a fresh global route and routes every signal net again on it, while the clock nets that the repair did not touch keep their wires. Routing only the changed nets, with the wires of the others kept, stalled at 4,039 markers on run 10's routed block (run 11), and on run 12's it stopped four times in a row on pins of unchanged flops that had no access point (run 13). A full route of every net, the tree included, moved the register clocks by -13 to +2 ps at SS (5th to 95th percentile) and cost 26 ps of setup slack and 16 ps of hold slack against the SPEF that the repair had seen (run 13). The stage therefore repairs setup to a margin of 30 ps and hold to 15 ps, and keeps the tree's wires. A net counts as changed where a cell on it is new, moved or resized, or where its set of pins changed, and ``ULC_ECO_ROUTE = changed`` routes only those. After three stops on a pin without access point, after any other stop of the router, and where markers are left while some wires are kept, every net is routed again once. The stages that lock the existing cells around a legalization free only the cells that they locked, because the floorplan keeps the tap cells locked from the start, and taps freed with the rest were moved (run 11).
+After its repair the stage gives the block a fresh global route and routes every signal net again on it, while the clock nets that the repair did not touch keep their wires. Routing only the changed nets, with the wires of the others kept, stalled at 4,039 markers on run 10's routed block (run 11), and on run 12's it stopped four times in a row on pins of unchanged flops that had no access point (run 13). It stopped on the first of those pins again after a fresh pin access analysis had given every pin an access point (run 18), so the stops come from inside the router's windows. A full route of every net, the tree included, moved the register clocks by -13 to +2 ps at SS (5th to 95th percentile) and cost 26 ps of setup slack and 16 ps of hold slack against the SPEF that the repair had seen (run 13). The stage therefore repairs setup to a margin of 30 ps and hold to 15 ps, and keeps the tree's wires. A net counts as changed where a cell on it is new, moved or resized, or where its set of pins changed, and ``ULC_ECO_ROUTE = changed`` routes only those. After three stops on a pin without access point, after any other stop of the router, and where markers are left while some wires are kept, every net is routed again once. The stages that lock the existing cells around a legalization free only the cells that they locked, because the floorplan keeps the tap cells locked from the start, and taps freed with the rest were moved (run 11).
 
 Even with the tree's wires kept, the new route of the signal nets moved single paths by up to 40 ps of setup (run 14), where a long net of a weak driver took another way. The setup misses that are left on the routed block are therefore taken by a stage of Vt swaps alone (flow/vt_swap.tcl), on the SPEF of the repair stage's route. An LVT cell and its SLVT twin share footprint and pin shapes, so the placement is not touched. Flops keep LVT. The global router's callback drops the wires of the nets on a swapped cell, so those nets alone are routed again (run 15).
 
@@ -314,6 +314,20 @@ Hand-off views
 --------------
 
 The LEF, the Liberty views at SS and FF, the netlist, the SPEF per corner, the SDC per mode, the GDS and the chain pin order are written from the final database, each corner in a session of its own. The Liberty views are written from an SDC without ``set_driving_cell``, so that their arcs do not carry the port driver. The abstract check holds every arc of the Liberty views to the flat block, timed on its own SPEF under the same bare constraints, within 5 ps. That is 0.6% of the period and a fifth of the 25 ps that the clock port's driving cell adds to every arc, so a view written with the driver fails. Size, origin and pin rectangles must match the database exactly, and the LEF's obstructions must cover every routed shape on M1 to M8. The early clock-to-output time is reported and not judged, because a view carries one arc for both analyses.
+
+Measured results
+----------------
+
+The register file placement and the read-port slack are read by ``make measure`` from the final database of release 1.0 (run 17, commit 30453c0) with its SPEF. The register file is read from the placed cells of ``u_rf`` and the region boundaries, and the read-port paths are timed from the register file flops and the lanes' registered read addresses to the 72 lane weight register pins, with propagated clocks.
+
+======================================  ==========================================================
+result                                  run 17
+======================================  ==========================================================
+register file cells                     5,708 standard cells, no macro
+register file region                    every cell inside the region, both lane regions abut it
+read ports, worst setup slack           306.4 ps at SS, 545.6 ps at FF
+read ports, worst hold slack            66.1 ps at SS, 22.5 ps at FF
+======================================  ==========================================================
 
 Size estimate
 -------------

@@ -1,43 +1,48 @@
 # Acireale-ULC uplink combiner slice
 
-`ulc_slice` is the saturation-aware uplink combiner slice of a 32T32R massive-MIMO radio unit ASIC. It combines eight antennas of 12-bit I/Q samples into four uplink layers per subcarrier over a 100 MHz carrier, scales each antenna's weights by a reliability score derived per resource block from clipping and power, and adds its result to the partial sum of the slice upstream. Four slices are chained on the chip. The block is hardened flat in ASAP7 at 1.125 GHz (889 ps) with nine SRAM macros and about 52,000 logic cells (64,829 cells with scan, clock tree and repair in run 15).
+`ulc_slice` is the saturation-aware uplink combiner slice of a 32T32R massive-MIMO radio unit ASIC. It combines eight antennas of 12-bit I/Q samples into four uplink layers per subcarrier over a 100 MHz carrier, scales each antenna's weights by a reliability score derived per resource block from clipping and power, and adds its result to the partial sum of the slice upstream. Four slices are chained on the chip. The block is hardened flat in ASAP7 at 1.125 GHz (889 ps) with nine SRAM macros and about 52,000 logic cells (64,829 cells with scan, clock tree and repair in release 1.0).
 
-![routed ulc_slice](doc/images/ulc_slice_routed_run15.png)
+![routed ulc_slice](doc/images/ulc_slice_routed_run17.png)
 
-The routed and filled block of run 15 (runs/15_vt_swap.rst), which sign-off passes: the nine SRAM columns in one band, the register file region in the middle with the lane regions north and south of it.
+The routed and filled block of release 1.0 (run 17, runs/17_release.rst): the nine SRAM columns in one band, the register file region in the middle with the lane regions north and south of it.
 
 The specification is in doc/plan.rst, the ports and registers in doc/interface.rst, and the review of the plan in doc/design_review.rst.
 
 ## Targets and results
 
-| target | required | measured | source |
-|---|---|---|---|
-| compute clock at SS, setup | 889 ps, WNS >= 0 | +4.4 ps, TNS 0 | sign-off, run 15 |
-| compute clock at SS, setup after placement | 889 ps, within 45 ps | +6.5 ps, TNS 0, ideal clocks | run 06 |
-| compute clock at SS, setup after the tree | 889 ps | +0.3 ps, TNS 0, placement parasitics | run 06 |
-| hold at FF, TT and SS | >= 0 | +6.0 ps at FF, +12.9 ps at TT, +14.7 ps at SS, both modes | sign-off, run 15 |
-| sustained throughput | >= 92 M subcarriers/s | 105.38 | bench workload, sign-off run 15 |
-| detector-to-weight loop | <= 20 cycles | 17 cycles, fixed | sequencer assertion in every bench run |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | sign-off, run 15 |
-| coverage | 90% of lines and branches | 100% of lines, 378 of 379 branches | sign-off, run 15 |
-| lane count | 3 to 5, nearest 50,000 logic cells | 3 (52,028 logic cells) | run 01 |
-| utilization at RTL freeze | 52% | 51.6% (7,854 um2 of cells and 9,831 um2 of macros in 34,264 um2) | run 06 floorplan |
-| outline | about 1.6:1 | 233.28 x 146.88 um, 1.59:1, fixed at RTL freeze | run 06 |
-| SLVT share | <= 28% of cells | 13.2% of 64,829 cells | `make measure`, run 15 final database |
-| static IR drop per rail | <= 3% | 1.62% VDD, 1.40% VSS | sign-off, run 15 |
-| read-port paths, setup | reported at SS and FF | 306.4 ps SS, 545.6 ps FF, final database with its SPEF | `make measure`, run 15 |
-| read-port paths, hold | reported at SS and FF | 66.1 ps SS, 22.5 ps FF, final database with its SPEF | `make measure`, run 15 |
-| register file in one region abutting the lanes | placed design | held: 5,708 standard cells, none outside the region, both lane regions abut it (final database) | scripts/check_floorplan.tcl, `make measure`, run 15 |
-| slew | <= 0.32 ns | 0.280 ns at SS, no pin over | sign-off, run 15 |
-| port register clock skew | within 44.45 ps of the mean | 22.1 ps at SS, 18.2 ps at TT, 17.9 ps at FF; clock slew 46.6 ps at TT | sign-off, run 15 |
-| global route overflow | 0 | 1 edge after the global-route stage's hold repair (run 12); 7 in the repair stage's own global route, which the detailed router cleared (run 14) | runs 12 and 14 |
-| scan chains | 7 equal clk chains, 1 hclk chain | flushed on the run 15 final netlist (1,433 to 1,434 flops on clk, 97 on hclk) | `make scan-shift`, run 15 |
-| control outputs after reset | never unknown | known on RTL and on the run 15 final netlist | `make xcheck`, run 15 |
-| detailed routing | no violations | none (run 15) | sign-off, run 15 |
-| DRC, LVS, sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, 4 not applicable (frozen, antenna, levels, faults) | `make signoff` from a clean checkout, run 16 (run 15: the same with record not applicable) |
-| power on the workload at TT | figure | 83.3 mW, an estimate, since it rests on the SRAM models | sign-off, run 15 |
+Every measured figure below comes from run 17, `make signoff` from a clean checkout of commit 30453c0 with an empty build/ (runs/17_release.rst), and from the reports of its stages.
 
-The block is signed off. `make signoff` from a clean checkout of commit 1af7ec4 with an empty build/ (run 16, runs/16_clean_checkout.rst) rebuilt every database of run 15 byte for byte, gave SIGNOFF PASS with the same figures, and the project's own checks passed on its final database. What is still open is listed under Open items and in signoff/pending.
+| target | required | measured in run 17 | source |
+|---|---|---|---|
+| compute clock at SS, setup | 889 ps, WNS >= 0 | +4.4 ps, TNS 0 | sign-off |
+| compute clock at SS, setup after placement | 889 ps, within 45 ps | -18.3 ps, TNS -250.8 ps, ideal clocks, placement parasitics | placement stage report |
+| compute clock at SS, setup after the tree | 889 ps | +0.2 ps, TNS 0, propagated clocks, placement parasitics | tree stage report |
+| hold at FF, TT and SS | >= 0 | +6.0 ps at FF, +12.9 ps at TT, +14.7 ps at SS, both modes | sign-off |
+| sustained throughput | >= 92 M subcarriers/s | 105.38 | bench workload in sign-off |
+| detector-to-weight loop | <= 20 cycles | 17 cycles, fixed | sequencer assertion in every bench run of sign-off |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | sign-off |
+| coverage | 90% of lines and branches | 100% of lines, 378 of 379 branches | sign-off |
+| lane count | 3 to 5, nearest 50,000 logic cells | 3, with 52,959 logic cells (57,115 cells with buffers and ties) | synthesized netlist; the count was chosen from the trial synthesis of run 01 |
+| utilization at RTL freeze | 52% | 51.6% (7,854 um2 of cells and 9,831 um2 of macros in 34,264 um2) | floorplan stage |
+| outline | about 1.6:1 | 233.28 x 146.88 um core, 1.59:1, in a 237.6 x 151.2 um die, fixed at RTL freeze | floorplan stage, sign-off |
+| SLVT share | <= 28% of cells | 13.2% of 64,829 cells | `make measure` |
+| static IR drop per rail | <= 3% | 1.62% VDD, 1.40% VSS | sign-off |
+| read-port paths, setup | reported at SS and FF | 306.4 ps SS, 545.6 ps FF, final database with its SPEF | `make measure` |
+| read-port paths, hold | reported at SS and FF | 66.1 ps SS, 22.5 ps FF, final database with its SPEF | `make measure` |
+| register file in one region abutting the lanes | placed design | held: 5,708 standard cells, none outside the region, both lane regions abut it (final database) | `make measure` |
+| slew | <= 0.32 ns | 0.280 ns at SS, no pin over | sign-off |
+| port register clock skew | within 44.45 ps of the mean | 22.1 ps at SS, 18.2 ps at TT, 17.9 ps at FF; clock slew 46.6 ps at TT | sign-off |
+| global route overflow | 0 | 2 edges after the global-route stage's setup repair and 1 after its hold repair; 7 in the repair stage's own global route; the detailed router cleared all of them | global-route and repair stage logs |
+| scan chains | 7 equal clk chains, 1 hclk chain | flushed on the final netlist (1,433 to 1,434 flops on clk, 97 on hclk) | `make scan-shift` |
+| control outputs after reset | never unknown | known on RTL and on the final netlist | `make xcheck` |
+| detailed routing | no violations | none | sign-off |
+| abstract against the routed block | within 5 ps | size, origin, 611 pins and every routed shape match; arcs within 2.2 ps at SS and 1.8 ps at FF | `make check-abstract` |
+| DRC, LVS, sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, 4 not applicable (frozen, antenna, levels, faults); the same under the release bars | `make signoff`, then `signoff run --release` on its build |
+| power on the workload at TT | figure | 83.3 mW, an estimate, since it rests on the SRAM models | sign-off |
+
+## Release 1.0
+
+Release 1.0 is the design and flow of commit 30453c0, which run 17 built from a clean checkout. The block is signed off: `make signoff` gave SIGNOFF PASS and the project's own checks passed on its final database (the abstract check, the measured results, the scan shift and four-state checks, each with its planted cases), and `signoff run signoff/ulc_slice.toml --release` on the same build gave SIGNOFF PASS under the release bars, with all 16 figures of runs/signoff.csv found again. Every database of run 17 is identical byte for byte to run 16's at the same stage, and the committed views in views/ equal the ones it built. The commits after 30453c0 change only documents, run records and the reason given for the open row of signoff/pending. What is still open is listed under Open items and in signoff/pending.
 
 ## RTL freeze
 
@@ -45,7 +50,7 @@ The RTL is frozen at commit cc19165. Its synthesized netlist has 7,854 um2 of st
 
 ## Building
 
-The project needs the installed `signoff` command, OpenROAD-flow-scripts in `$FLOW_HOME` (synthesis only), OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog and KLayout, with the ASAP7 platform of the flow. `build/` holds every result and is not committed. views/ holds the LEF, the Liberty views and the chain pin order of run 15's final database, written by `make views`; sign-off compares them with a rebuild. doc/integration.rst gives the integration notes.
+The project needs the installed `signoff` command, OpenROAD-flow-scripts in `$FLOW_HOME` (synthesis only), OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog and KLayout, with the ASAP7 platform of the flow. `build/` holds every result and is not committed. views/ holds the LEF, the Liberty views and the chain pin order of release 1.0's final database, written by `make views`; sign-off compares them with a rebuild. doc/integration.rst gives the integration notes.
 
 | command | what it does |
 |---|---|
@@ -61,12 +66,13 @@ The project needs the installed `signoff` command, OpenROAD-flow-scripts in `$FL
 | `make views` | hand-off views: GDS, LEF, netlist, SPEF and Liberty per corner, SDC per mode, chain pin order |
 | `make check-abstract check-abstract-cases` | the LEF and Liberty views against the routed block, and the planted cases that it must reject |
 | `make signoff` | everything to GDS, the views, the whole sign-off run (`SIGNOFF_ARGS=--record` records its figures in runs/signoff.csv) and the own checks of the final database and netlist |
+| `signoff run signoff/ulc_slice.toml --release --out build/signoff/release` | the release bars on the build that `make signoff` finished |
 
 The test command is `bash .ci/run`. It runs the function checks (lock, design, bench, coverage and mutants), the flow through placement, the early sign-off run on the placed database, the floorplan check, and the scan shift and reset checks of the placed netlist, and prints a closing line of passed and failed steps.
 
 ## Open items
 
-- The repair stage routes every signal net again after its repair, because routing only the changed nets stopped four times in a row with DRT-1231 on pins of unchanged flops (run 13), and an incremental global route had not ended after 13 minutes (run 09). The new route moved single setup paths by up to 40 ps (run 14), which the Vt swap stage takes back, so the setup margin at sign-off is 4.4 ps.
+- The repair stage routes every signal net again after its repair, because routing only the changed nets stopped four times in a row with DRT-1231 on pins of unchanged flops (run 13), and an incremental global route had not ended after 13 minutes (run 09). In a fourth try (run 18) pin access was analysed again on the repaired block before routing, which gave every pin an access point, and the router still stopped in its first round on the same flop pin as in run 13. This item stays in signoff/pending as repair-stage. The new route moved single setup paths by up to 40 ps (run 14), which the Vt swap stage takes back, so the setup margin at sign-off is 4.4 ps.
 - The hold buffers serve flop-to-flop paths across the tree's early branches: the register clocks spread by 49 ps at FF (5th to 95th percentile, run 12), and the east half of the core is 30 ps later than the west. The repair stage of run 14 added 856 hold buffers.
 - The gap between the global-route estimate and the SPEF was 64 ps in run 10 and 22.7 ps in run 12, against an aim of about 20 ps.
 - drc runs on 77 of the die's 384 windows, its own sample, so the rest of the die has not been checked by the deck.
