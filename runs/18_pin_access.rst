@@ -1,7 +1,7 @@
 Pin access before the repair route
 ==================================
 
-Run 18 was a fourth try at routing only the changed nets after the repair stage (``ULC_ECO_ROUTE = changed``). It used run 16's routed block, which equals run 17's, with the repair stage of commit 30453c0 run up to its global route, in a scratch session outside the flow, with one thread for the repair and seven for the router.
+Run 18 was a fourth try at routing only the changed nets after the repair stage (``ULC_ECO_ROUTE = changed``). It used run 16's routed block, which equals run 17's, with the repair stage of commit 30453c0 run up to its global route, in scratch sessions outside the flow, with one thread for the repair and seven or ten for the router.
 
 The stops of run 13 were on pins of unchanged flops that the router reported without an access point. This try checked whether the pin access analysis was the cause. After the repair and its global route, 1,734 of 229,146 signal pins had no access point stored in the database, all of them on the new and resized cells. ``pin_access`` then analysed every pin again::
 
@@ -16,7 +16,9 @@ The stops of run 13 were on pins of unchanged flops that the router reported wit
    Completing 40% with 1038 violations.
    [ERROR DRT-1231] Pin g_lane\[1\].u_lane/addend_q\[10\]$_DFF_P_/SE does not have access point
 
-So the stop does not come from a pin that the analysis cannot reach. It comes inside a routing window, most likely where the router rips up a net that kept its wires in order to clear a marker and then finds no access point of its own for that net's pin. The repair-stage item of signoff/pending stays open, and the flow keeps its full route of the signal nets.
+A second try on the same database ran ``detailed_route -no_pin_access`` after the same analysis, so that the router took the access points stored for every pin, and stopped on the same pin at the same point.
+
+The flop's pins all have a stored access point, and every net on it (``CLK``, ``D``, ``QN``, ``SE`` on a scan enable net of 19 pins, ``SI``) kept its wires. So the stop does not come from a pin that the analysis cannot reach. It comes inside a routing window, most likely where the router rips up a net that kept its wires in order to clear a marker and then finds no access point of its own for that net's pin. The repair-stage item of signoff/pending stays open, and the flow keeps its full route of the signal nets.
 
 Not run
 -------
