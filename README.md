@@ -72,7 +72,7 @@ The test command is `bash .ci/run`. It runs the function checks (lock, design, b
 
 ## Open items
 
-- The repair stage routes every signal net again after its repair, because routing only the changed nets stopped four times in a row with DRT-1231 on pins of unchanged flops (run 13), and an incremental global route had not ended after 13 minutes (run 09). In a fourth try (run 18) pin access was analysed again on the repaired block before routing, which gave every pin an access point, and the router still stopped in its first round on the same flop pin as in run 13. This item stays in signoff/pending as repair-stage. The new route moved single setup paths by up to 40 ps (run 14), which the Vt swap stage takes back, so the setup margin at sign-off is 4.4 ps.
+- The repair stage routes every signal net again after its repair, because routing only the changed nets stopped four times in a row with DRT-1231 on pins of unchanged flops (run 13), and an incremental global route had not ended after 13 minutes (run 09). In a fourth try (run 18) pin access was analysed again on the repaired block before routing, which gave every pin an access point, and the router still stopped in its first round on the same flop pin as in run 13. Retried without a limit, with every net of the reported cell routed again after each stop, it stopped six times on scan pins of other unchanged flops in 65 minutes, with more markers each time. This item stays in signoff/pending as repair-stage. The new route moved single setup paths by up to 40 ps (run 14), which the Vt swap stage takes back, so the setup margin at sign-off is 4.4 ps.
 - The hold buffers serve flop-to-flop paths across the tree's early branches: the register clocks spread by 49 ps at FF (5th to 95th percentile, run 12), and the east half of the core is 30 ps later than the west. The repair stage of run 14 added 856 hold buffers.
 - The gap between the global-route estimate and the SPEF was 64 ps in run 10 and 22.7 ps in run 12, against an aim of about 20 ps.
 - drc runs on 77 of the die's 384 windows, its own sample, so the rest of the die has not been checked by the deck.
