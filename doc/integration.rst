@@ -108,7 +108,7 @@ Supply
 
 Each bump of the chip, about 16 um wide on a 40 um lattice for each net, is modelled as points one strap width apart along every M9 strap of its net under the pad, as the plan's Power grid section gives. A chip grid that feeds the block at single points instead puts most of the drop into the thin M9 straps.
 
-The block is specified for a static drop of at most 3% per rail. With the pad feed, sign-off read 1.62% on ``VDD`` (11.4 mV) and 1.40% on ``VSS`` (9.8 mV). With single-point feeds on an earlier grid it had read 4.51% and 4.52% (31.6 mV, run 08). Sign-off's power check read 83.3 mW on its workload at TT, 65.6 mW of it in the SRAMs, an estimate like every figure that rests on their models.
+The block is specified for a static drop of at most 3% per rail. With the pad feed, sign-off read 1.62% on ``VDD`` (11.4 mV) and 1.40% on ``VSS`` (9.8 mV). With single-point feeds on an earlier grid it had read 4.51% and 4.52% (31.6 mV, run 08). These figures take the bump points as ideal supplies, so the drop of the package, the bumps and any chip grid above the block adds to them. Within the block's 3%, that leaves 1.38% of ``VDD`` (8.7 mV) and 1.60% of ``VSS`` (10.1 mV) for the levels above, unless the chip's own budget gives the block a smaller share. Sign-off's power check read 83.3 mW on its workload at TT, 65.6 mW of it in the SRAMs, an estimate like every figure that rests on their models.
 
 Resets
 ------
