@@ -6,7 +6,7 @@ ULC_VIEWS ?= $(ULC_BUILD)/views
 ULC_VIEW_ROUTED ?= 1
 
 ULC_VIEW_SCRIPTS = $(addprefix $(ULC_ROOT)/flow/,views.tcl clock_tree.tcl settings.tcl units.tcl)
-ULC_VIEW_FILES = $(addprefix $(ULC_VIEWS)/ulc_slice,.lef _chain_pins.csv .v _slow.lib _fast.lib _func.sdc _shift.sdc)
+ULC_VIEW_FILES = $(addprefix $(ULC_VIEWS)/ulc_slice,.lef _chain_pins.csv .v _slow.lib _fast.lib _slow_early.lib _fast_early.lib _func.sdc _shift.sdc)
 ifeq ($(ULC_VIEW_ROUTED),1)
 ULC_VIEW_FILES += $(addprefix $(ULC_VIEWS)/ulc_slice,.gds _slow.spef _fast.spef)
 ULC_VIEW_PARASITICS = $(ULC_VIEWS)/ulc_slice_%.spef
@@ -41,17 +41,23 @@ $(ULC_VIEWS)/ulc_slice.v: $(ULC_VIEW_DATABASE) $(ULC_VIEW_SCRIPTS)
 $(ULC_VIEWS)/ulc_slice_%.spef: $(ULC_VIEW_DATABASE) $(ULC_VIEW_SCRIPTS)
 	$(call view_session,ULC_VIEW=spef ULC_CORNER=$*,spef_$*)
 
+# Each corner has a late view for setup and an early view for hold. The early rule's shorter
+# stem makes make prefer it for the early files.
 $(ULC_VIEWS)/ulc_slice_%.lib: $(ULC_VIEW_DATABASE) $(ULC_VIEW_SCRIPTS) $(ULC_ROOT)/constraints/func.sdc $(ULC_VIEW_PARASITICS)
-	$(call view_session,ULC_VIEW=liberty ULC_CORNER=$* ULC_SPEF=$(subst %,$*,$(ULC_VIEW_PARASITICS)),liberty_$*)
+	$(call view_session,ULC_VIEW=liberty ULC_ARCS=late ULC_CORNER=$* ULC_SPEF=$(subst %,$*,$(ULC_VIEW_PARASITICS)),liberty_$*)
+
+$(ULC_VIEWS)/ulc_slice_%_early.lib: $(ULC_VIEW_DATABASE) $(ULC_VIEW_SCRIPTS) $(ULC_ROOT)/constraints/func.sdc $(ULC_VIEW_PARASITICS)
+	$(call view_session,ULC_VIEW=liberty ULC_ARCS=early ULC_CORNER=$* ULC_SPEF=$(subst %,$*,$(ULC_VIEW_PARASITICS)),liberty_$*_early)
 
 $(ULC_VIEWS)/ulc_slice_%.sdc: $(ULC_VIEW_DATABASE) $(ULC_VIEW_SCRIPTS) $(ULC_ROOT)/constraints/%.sdc
 	$(call view_session,ULC_VIEW=sdc ULC_MODE=$*,sdc_$*)
 
 # abstract check
 # The layout part holds the LEF to the database. The timing part times the flat block on its
-# SPEF once per corner and then the Liberty view in a wrapper under the same constraints.
+# SPEF once per corner and then the late and early Liberty views in a wrapper under the same
+# constraints.
 ULC_ABSTRACT = $(ULC_VIEWS)/abstract
-ULC_ABSTRACT_VIEWS = $(addprefix $(ULC_VIEWS)/ulc_slice,.lef _slow.lib _fast.lib)
+ULC_ABSTRACT_VIEWS = $(addprefix $(ULC_VIEWS)/ulc_slice,.lef _slow.lib _fast.lib _slow_early.lib _fast_early.lib)
 
 $(ULC_ABSTRACT)/flat_%.txt: $(ULC_VIEW_DATABASE) $(ULC_VIEWS)/ulc_slice_%.spef $(ULC_ROOT)/scripts/check_abstract.tcl
 	@mkdir -p $(ULC_ABSTRACT)
@@ -65,11 +71,11 @@ ULC_DATABASE=$(ULC_VIEW_DATABASE) ULC_LEF=$(1) \
   $(ULC_OPENROAD) -python $(ULC_ROOT)/scripts/check_abstract.py > $(2) 2>&1
 endef
 
-# arguments: corner, Liberty, report
+# arguments: corner, late Liberty, early Liberty, report
 define abstract_timing
-ULC_ABSTRACT_STEP=model ULC_CORNER=$(1) ULC_TABLE=$(basename $(3))_model.txt ULC_LEF=$(ULC_VIEWS)/ulc_slice.lef \
-  ULC_LIBERTY=$(2) ULC_FLAT=$(ULC_ABSTRACT)/flat_$(1).txt \
-  $(ULC_OPENROAD) $(ULC_ROOT)/scripts/check_abstract.tcl > $(3) 2>&1
+ULC_ABSTRACT_STEP=model ULC_CORNER=$(1) ULC_TABLE=$(basename $(4))_model.txt ULC_LEF=$(ULC_VIEWS)/ulc_slice.lef \
+  ULC_LIBERTY=$(2) ULC_LIBERTY_EARLY=$(3) ULC_FLAT=$(ULC_ABSTRACT)/flat_$(1).txt \
+  $(ULC_OPENROAD) $(ULC_ROOT)/scripts/check_abstract.tcl > $(4) 2>&1
 endef
 
 check-abstract: $(ULC_ABSTRACT_VIEWS) $(ULC_ABSTRACT)/flat_slow.txt $(ULC_ABSTRACT)/flat_fast.txt
@@ -77,7 +83,7 @@ check-abstract: $(ULC_ABSTRACT_VIEWS) $(ULC_ABSTRACT)/flat_slow.txt $(ULC_ABSTRA
 	$(call abstract_layout,$(ULC_VIEWS)/ulc_slice.lef,$(ULC_ABSTRACT)/layout.txt) || status=1; \
 	sed -n '/^abstract /,$$p' $(ULC_ABSTRACT)/layout.txt; \
 	for corner in slow fast; do \
-	  $(call abstract_timing,$${corner},$(ULC_VIEWS)/ulc_slice_$${corner}.lib,$(ULC_ABSTRACT)/timing_$${corner}.txt) || status=1; \
+	  $(call abstract_timing,$${corner},$(ULC_VIEWS)/ulc_slice_$${corner}.lib,$(ULC_VIEWS)/ulc_slice_$${corner}_early.lib,$(ULC_ABSTRACT)/timing_$${corner}.txt) || status=1; \
 	  sed -n '/ against /,$$p' $(ULC_ABSTRACT)/timing_$${corner}.txt; \
 	done; \
 	if [ $$status -ne 0 ]; then tail -5 $(ULC_ABSTRACT)/*.txt; fi; \
@@ -86,7 +92,7 @@ check-abstract: $(ULC_ABSTRACT_VIEWS) $(ULC_ABSTRACT)/flat_slow.txt $(ULC_ABSTRA
 # Each case must fail on its own item, since a crash or a missing file fails the check as well.
 ULC_ABSTRACT_CASES = $(ULC_BUILD)/cases/abstract
 
-check-abstract-cases: $(ULC_ABSTRACT_VIEWS) $(ULC_ABSTRACT)/flat_slow.txt
+check-abstract-cases: $(ULC_ABSTRACT_VIEWS) $(ULC_ABSTRACT)/flat_slow.txt $(ULC_ABSTRACT)/flat_fast.txt
 	@mkdir -p $(ULC_ABSTRACT_CASES)
 	python3 $(ULC_ROOT)/tests/cases/abstract_case.py moved_pin $(ULC_VIEWS)/ulc_slice.lef $(ULC_ABSTRACT_CASES)/moved_pin.lef
 	if $(call abstract_layout,$(ULC_ABSTRACT_CASES)/moved_pin.lef,$(ULC_ABSTRACT_CASES)/moved_pin.txt); then \
@@ -97,10 +103,15 @@ check-abstract-cases: $(ULC_ABSTRACT_VIEWS) $(ULC_ABSTRACT)/flat_slow.txt
 	  echo "check_abstract passed the case dropped_obstruction"; exit 1; fi
 	grep -E '^cover M6 +MISS ' $(ULC_ABSTRACT_CASES)/dropped_obstruction.txt
 	python3 $(ULC_ROOT)/tests/cases/abstract_case.py changed_arc $(ULC_VIEWS)/ulc_slice_slow.lib $(ULC_ABSTRACT_CASES)/changed_arc.lib
-	if $(call abstract_timing,slow,$(ULC_ABSTRACT_CASES)/changed_arc.lib,$(ULC_ABSTRACT_CASES)/changed_arc.txt); then \
+	if $(call abstract_timing,slow,$(ULC_ABSTRACT_CASES)/changed_arc.lib,$(ULC_VIEWS)/ulc_slice_slow_early.lib,$(ULC_ABSTRACT_CASES)/changed_arc.txt); then \
 	  echo "check_abstract passed the case changed_arc"; exit 1; fi
 	grep -E '^ +psum_in_valid setup rise: ' $(ULC_ABSTRACT_CASES)/changed_arc.txt
 	grep -E '^check_abstract: slow, 1 arcs missed$$' $(ULC_ABSTRACT_CASES)/changed_arc.txt
+	python3 $(ULC_ROOT)/tests/cases/abstract_case.py changed_early_arc $(ULC_VIEWS)/ulc_slice_fast_early.lib $(ULC_ABSTRACT_CASES)/changed_early_arc.lib
+	if $(call abstract_timing,fast,$(ULC_VIEWS)/ulc_slice_fast.lib,$(ULC_ABSTRACT_CASES)/changed_early_arc.lib,$(ULC_ABSTRACT_CASES)/changed_early_arc.txt); then \
+	  echo "check_abstract passed the case changed_early_arc"; exit 1; fi
+	grep -E '^ +psum_out_valid early rise: ' $(ULC_ABSTRACT_CASES)/changed_early_arc.txt
+	grep -E '^check_abstract: fast, 1 arcs missed$$' $(ULC_ABSTRACT_CASES)/changed_early_arc.txt
 
 # measured results
 # The SPEF views are read when they are newer than the database.

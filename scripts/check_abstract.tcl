@@ -49,7 +49,10 @@ if {$step eq "flat"} {
 } else {
   read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
   read_lef [needed ULC_LEF]
-  read_liberty -corner $corner [needed ULC_LIBERTY]
+  # The late view serves the max analysis and the early view the min analysis. Read without
+  # -max and -min, the second view would serve both.
+  read_liberty -corner $corner -max [needed ULC_LIBERTY]
+  read_liberty -corner $corner -min [needed ULC_LIBERTY_EARLY]
   set master [[ord::get_db] findMaster $design]
   if {$master eq "NULL"} {
     error "check_abstract: $::env(ULC_LEF) has no macro $design"
@@ -193,8 +196,6 @@ if {$step eq "flat"} {
 }
 
 # comparison
-# The view gives one clock-to-output arc for both analyses, the late one, so the early time of
-# an output is reported beside it and not judged.
 set flat {}
 set file [open [needed ULC_FLAT]]
 set flat_source "the flat block"
@@ -209,7 +210,6 @@ close $file
 
 set results {}
 set misses {}
-set early_gap {}
 proc note {group kind difference miss} {
   global results
   set key [list $group $kind]
@@ -256,14 +256,6 @@ foreach row $rows {
       continue
     }
     set difference [expr {abs($model - $block)}]
-    if {$direction eq "output" && $kind eq "early"} {
-      set gap [expr {$model - $block}]
-      note $group $kind $gap 0
-      if {![dict exists $early_gap $group] || $gap > [lindex [dict get $early_gap $group] 0]} {
-        dict set early_gap $group [list $gap $name $edge $model $block]
-      }
-      continue
-    }
     set miss [expr {$difference > $tolerance}]
     note $group $kind $difference $miss
     if {$miss} {
@@ -277,17 +269,12 @@ dict for {name reference} $flat {
 }
 
 # report
-puts "\n[file tail $::env(ULC_LIBERTY)] against $flat_source, $corner, within $tolerance ps\n"
+puts "\n[file tail $::env(ULC_LIBERTY)] and [file tail $::env(ULC_LIBERTY_EARLY)] against $flat_source, $corner, within $tolerance ps\n"
 puts [format "%-18s %-13s %6s %12s  %s" port arcs count "worst ps" result]
 foreach key [lsort -dictionary [dict keys $results]] {
   lassign $key group kind
   lassign [dict get $results $key] count worst missed
-  if {$kind eq "early"} {
-    lassign [dict get $early_gap $group] gap name edge model block
-    puts [format "%-18s %-13s %6d %12.3f  figure, flat %.3f below the view at %s %s" $group $kind $count $worst $gap $name $edge]
-  } else {
-    puts [format "%-18s %-13s %6d %12.3f  %s" $group $kind $count $worst [expr {$missed ? "MISS ($missed)" : "pass"}]]
-  }
+  puts [format "%-18s %-13s %6d %12.3f  %s" $group $kind $count $worst [expr {$missed ? "MISS ($missed)" : "pass"}]]
 }
 foreach line [lrange $misses 0 19] {
   puts "  $line"

@@ -1,8 +1,9 @@
 import re
 import sys
 
-if len(sys.argv) != 4 or sys.argv[1] not in ("moved_pin", "dropped_obstruction", "changed_arc"):
-    sys.exit("usage: abstract_case.py moved_pin|dropped_obstruction|changed_arc VIEW CASE")
+cases = ("moved_pin", "dropped_obstruction", "changed_arc", "changed_early_arc")
+if len(sys.argv) != 4 or sys.argv[1] not in cases:
+    sys.exit(f"usage: abstract_case.py {'|'.join(cases)} VIEW CASE")
 case, view, target = sys.argv[1:]
 with open(view) as source:
     lines = source.read().split("\n")
@@ -34,6 +35,15 @@ if case == "changed_arc":
     number = find(r'\s*values\("', find(r"\s*rise_constraint", arc))
     value = float(re.search(r'values\("([-0-9.]+)"\)', lines[number]).group(1))
     lines[number] = re.sub(r'"[-0-9.]+"', f'"{value + 10.0:.5f}"', lines[number])
+
+# psum_out_valid early clock-to-output on a rising output, 10 ps more at every load
+if case == "changed_early_arc":
+    pin = find(r'\s*pin\("psum_out_valid"\)')
+    arc = find(r"\s*timing_type : rising_edge;", pin)
+    number = find(r'\s*values\("', find(r"\s*cell_rise", arc))
+    values = re.search(r'values\("([^"]+)"\)', lines[number]).group(1).split(",")
+    shifted = ",".join(f"{float(value) + 10.0:.5f}" for value in values)
+    lines[number] = re.sub(r'"[^"]+"', f'"{shifted}"', lines[number])
 
 with open(target, "w") as output:
     output.write("\n".join(lines))
