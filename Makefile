@@ -7,6 +7,7 @@ SIGNOFF_ARGS ?=
 include flow/flow.mk
 include flow/checks.mk
 include flow/views.mk
+include flow/clock.mk
 
 .PHONY: all lint bench function early signoff ci-function ci-flow ci-early ci-floorplan ci-netlist
 
@@ -50,6 +51,7 @@ signoff: $(ULC_BUILD)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory check-abstract check-abstract-cases || status=1; \
 	$(MAKE) --no-print-directory measure measure-cases || status=1; \
+	$(MAKE) --no-print-directory clock-report clock-report-cases || status=1; \
 	$(MAKE) --no-print-directory $(ULC_FINAL_CHECKS) scan-shift scan-shift-cases xcheck xcheck-cases || status=1; \
 	exit $$status
 
