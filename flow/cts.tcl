@@ -2,8 +2,8 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/libraries.tcl
 source $flow_dir/units.tcl
 source $flow_dir/legalize.tcl
-source $flow_dir/port_clock.tcl
 source $flow_dir/scan_order.tcl
+source $flow_dir/clock_balance.tcl
 
 read_db $::env(ULC_BUILD)/4_place.odb
 source $flow_dir/settings.tcl
@@ -103,10 +103,11 @@ foreach port {clk hclk} {
 
 # tree
 # LVT buffers only, built from the core centre outwards as an H-tree. Only the port nets get a
-# tree, so the gates stay the leaves.
+# tree, so the gates stay the leaves. The tree is balanced by delay buffers below instead of by
+# dummy loads, which took 307 cells of clock load in run 17.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L -clk_nets {clk hclk} -no_insertion_delay \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
 # SRAM clock pins onto the register tree
 # Each SRAM gets a buffer of its own, driven from the net that feeds the nearest ungated leaf
@@ -194,30 +195,34 @@ foreach entry $ram_clock_pins {
 global_connect
 
 # tree cells in LVT
-# The tree's wire repair may pick an SLVT buffer for the port net. Every buffer that drives a
-# clock pin is swapped to its LVT twin, which has the same footprint.
+# The tree's wire repair may pick an SLVT buffer for the port net. Every buffer on a clock net
+# is swapped to its LVT twin, which has the same footprint.
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![regexp {^(BUF.*)_SL$} [$master getName] -> base]} continue
   set net [[$inst findITerm Y] getNet]
-  set clocked 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getName] in {CLK clk}} { set clocked 1; break }
-  }
-  if {!$clocked} continue
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
   $inst swapMaster [[ord::get_db] findMaster ${base}_L]
   puts "cts: [$inst getName] to ${base}_L"
 }
 
-# port registers
-# The SDC is read again so that the port budgets count from the mean clock arrival, once before
-# the port registers are balanced and once after.
+# tree balancing on global routes
 set ::clock_tree_built 1
 read_sdc $::env(ULC_SDC)
-estimate_parasitics -placement
-set ::port_clock_stage cts
-balance_port_clocks $block clk 10 5 1
+legalize $block 1
+if {$::env(ULC_CLOCK_BALANCE)} {
+  set_global_routing_layer_adjustment M2-M7 0.25
+  global_route -congestion_iterations 10 -allow_congestion
+  estimate_parasitics -global_routing
+  balance_clock_tree $block
+  legalize $block 1
+}
+global_connect
+
+# The SDC is read again so that the port budgets count from the mean clock arrival of the
+# balanced tree.
 read_sdc $::env(ULC_SDC)
+estimate_parasitics -placement
 
 # timing against the built tree
 report_clock_skew -digits 1
@@ -225,13 +230,14 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # repair
+# Hold is repaired on global routes, whose estimate came within 7.5 ps of the routed block at
+# the 1st percentile of the hold endpoints (run 17), where the placement estimate of the tree
+# stage added hold cells for the skew of its own wires.
 repair_design
 repair_timing -setup -repair_tns 100 -max_utilization 75
-repair_timing -hold -hold_margin 10 -max_utilization 75
 legalize $block 1
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -max_utilization 75
-repair_timing -hold -hold_margin 10 -max_utilization 75
 legalize $block 1
 global_connect
 check_placement -verbose

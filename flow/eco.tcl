@@ -51,34 +51,66 @@ read_sdc $::env(ULC_SDC)
 # of the signal nets after the repair cost the worst setup path 26 ps and the worst hold path
 # 16 ps in run 13, so the timing margins cover that.
 repair_design -slew_margin 20
-repair_timing -setup -setup_margin 30 -repair_tns 100 -max_utilization 75
-repair_timing -hold -hold_margin 15 -max_utilization 75
 
-# hold endpoints left by the repair
-# repair_timing stops with RSZ-0064 on some SRAM data inputs although their setup slack is large.
-# Each such pin with 100 ps of setup slack to spare gets a delay cell of its own, up to three
-# in a row.
-set delay_cell HB4xp67_ASAP7_75t_L
-unset_dont_use [get_lib_cells */$delay_cell]
-for {set round 1} {$round <= 3} {incr round} {
-  set pins {}
-  foreach path [find_timing_paths -path_delay min -scenes fast -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
-    set pin [$path pin]
-    if {[get_property $pin is_port]} continue
-    set setup [find_timing_paths -to $pin -path_delay max -scenes slow -group_path_count 1]
-    if {[llength $setup] && [[lindex $setup 0] slack] < 100e-12} continue
-    lappend pins $pin
-  }
-  puts "eco: round $round, [llength $pins] hold endpoints below zero at FF"
-  if {![llength $pins]} break
-  set index 0
-  foreach pin $pins {
-    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
-    insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] -location [list [um $x] [um $y]] \
-      -buffer_name eco_hold_${round}_$index -net_name eco_hold_net_${round}_$index
-    incr index
+# a routed block that meets timing keeps its wires
+# Setup needs no margin here, since the Vt swaps that follow change no wire. Sign-off read hold
+# 0.9 ps above this stage's SPEF at FF (run 17), and 3 ps are kept.
+proc worst_slack_ps {delay scene} {
+  set paths [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 -sort_by_slack]
+  return [sta::time_sta_ui [[lindex $paths 0] slack]]
+}
+set unchanged [expr {![llength $port_clock_nets] && [llength [$block getInsts]] == [dict size $before]}]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    set unchanged 0
+    break
   }
 }
+set setup [worst_slack_ps max slow]
+set hold [worst_slack_ps min fast]
+puts [format "eco: worst setup %.1f ps at SS, worst hold %.1f ps at FF, slew and port clocks %s" $setup $hold \
+  [expr {$unchanged ? "met" : "repaired"}]]
+if {$unchanged && $setup >= 0.0 && $hold >= 3.0} {
+  set skip_repair 1
+} else {
+  set skip_repair 0
+}
+
+if {!$skip_repair} {
+  repair_timing -setup -setup_margin 30 -repair_tns 100 -max_utilization 75
+  set hold_cells [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin 15 -max_utilization 75
+  set_dont_use $hold_cells
+
+  # hold endpoints left by the repair
+  # repair_timing stops with RSZ-0064 on some SRAM data inputs although their setup slack is large.
+  # Each such pin with 100 ps of setup slack to spare gets a delay cell of its own, up to three
+  # in a row.
+  set delay_cell HB4xp67_ASAP7_75t_L
+  unset_dont_use [get_lib_cells */$delay_cell]
+  for {set round 1} {$round <= 3} {incr round} {
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -scenes fast -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+      set pin [$path pin]
+      if {[get_property $pin is_port]} continue
+      set setup [find_timing_paths -to $pin -path_delay max -scenes slow -group_path_count 1]
+      if {[llength $setup] && [[lindex $setup 0] slack] < 100e-12} continue
+      lappend pins $pin
+    }
+    puts "eco: round $round, [llength $pins] hold endpoints below zero at FF"
+    if {![llength $pins]} break
+    set index 0
+    foreach pin $pins {
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+      insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] -location [list [um $x] [um $y]] \
+        -buffer_name eco_hold_${round}_$index -net_name eco_hold_net_${round}_$index
+      incr index
+    }
+  }
+}
+
 # Resized cells stay free, since a cell that grows in place can break the padding (run 11).
 set locked {}
 foreach inst [$block getInsts] {
@@ -144,6 +176,15 @@ proc destroy_wires {nets} {
 
 proc nets_of_type {block types} {
   return [lmap net [$block getNets] { expr {[$net getSigType] in $types ? $net : [continue]} }]
+}
+
+# nothing changed
+# A repair that changed no cell, pin or marked net leaves the routed wires as they are.
+if {![dict size $touched]} {
+  puts "eco: no net changed, the routed wires are kept"
+  global_connect
+  write_db $::env(ULC_BUILD)/5_eco.odb
+  exit
 }
 
 destroy_wires [dict values $touched]

@@ -27,18 +27,23 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # hold
-# The margin is small, because the buffers crowd the routing. With 15 ps, 3,202 endpoints took
-# 3,973 hold buffers where 439 were below zero, the next global route had 503 edges over
-# capacity against 3 before, and the detailed router stood at 3,106 markers after eight rounds
-# (run 10, first try). The repair stage on the routed block takes the rest.
+# Before routing, hold is repaired here only. Endpoints with less than 10 ps on these
+# parasitics lost up to 7.5 ps on the routed block's SPEF at the 1st percentile (run 17), so a
+# margin of 10 ps leaves the routed block little to repair. With the unbalanced tree of run 10, a
+# margin of 15 ps took 3,973 hold buffers and the next global route had 503 edges over capacity.
 # The cells that exist before the repair are locked while the hold buffers are legalized.
 # Legalized with the rest free, 3,973 hold buffers moved 41,340 cells, and setup fell from -10.8
 # to -351.4 ps on the next global route (run 10, first try).
+# The kit's hold buffers (HB1xp67 to HB4xp67), which the platform's list keeps from use, are
+# freed for these repairs, since a BUFx2 gave about half their delay and 4,254 of them stood on
+# the final database of run 17.
+set hold_cells [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+unset_dont_use $hold_cells
 set before {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} { lappend before $inst }
 }
-repair_timing -hold -hold_margin 5 -max_utilization 75
+repair_timing -hold -hold_margin 10 -max_utilization 75
 foreach inst $before {
   $inst setPlacementStatus LOCKED
 }
@@ -60,8 +65,16 @@ global_route -congestion_iterations 10 -allow_congestion -congestion_report_file
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+set_dont_use $hold_cells
 repair_design -slew_margin 20
 repair_timing -setup -setup_margin 50 -repair_tns 100 -max_utilization 75
+
+# hold once more
+# The new routes and the setup repair took hold at FF from +10.0 to -1.3 ps (run 19), so the
+# endpoints below the margin are repaired again on these routes.
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 10 -max_utilization 75
+set_dont_use $hold_cells
 global_route -start_incremental
 legalize $block 1
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_grt_congestion_repair.rpt
