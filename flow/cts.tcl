@@ -2,6 +2,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/libraries.tcl
 source $flow_dir/units.tcl
 source $flow_dir/legalize.tcl
+source $flow_dir/port_clock.tcl
 source $flow_dir/scan_order.tcl
 source $flow_dir/clock_balance.tcl
 
@@ -107,7 +108,7 @@ foreach port {clk hclk} {
 # dummy loads, which took 307 cells of clock load in run 17.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L -clk_nets {clk hclk} -no_insertion_delay \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 25 -repair_clock_nets -dont_use_dummy_load
 
 # SRAM clock pins onto the register tree
 # Each SRAM gets a buffer of its own, driven from the net that feeds the nearest ungated leaf
@@ -219,10 +220,14 @@ if {$::env(ULC_CLOCK_BALANCE)} {
 }
 global_connect
 
-# The SDC is read again so that the port budgets count from the mean clock arrival of the
-# balanced tree.
+# port registers
+# The SDC is read again so that the port budgets count from the mean clock arrival, once before
+# the port registers are balanced and once after.
 read_sdc $::env(ULC_SDC)
 estimate_parasitics -placement
+set ::port_clock_stage cts
+balance_port_clocks $block clk 10 5 1
+read_sdc $::env(ULC_SDC)
 
 # timing against the built tree
 report_clock_skew -digits 1

@@ -61,7 +61,7 @@ $(ULC_BUILD)/stamps/place: ulc-force
 	$(call content_stamp,$@,$(addprefix $(ULC_ROOT)/flow/,place.tcl legalize.tcl scan_stitch.tcl scan_order.tcl picture.py) $(ULC_FLOW_TCL) $(ULC_SDC),$(ULC_GPL_PAD) $(ULC_DPL_PAD))
 
 $(ULC_BUILD)/stamps/cts: ulc-force
-	$(call content_stamp,$@,$(addprefix $(ULC_ROOT)/flow/,cts.tcl clock_balance.tcl legalize.tcl scan_order.tcl) $(ULC_FLOW_TCL) $(ULC_SDC),$(ULC_DPL_PAD) $(ULC_CLOCK_BALANCE))
+	$(call content_stamp,$@,$(addprefix $(ULC_ROOT)/flow/,cts.tcl clock_balance.tcl legalize.tcl port_clock.tcl scan_order.tcl) $(ULC_FLOW_TCL) $(ULC_SDC),$(ULC_DPL_PAD) $(ULC_CLOCK_BALANCE))
 
 $(ULC_BUILD)/stamps/global_route: ulc-force
 	$(call content_stamp,$@,$(addprefix $(ULC_ROOT)/flow/,global_route.tcl legalize.tcl) $(ULC_FLOW_TCL) $(ULC_SDC),$(ULC_DPL_PAD))

@@ -43,7 +43,7 @@ set before {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} { lappend before $inst }
 }
-repair_timing -hold -hold_margin 10 -max_utilization 75
+repair_timing -hold -hold_margin 15 -max_utilization 75
 foreach inst $before {
   $inst setPlacementStatus LOCKED
 }
@@ -73,7 +73,7 @@ repair_timing -setup -setup_margin 50 -repair_tns 100 -max_utilization 75
 # The new routes and the setup repair took hold at FF from +10.0 to -1.3 ps (run 19), so the
 # endpoints below the margin are repaired again on these routes.
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 10 -max_utilization 75
+repair_timing -hold -hold_margin 15 -max_utilization 75
 set_dont_use $hold_cells
 global_route -start_incremental
 legalize $block 1
