@@ -159,21 +159,24 @@ Views
 
 ``make views`` writes the hand-off views into ``build/ulc_slice/views``, each view and each corner in an OpenROAD session of its own:
 
-================================================  =========================================================================
-file                                              content
-================================================  =========================================================================
-``ulc_slice.gds``                                 the final layout, the stream-out that sign-off's DRC and LVS read
-``ulc_slice.lef``                                 pins, obstructions on M1 to M8 over the outline, supply pins on M9
-``ulc_slice_chain_pins.csv``                      chain bit, ``psum_in`` pin, ``psum_out`` pin and x in um
-``ulc_slice.v``                                   netlist without taps and fill
-``ulc_slice_slow.spef``, ``ulc_slice_fast.spef``  parasitics, alike at both corners (ASAP7 has one set of extraction rules)
-``ulc_slice_slow.lib``, ``ulc_slice_fast.lib``    timing model at SS and FF of the functional mode
-``ulc_slice_func.sdc``, ``ulc_slice_shift.sdc``   constraints of each mode
-================================================  =========================================================================
+==========================================================  =========================================================================
+file                                                        content
+==========================================================  =========================================================================
+``ulc_slice.gds``                                           the final layout, the stream-out that sign-off's DRC and LVS read
+``ulc_slice.lef``                                           pins, obstructions on M1 to M8 over the outline, supply pins on M9
+``ulc_slice_chain_pins.csv``                                chain bit, ``psum_in`` pin, ``psum_out`` pin and x in um
+``ulc_slice.v``                                             netlist without taps and fill
+``ulc_slice_slow.spef``, ``ulc_slice_fast.spef``            parasitics, alike at both corners (ASAP7 has one set of extraction rules)
+``ulc_slice_slow.lib``, ``ulc_slice_fast.lib``              timing model at SS and FF of the functional mode, late arcs, for setup
+``ulc_slice_slow_early.lib``, ``ulc_slice_fast_early.lib``  the same with the early clock-to-output arcs, for hold
+``ulc_slice_func.sdc``, ``ulc_slice_shift.sdc``             constraints of each mode
+==========================================================  =========================================================================
 
 The SRAM cells of the layout are empty, because the kit's SRAMs are abstracts without layout. The Liberty views are written from the functional constraints without their ``set_driving_cell``, since write_timing_model would otherwise count the ``clk`` pin's driver into every arc (about 25 ps). They leave out the uncertainty and the derates, which the chip level applies.
 
-``make check-abstract`` holds the views to the routed block. Its layout part reads the LEF beside the final database and compares the size and origin with the die, every pin's name, direction, layer and rectangle with the database's port, and checks that each wire, via and instance shape on a routing layer lies under an obstruction of its layer or under a pin of its own net. Its timing part times the flat block on its SPEF and then the Liberty view in a wrapper, both with the same bare constraints, and compares the setup and hold of every input, the late clock-to-output time of every output and the clock latency. An arc that one side has and the other lacks fails. ``make check-abstract-cases`` plants a pin moved by one M5 track and a missing M6 obstruction in the LEF and a setup 10 ps larger in the Liberty, and each must fail on its own item.
+Each corner has two Liberty views with the same input checks and clock tree paths. The late view carries the late clock-to-output arc of each output and serves setup. The early view carries the shortest path from the clock edge to each output, timed on the final SPEF at every load of the table, and serves hold. Both views of a corner are read for that corner, the late one with ``read_liberty -max`` and the early one with ``-min``. Read without these options, the view read last serves both analyses, without a warning.
+
+``make check-abstract`` holds the views to the routed block. Its layout part reads the LEF beside the final database and compares the size and origin with the die, every pin's name, direction, layer and rectangle with the database's port, and checks that each wire, via and instance shape on a routing layer lies under an obstruction of its layer or under a pin of its own net. Its timing part times the flat block on its SPEF and then the Liberty view in a wrapper, both with the same bare constraints, and compares the setup and hold of every input, the late and the early clock-to-output time of every output and the clock latency. An arc that one side has and the other lacks fails. ``make check-abstract-cases`` plants a pin moved by one M5 track and a missing M6 obstruction in the LEF, a setup 10 ps larger in the late Liberty view and an early arc 10 ps later in the early view, and each must fail on its own item.
 
 ==========================================  ===================================================
 check on run 17                             result

@@ -104,6 +104,19 @@ def report(tree):
     for bucket in sorted(buckets):
         print(f"  {bucket * 4:2d} to {bucket * 4 + 3:2d}  {len(buckets[bucket]):4d}  {statistics.mean(buckets[bucket]):5.1f}")
 
+    # subtrees of the deepest level that every flop passes, with at most 64 buffers
+    shortest = min(len(tree.paths[p]) for p in tree.flops)
+    level = max(lvl for lvl in range(shortest - 1)
+                if len({tree.paths[p][lvl] for p in tree.flops}) <= 64)
+    subtrees = collections.defaultdict(list)
+    for pin in tree.flops:
+        subtrees[tree.paths[pin][level]].append(tree.arrival[pin])
+    subtree_means = {name: statistics.mean(values) for name, values in subtrees.items()}
+    inside = [tree.arrival[p] - subtree_means[tree.paths[p][level]] for p in tree.flops]
+    print(f"\nsubtrees of level {level} ({len(subtrees)}): means p5 to p95 "
+          f"{percentile(list(subtree_means.values()), 0.05):.1f} to {percentile(list(subtree_means.values()), 0.95):.1f} ps, "
+          f"flop about its subtree's mean p5 to p95 {percentile(inside, 0.05):.1f} to {percentile(inside, 0.95):.1f} ps")
+
     means = tree.leaf_means()
     residual = [tree.arrival[p] - means[tree.leaf(p)] for p in tree.flops]
     print(f"\nleaf groups {len(means)}: means p5 to p95 {percentile(list(means.values()), 0.05):.1f} to "

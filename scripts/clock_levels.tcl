@@ -11,7 +11,8 @@ set corner $::env(ULC_CORNER)
 if {![dict exists {slow SS typical TT fast FF} $corner]} { error "clock_levels: no corner $corner" }
 
 # one corner alone, so that arrivals are that corner's
-set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+set platform_dir $::env(PLATFORM_DIR)
+set lib_dir $platform_dir/lib/NLDM
 set_thread_count $::env(NUM_CORES)
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 define_corners $corner

@@ -44,13 +44,29 @@ Every measured figure below comes from run 17, `make signoff` from a clean check
 
 Release 1.0 is the design and flow of commit 30453c0, which run 17 built from a clean checkout. The block is signed off: `make signoff` gave SIGNOFF PASS and the project's own checks passed on its final database (the abstract check, the measured results, the scan shift and four-state checks, each with its planted cases), and `signoff run signoff/ulc_slice.toml --release` on the same build gave SIGNOFF PASS under the release bars, with all 16 figures of runs/signoff.csv found again. Every database of run 17 is identical byte for byte to run 16's at the same stage, and the committed views in views/ equal the ones it built. The commits after 30453c0 change only documents, run records and the reason given for the open row of signoff/pending. What is still open is listed under Open items and in signoff/pending.
 
+## Release 1.1, in progress
+
+Release 1.1 is to keep everything that release 1.0 holds and recover what its clock tree costs, with the RTL and the testbench unchanged. The main branch carries its flow from commit feaa0c8 on, while views/ still holds release 1.0's views, so `make signoff` on the main branch fails sign-off's rebuilt check until 1.1's views are committed. Release 1.0 builds from commit 30453c0.
+
+| target of 1.1 | required | 1.0 (run 17, final) | best so far |
+|---|---|---|---|
+| `clk` arrival at FF, 5th to 95th percentile | <= 25 ps | 39.7 ps | 35.8 ps on global routes (run 19) |
+| east and west half means at FF | within 10 ps | 16.2 ps | 7.7 ps on global routes (run 19, cluster try) |
+| hold cells on the final database | <= 2,127 | 4,254 (310.1 um2) | 1,442 (147.1 um2) after global routing (run 19), before the repair stage |
+| setup at SS | >= +15 ps | +4.4 ps | not yet signed off |
+| cells and standard-cell area | below 64,829 and 9,493.68 um2 | as required | 61,623 cells after global routing (run 19) |
+| logic power at TT | below 17.64 mW | 17.64 mW | not yet signed off |
+| `clock_power_mw` | below 6.68 mW | 6.68 mW | 4.48 mW on global routes (run 19, cluster try, run 17's activity) |
+
+The arrival figures come from `make clock-report`, which counts from the `clk` port with its driving cell and the SDC's derates. runs/19_clock_tree.rst gives the diagnosis of 1.0's tree and the tries so far.
+
 ## RTL freeze
 
 The RTL is frozen at commit cc19165. Its synthesized netlist has 7,854 um2 of standard cells and the nine SRAMs take 9,831 um2, so at 52% utilization and about 1.6:1 the core is 233.28 x 146.88 um (51.6%, 1.59:1). The outline is fixed in flow/flow.mk, and later netlists do not move it.
 
 ## Building
 
-The project needs the installed `signoff` command, OpenROAD-flow-scripts in `$FLOW_HOME` (synthesis only), OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog and KLayout, with the ASAP7 platform of the flow. `build/` holds every result and is not committed. views/ holds the LEF, the Liberty views and the chain pin order of release 1.0's final database, written by `make views`; sign-off compares them with a rebuild. doc/integration.rst gives the integration notes.
+The project needs the installed `signoff` command, OpenROAD-flow-scripts in `$FLOW_HOME` (synthesis only), OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog and KLayout, with the ASAP7 platform of the flow. `build/` holds every result and is not committed. views/ holds the LEF, the Liberty views and the chain pin order of release 1.0's final database, written by `make views` (the early Liberty views were written later by the same target from the same database); sign-off compares them with a rebuild. doc/integration.rst gives the integration notes.
 
 | command | what it does |
 |---|---|
@@ -63,7 +79,8 @@ The project needs the installed `signoff` command, OpenROAD-flow-scripts in `$FL
 | `make check-floorplan` | the floorplan and scan targets held against the placed design |
 | `make scan-shift xcheck` | scan shift through every chain, and the four-state reset check (RTL and netlist) |
 | `make measure` | the measured results that sign-off does not give, from a database |
-| `make views` | hand-off views: GDS, LEF, netlist, SPEF and Liberty per corner, SDC per mode, chain pin order |
+| `make views` | hand-off views: GDS, LEF, netlist, SPEF per corner, a late and an early Liberty view per corner, SDC per mode, chain pin order |
+| `make clock-report clock-report-cases` | register clock arrival per corner, half and unit, hold cells by stage, clock network cells and the power split at TT, from a database with its SPEF, and the planted case that it must reject |
 | `make check-abstract check-abstract-cases` | the LEF and Liberty views against the routed block, and the planted cases that it must reject |
 | `make signoff` | everything to GDS, the views, the whole sign-off run (`SIGNOFF_ARGS=--record` records its figures in runs/signoff.csv) and the own checks of the final database and netlist |
 | `signoff run signoff/ulc_slice.toml --release --out build/signoff/release` | the release bars on the build that `make signoff` finished |
@@ -73,7 +90,8 @@ The test command is `bash .ci/run`. It runs the function checks (lock, design, b
 ## Open items
 
 - The repair stage routes every signal net again after its repair, because routing only the changed nets stopped four times in a row with DRT-1231 on pins of unchanged flops (run 13), and an incremental global route had not ended after 13 minutes (run 09). In a fourth try (run 18) pin access was analysed again on the repaired block before routing, which gave every pin an access point, and the router still stopped in its first round on the same flop pin as in run 13. Retried without a limit, with every net of the reported cell routed again after each stop, it stopped six times on scan pins of other unchanged flops in 65 minutes, with more markers each time. This item stays in signoff/pending as repair-stage. The new route moved single setup paths by up to 40 ps (run 14), which the Vt swap stage takes back, so the setup margin at sign-off is 4.4 ps.
-- The hold buffers serve flop-to-flop paths across the tree's early branches: the register clocks spread by 49 ps at FF (5th to 95th percentile, run 12), and the east half of the core is 30 ps later than the west. The repair stage of run 14 added 856 hold buffers.
+- The hold buffers serve flop-to-flop paths across the tree's early branches. On release 1.0's final database the register clocks spread by 39.7 ps at FF (5th to 95th percentile) and the east half of the core is 16.2 ps later than the west (`make clock-report`, run 17). The spread grows below the tree's second level, where branch buffers stand off their ideal points beside the SRAMs, and a leaf's arrival moves by 6.3 to 21.0 ps from the global routes to the final SPEF, so balancing on the global routes cannot hold better than about 15 ps. Sizing and delay buffers were tried (run 19), and the target of 25 ps is not yet met.
+- Release 1.1 is in progress: run 19 stopped in the Vt swap stage with DRT-1231 on a pin of an unchanged flop, after the repair stage had rebalanced the port registers and routed the block again (runs/19_clock_tree.rst).
 - The gap between the global-route estimate and the SPEF was 64 ps in run 10 and 22.7 ps in run 12, against an aim of about 20 ps.
 - drc runs on 77 of the die's 384 windows, its own sample, so the rest of the die has not been checked by the deck.
 - Two mutants survive. One moves an ERROR response one hclk earlier when `rst_n` comes in the first two cycles of the first compute access after `hresetn`. The interface specification allows both outcomes, since its AHB-Lite section and the row on `rst_n` and a pending compute access in its section Requests that meet give the ERROR response for such an access without a number of wait states before it, so no run can tell them apart. The other removes the reset of the input ring address and is equivalent. After `rst_n` every beat is discarded until a slot start with CTRL.RUN set, so every sample buffer word that the lanes read after a reset was written after it. The address is used only as the sample buffers' write address and, through the RB tag, as the base of the lanes' read addresses, so another start value moves every write and every read by the same amount modulo 256, while the register file halves, the throttle and the sequencer's queue are reset and count RBs. This rests on the discard rule of the interface's Sample stream section. The reset test checks it with a reset inside an RB with the ring near word 210, followed by two whole symbols against the model, and the port traces of the mutant and the RTL were identical in every bench run. A four-state simulation would show the unreset address as unknown, which the mutant check, being two-state, does not see.
