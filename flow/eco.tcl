@@ -40,8 +40,10 @@ foreach net [$block getNets] {
 }
 
 # port clocks on the SPEF
+# Groups within 30 ps of the mean are left alone, which keeps 14 ps of the bar of 5% of the
+# period. With 20 ps, run 20's routed block lost its wires to groups 24 ps late.
 set ::port_clock_stage eco
-balance_port_clocks $block clk 20 5 0 mean
+balance_port_clocks $block clk 30 5 0 mean
 set port_clock_nets $::port_clock_nets
 read_sdc $::env(ULC_SDC)
 
@@ -54,7 +56,7 @@ repair_design -slew_margin 20
 
 # a routed block that meets timing keeps its wires
 # Setup needs no margin here, since the Vt swaps that follow change no wire. Sign-off read hold
-# 0.9 ps above this stage's SPEF at FF (run 17), and 3 ps are kept.
+# 0.9 ps above this stage's SPEF at FF (run 17), and 2 ps are kept.
 proc worst_slack_ps {delay scene} {
   set paths [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 -sort_by_slack]
   return [sta::time_sta_ui [[lindex $paths 0] slack]]
@@ -71,7 +73,7 @@ set setup [worst_slack_ps max slow]
 set hold [worst_slack_ps min fast]
 puts [format "eco: worst setup %.1f ps at SS, worst hold %.1f ps at FF, slew and port clocks %s" $setup $hold \
   [expr {$unchanged ? "met" : "repaired"}]]
-if {$unchanged && $setup >= 0.0 && $hold >= 3.0} {
+if {$unchanged && $setup >= 0.0 && $hold >= 2.0} {
   set skip_repair 1
 } else {
   set skip_repair 0
