@@ -282,7 +282,9 @@ Clock tree
 
 The ``clk`` tree is an H-tree of LVT buffers (``BUFx4`` to ``BUFx12``) from the core centre, estimated on M5 and routed on M4 to M7. The flow infers one clock gate per enable, and each gate is split into clones of at most 16 flops within 30 um (half perimeter), placed at their flops' centre, which are the tree's leaves. Clones split by count alone spanned up to 158 um and gave 111 ps of clock slew at TT against 60 ps (run 08). The SRAM clock pins are taken off the tree while it is built. Each SRAM then gets a ``BUFx8`` of its own, placed beside the driver of the net that feeds the nearest ungated leaf and driving the SRAM pin over a wire of its own, so the SRAMs are clocked at the flops' depth. With the buffer at the SRAM pin instead, at the far end of an 80 um trunk net, its input slew was 169 ps at FF and the weight banks were clocked about 100 ps after the flops that feed them, which cost 212 hold misses on SRAM inputs (run 09). The tree builder's dummy loads are not used. In run 17 they were 307 inverters and buffers on the leaf nets, whose only purpose was to even out the leaves' load.
 
-Port budgets count from the mean arrival at the port registers, which must all lie within 5% of the period (44.45 ps) of that mean. The placement estimate of the tree is not close enough for that bar: groups that it had put 50 to 80 ps early came out late on the SPEF of run 09. The port registers of ``clk`` (538) are therefore balanced on the routed block, by the repair stage on the SPEF, against their mean and within 20 ps of it. Up to run 17 they were also balanced after the tree, on the placement estimate, which took 83 buffers. A group that is late loses its balancing buffer, or, where it has none, the clock pin of its clone (or of up to four registers on a plain leaf) moves to the net that feeds its leaf. A group that is early gets a buffer. This is repeated for up to five rounds before the timing repair, and the changed clock nets are routed again with the repaired nets.
+Port budgets count from the mean arrival at the port registers, which must all lie within 5% of the period (44.45 ps) of that mean. Registers behind a gate clone arrive about 35 ps after those on a plain leaf, so after the tree the port registers of ``clk`` (538) are grouped by their clock driver, and each group that arrives more than 10 ps before the 90th percentile of the group arrivals gets a clock buffer in front of it (in front of the clone, where every sink of the clone is a port register), one buffer a round for up to five rounds (79 buffers in run 20).
+
+The placement estimate of the tree is not close enough for that bar: groups that it had put 50 to 80 ps early came out late on the SPEF of run 09. The repair stage on the routed block therefore balances the port registers again on the SPEF, against their mean and within 30 ps of it, which keeps 14 ps of the bar. Left to the repair stage alone, the balancing changed 1,155 nets of the routed block and sent it to a new route (run 19). A group that is late loses its balancing buffer, or, where it has none, the clock pin of its clone (or of up to four registers on a plain leaf) moves to the net that feeds its leaf. A group that is early gets a buffer. This is repeated for up to five rounds before the timing repair, and the changed clock nets are routed again with the repaired nets.
 
 Parasitic estimates
 -------------------
@@ -302,9 +304,9 @@ M7         0.147                 0.177
 
 The flow therefore uses the fitted capacitance per layer with the platform's resistance for global routes, and a placement wire of 0.204 fF/um and 41.4 ohm/um, the platform's values divided by the placement ratios. On run 08's netlist these read -99.5 ps at placement and -60.2 ps on a global route, against -109.0 ps on the SPEF. Repair after global routing keeps a setup margin of 50 ps and a slew margin of 20% for the rest of the gap, since the global route gave 84% of the extracted slew on nets of 31 loads or more. Every stage repairs to a fanout of 30, because the worst slews at sign-off (run 08) were on lane nets of 53 to 59 loads, whose placement estimate gave 55% of the extracted slew. scripts/correlate.tcl makes the comparison on a routed database.
 
-Hold is repaired on the global routes only, where its estimate is close to the routed block. On run 17, endpoints with less than 10 ps of hold at FF on the global routes lost at most 7.5 ps on the routed block's SPEF at the 1st percentile, while the repair after the tree, on the placement estimate of the tree's wires, had added 3,361 hold buffers. After the setup repair of the global-route stage the global routes' parasitics are written out as SPEF and read back in a session of their own, and hold is repaired on them with a margin of 10 ps, with the cells that existed before locked while the hold buffers are legalized. After the new global route and its setup repair, hold is repaired once more to the same margin on those routes. Both repairs may use the kit's hold buffers ``HB1xp67`` to ``HB4xp67``, which the platform otherwise keeps from use: on run 17's placement the same 1,477 endpoints took 1,392 of them against 2,839 ``BUFx2`` (run 19). Repair directly on the global routes had not ended its first pass after 20 minutes with the tree of run 06, and a margin of 15 ps on that tree took 3,973 hold buffers and crowded the detailed router (run 10). The repair stage on the routed block takes what is left, on the SPEF, with a margin of 15 ps.
+Hold is repaired on the global routes only, where its estimate is close to the routed block. On run 17, endpoints with less than 10 ps of hold at FF on the global routes lost at most 7.5 ps on the routed block's SPEF at the 1st percentile, while the repair after the tree, on the placement estimate of the tree's wires, had added 3,361 hold buffers. After the setup repair of the global-route stage the global routes' parasitics are written out as SPEF and read back in a session of their own, and hold is repaired on them with a margin of 15 ps, with the cells that existed before locked while the hold buffers are legalized. With 10 ps, hold went from +0.2 ps after the stage to -7.5 ps on the routed block (run 19). After the new global route and its setup repair, hold is repaired once more to the same margin on those routes. Both repairs may use the kit's hold buffers ``HB1xp67`` to ``HB4xp67``, which the platform otherwise keeps from use: on run 17's placement the same 1,477 endpoints took 1,392 of them against 2,839 ``BUFx2`` (run 19). Repair directly on the global routes had not ended its first pass after 20 minutes with the tree of run 06, and a margin of 15 ps on that tree took 3,973 hold buffers and crowded the detailed router (run 10). The repair stage on the routed block takes what is left, on the SPEF, with a margin of 15 ps.
 
-A routed block that meets setup at SS and hold at FF with 3 ps to spare, whose slew and port registers need no change, keeps every wire as routed. The Vt swap stage after it changes no wire, and sign-off read hold 0.9 ps above the repair stage's SPEF at FF (run 17).
+A routed block that meets setup at SS and hold at FF with 2 ps to spare, whose slew and port registers need no change, keeps every wire as routed. The Vt swap stage after it changes no wire, and sign-off read hold 0.9 ps above the repair stage's SPEF at FF (run 17).
 
 After its repair the stage gives the block a fresh global route and routes every signal net again on it, while the clock nets that the repair did not touch keep their wires. Routing only the changed nets, with the wires of the others kept, stalled at 4,039 markers on run 10's routed block (run 11), and on run 12's it stopped four times in a row on pins of unchanged flops that had no access point (run 13). It stopped on the first of those pins again after a fresh pin access analysis had given every pin an access point (run 18), so the stops come from inside the router's windows. A full route of every net, the tree included, moved the register clocks by -13 to +2 ps at SS (5th to 95th percentile) and cost 26 ps of setup slack and 16 ps of hold slack against the SPEF that the repair had seen (run 13). The stage therefore repairs setup to a margin of 30 ps and hold to 15 ps, and keeps the tree's wires. A net counts as changed where a cell on it is new, moved or resized, or where its set of pins changed, and ``ULC_ECO_ROUTE = changed`` routes only those. After three stops on a pin without access point, after any other stop of the router, and where markers are left while some wires are kept, every net is routed again once. The stages that lock the existing cells around a legalization free only the cells that they locked, because the floorplan keeps the tap cells locked from the start, and taps freed with the rest were moved (run 11).
 

@@ -104,8 +104,11 @@ foreach port {clk hclk} {
 
 # tree
 # LVT buffers only, built from the core centre outwards as an H-tree. Only the port nets get a
-# tree, so the gates stay the leaves. The tree is balanced by delay buffers below instead of by
-# dummy loads, which took 307 cells of clock load in run 17.
+# tree, so the gates stay the leaves. Left to its own choice, the builder made 436 leaf buffers,
+# most of them driving two or three gates, under 481 tree buffers. Clusters of up to 12 sinks
+# within 25 um gave 150 leaves under 184 tree buffers, and the clock network's power on the
+# global routes fell from 6.03 to 4.48 mW (run 19). The builder's dummy loads, 307 cells of clock
+# load in run 17, are left out.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L -clk_nets {clk hclk} -no_insertion_delay \
   -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 25 -repair_clock_nets -dont_use_dummy_load

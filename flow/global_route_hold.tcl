@@ -28,8 +28,9 @@ report_worst_slack -min -digits 1
 
 # hold
 # Before routing, hold is repaired here only. Endpoints with less than 10 ps on these
-# parasitics lost up to 7.5 ps on the routed block's SPEF at the 1st percentile (run 17), so a
-# margin of 10 ps leaves the routed block little to repair. With the unbalanced tree of run 10, a
+# parasitics lost up to 7.5 ps on the routed block's SPEF at the 1st percentile (run 17), and
+# with a margin of 10 ps hold went from +0.2 ps after this stage to -7.5 ps on the routed block
+# (run 19), so the margin is 15 ps. With the unbalanced tree of run 10, a
 # margin of 15 ps took 3,973 hold buffers and the next global route had 503 edges over capacity.
 # The cells that exist before the repair are locked while the hold buffers are legalized.
 # Legalized with the rest free, 3,973 hold buffers moved 41,340 cells, and setup fell from -10.8

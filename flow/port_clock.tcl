@@ -1,11 +1,12 @@
 # Port budgets count from the mean clock arrival at the port registers, and every port register
 # must arrive within 5% of the period of that mean. Registers behind a clock gate come about 35 ps
 # after those on plain leaves (run 08), so the early groups get clock buffers in front of them,
-# one buffer a round, until each group lies within the tolerance of a common target. Since the
-# tree stage balances every leaf, only the routed repair balances the port registers. It aims at
-# the mean on the SPEF and also advances the groups that have come out late, since the placement
-# estimate had put some groups 50 to 80 ps early that were late on the SPEF (run 09). New nets are
-# left to the repair's own estimate.
+# one buffer a round, until each group lies within the tolerance of a common target. The tree
+# stage aims at the 90th percentile of its placement estimate. The routed repair aims at the mean
+# on the SPEF and also advances the groups that have come out late, since the placement estimate
+# had put some groups 50 to 80 ps early that were late on the SPEF (run 09). New nets are left to
+# the repair's own estimate. Left to the routed repair alone, the balancing changed enough of the
+# routed block to send it to a new route (run 19).
 
 # registers that capture from an input or launch to an output of the clock
 proc port_registers {clock_name} {
