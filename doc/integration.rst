@@ -52,7 +52,7 @@ figure                                     SS                      FF
 
 With the ``clk`` pins of two neighbouring slices at the same arrival and 27 ps of setup uncertainty, 889 - 27 - 491.1 + 132.9 = 503.8 ps remain at SS for the link's wire and for a downstream ``clk`` pin that arrives early, 57% of the period. Hold at FF leaves 240.9 - 148.3 - 8 = 84.6 ps for a downstream ``clk`` pin that arrives late. The chip level's derates come off both margins. At the specification's port budgets, 578 ps outside the block on each side counted from the mean register arrival, the wire has 889 - 2 x 311 = 267 ps when both slices use their whole inside budget.
 
-The Liberty views carry one clock-to-output arc per output, the late one. Timed with the views, ``psum_out`` therefore appears up to 21.1 ps later at SS and 10.5 ps later at FF than in the flat block (early row above), and chain hold must keep that much slack at the chip level. For ``s_axis_tready`` the difference is 253.9 ps at SS and 196.1 ps at FF.
+The late Liberty views carry the late clock-to-output arcs and the early views the early ones (section Views). Timed with the early view, ``psum_out`` leaves 404.0 to 470.4 ps after the ``clk`` pin at SS and 240.4 to 281.8 ps at FF, within 0.7 ps of the flat block's early row above, and every early arc lies up to 2.8 ps below the flat block at SS and 2.5 ps at FF, so chain hold timed with the views is slightly pessimistic. With the late view alone, hold would be optimistic by up to 21.1 ps at SS and 10.5 ps at FF on ``psum_out`` and by 253.9 ps and 196.1 ps on ``s_axis_tready``.
 
 Clocks
 ------
@@ -185,7 +185,8 @@ size, origin, pins                          237.6 x 151.2 um at 0 0, 611 pins, n
 obstructions                                every shape on M1 to M8 covered, M9 shapes are supply pins
 SS, 1,442 input and 468 output arcs         largest difference 2.2 ps (``hreadyout``)
 FF, 1,442 input and 468 output arcs         largest difference 1.8 ps (``hreadyout``)
-planted cases                               all three fail on their own item
+SS and FF, 468 early output arcs            largest difference 2.8 ps at SS, 2.5 ps at FF (``hreadyout``)
+planted cases                               all four fail on their own item
 ==========================================  ===================================================
 
-The views committed in the repository's views folder (LEF, Liberty at SS and FF, chain pin order) are those of release 1.0. Its final database is the routed block of the detailed-route stage after the repair stage and the Vt swap stage, filled and streamed out, and sign-off's rebuilt check found the committed views equal to the ones that run 17 built. The GDS, netlist, SPEF and SDC views are not committed and are rebuilt by ``make views``.
+The views committed in the repository's views folder (LEF, late and early Liberty at SS and FF, chain pin order) are those of release 1.0, the early ones written later by ``make views`` from the same final database. Its final database is the routed block of the detailed-route stage after the repair stage and the Vt swap stage, filled and streamed out, and sign-off's rebuilt check found the committed views equal to the ones that run 17 built. The GDS, netlist, SPEF and SDC views are not committed and are rebuilt by ``make views``.

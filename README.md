@@ -48,17 +48,22 @@ Release 1.0 is the design and flow of commit 30453c0, which run 17 built from a 
 
 Release 1.1 is to keep everything that release 1.0 holds and recover what its clock tree costs, with the RTL and the testbench unchanged. The main branch carries its flow from commit feaa0c8 on, while views/ still holds release 1.0's views, so `make signoff` on the main branch fails sign-off's rebuilt check until 1.1's views are committed. Release 1.0 builds from commit 30453c0.
 
-| target of 1.1 | required | 1.0 (run 17, final) | best so far |
+| target of 1.1 | required | 1.0 (run 17) | run 20 |
 |---|---|---|---|
-| `clk` arrival at FF, 5th to 95th percentile | <= 25 ps | 39.7 ps | 35.8 ps on global routes (run 19) |
-| east and west half means at FF | within 10 ps | 16.2 ps | 7.7 ps on global routes (run 19, cluster try) |
-| hold cells on the final database | <= 2,127 | 4,254 (310.1 um2) | 1,442 (147.1 um2) after global routing (run 19), before the repair stage |
-| setup at SS | >= +15 ps | +4.4 ps | not yet signed off |
-| cells and standard-cell area | below 64,829 and 9,493.68 um2 | as required | 61,623 cells after global routing (run 19) |
-| logic power at TT | below 17.64 mW | 17.64 mW | not yet signed off |
-| `clock_power_mw` | below 6.68 mW | 6.68 mW | 4.48 mW on global routes (run 19, cluster try, run 17's activity) |
+| `clk` arrival at FF, 5th to 95th percentile | <= 25 ps | 39.7 ps | 33.3 ps, not met |
+| east and west half means at FF | within 10 ps | 16.2 ps | 9.2 ps |
+| whole `clk` range at SS | reported | 119.3 ps | 116.5 ps |
+| hold cells on the final database | <= 2,127 | 4,254 (310.1 um2) | 1,958 (199.8 um2) |
+| setup at SS | >= +15 ps, never below +4.4 ps | +4.4 ps | +7.7 ps, not met |
+| hold at FF, TT and SS, both modes | >= 0 | +6.0, +12.9, +14.7 ps | +5.1, +7.5, +5.9 ps |
+| cells and standard-cell area | below 1.0 | 64,829 and 9,493.68 um2 | 61,946 and 9,303.22 um2 |
+| logic power at TT (`power_mw` less `macro_power_mw`) | below 17.64 mW | 17.64 mW | 15.29 mW |
+| `clock_power_mw` | below 6.68 mW | 6.68 mW (38.5% of the logic) | 4.43 mW (29.5%) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL: slew over 0.32 ns on 12 pins (0.358 ns), views not rebuilt, record |
 
-The arrival figures come from `make clock-report`, which counts from the `clk` port with its driving cell and the SDC's derates. runs/19_clock_tree.rst gives the diagnosis of 1.0's tree and the tries so far.
+Run 20 (runs/20_clusters.rst) is `make signoff` at commit b7ff03d on run 17's placement. Its tree uses sink clusters of up to 12 within 25 um and no dummy loads, hold is repaired on the global routes with the kit's hold buffers, and its figures are sign-off's and `make clock-report`'s on its final database. Its repair stage still routed every signal net again, for four nets of slew, and the new wires broke the slew limit on 12 pins that the repair had buffered on the old ones.
+
+The arrival figures come from `make clock-report`, which counts from the `clk` port with its driving cell and the SDC's derates. runs/19_clock_tree.rst gives the diagnosis of 1.0's tree and the tries at the tree stage.
 
 ## RTL freeze
 
@@ -91,7 +96,7 @@ The test command is `bash .ci/run`. It runs the function checks (lock, design, b
 
 - The repair stage routes every signal net again after its repair, because routing only the changed nets stopped four times in a row with DRT-1231 on pins of unchanged flops (run 13), and an incremental global route had not ended after 13 minutes (run 09). In a fourth try (run 18) pin access was analysed again on the repaired block before routing, which gave every pin an access point, and the router still stopped in its first round on the same flop pin as in run 13. Retried without a limit, with every net of the reported cell routed again after each stop, it stopped six times on scan pins of other unchanged flops in 65 minutes, with more markers each time. This item stays in signoff/pending as repair-stage. The new route moved single setup paths by up to 40 ps (run 14), which the Vt swap stage takes back, so the setup margin at sign-off is 4.4 ps.
 - The hold buffers serve flop-to-flop paths across the tree's early branches. On release 1.0's final database the register clocks spread by 39.7 ps at FF (5th to 95th percentile) and the east half of the core is 16.2 ps later than the west (`make clock-report`, run 17). The spread grows below the tree's second level, where branch buffers stand off their ideal points beside the SRAMs, and a leaf's arrival moves by 6.3 to 21.0 ps from the global routes to the final SPEF, so balancing on the global routes cannot hold better than about 15 ps. Sizing and delay buffers were tried (run 19), and the target of 25 ps is not yet met.
-- Release 1.1 is in progress: run 19 stopped in the Vt swap stage with DRT-1231 on a pin of an unchanged flop, after the repair stage had rebalanced the port registers and routed the block again (runs/19_clock_tree.rst).
+- Release 1.1 is in progress. Run 19 stopped in the Vt swap stage with DRT-1231 on a pin of an unchanged flop, after the repair stage had rebalanced the port registers and routed the block again (runs/19_clock_tree.rst). Run 20 failed sign-off on slew after the same full new route (runs/20_clusters.rst). Its clock spread (33.3 ps) and setup margin (+7.7 ps) miss their targets.
 - The gap between the global-route estimate and the SPEF was 64 ps in run 10 and 22.7 ps in run 12, against an aim of about 20 ps.
 - drc runs on 77 of the die's 384 windows, its own sample, so the rest of the die has not been checked by the deck.
 - Two mutants survive. One moves an ERROR response one hclk earlier when `rst_n` comes in the first two cycles of the first compute access after `hresetn`. The interface specification allows both outcomes, since its AHB-Lite section and the row on `rst_n` and a pending compute access in its section Requests that meet give the ERROR response for such an access without a number of wait states before it, so no run can tell them apart. The other removes the reset of the input ring address and is equivalent. After `rst_n` every beat is discarded until a slot start with CTRL.RUN set, so every sample buffer word that the lanes read after a reset was written after it. The address is used only as the sample buffers' write address and, through the RB tag, as the base of the lanes' read addresses, so another start value moves every write and every read by the same amount modulo 256, while the register file halves, the throttle and the sequencer's queue are reset and count RBs. This rests on the discard rule of the interface's Sample stream section. The reset test checks it with a reset inside an RB with the ring near word 210, followed by two whole symbols against the model, and the port traces of the mutant and the RTL were identical in every bench run. A four-state simulation would show the unreset address as unknown, which the mutant check, being two-state, does not see.
