@@ -1,7 +1,7 @@
 Run 20: sink clusters, port registers after the tree, hold margin 15 ps
 =====================================================================
 
-Run 20 takes run 17's placement through the tree and global-route stages of commit 685b0a2 and on through routing and sign-off with the repair stage of commit b7ff03d. It is ``make signoff NUM_CORES=14 SIGNOFF_CORES=14`` in a build that held run 17's synthesis and placement.
+Run 20 takes run 17's placement through the tree and global-route stages of commit 685b0a2 and on through routing and sign-off with the repair stage of commit b7ff03d. The tree and global-route stages ran as ``make global-route NUM_CORES=4`` in a second checkout with the same flow files, and the build then moved to the main checkout, its stamps rewritten to the new paths with unchanged hashes. From there it is ``make signoff NUM_CORES=14 SIGNOFF_CORES=14``. The first repair stage (685b0a2) was stopped by hand before its new route. The views step of the last ``make signoff`` found the tree stage's comments changed by commit bab430e and started that stage again; it was stopped before writing anything, the flow files of b7ff03d were put back for the rest of the run, and the stamp and the dates of the stage databases were restored, so that the views and sign-off read the databases built before.
 
 Changes against run 19
 ----------------------
