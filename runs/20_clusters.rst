@@ -45,7 +45,7 @@ Sign-off
    fail slew/func/SS: 11 pins over; worst load_slew11123/A 0.3472 ns (at most 0.32), fanout1119/A 0.3458 ns (at most 0.32)
    fail slew/func/FF: 12 pins over; worst load_slew11123/A 0.358 ns (at most 0.32), fanout1119/A 0.3564 ns (at most 0.32)
 
-Both worst pins are inputs of buffers that the repair stage's slew repair had put on the routed block's wires, which the new route then replaced. The rebuilt check compares release 1.0's committed views with this run's, which differ, and the record check finds figures moved from runs/signoff.csv, which this run does not record. The project's own checks passed: the abstract check with the early arcs (worst 1.5 ps at SS) and its four planted cases, the measured results (25 items), the clock report and its case, scan shift and the four-state checks.
+Both worst pins are inputs of buffers that the global-route stage's repair had placed, on nets that the repair stage's new route had laid out afresh. On the first route's SPEF the repair stage's slew repair, with its margin of 20%, had found four nets. The rebuilt check compares release 1.0's committed views with this run's, which differ, and the record check finds figures moved from runs/signoff.csv, which this run does not record. The project's own checks passed: the abstract check with the early arcs (worst 1.5 ps at SS) and its four planted cases, the measured results (25 items), the clock report and its case, scan shift and the four-state checks.
 
 =============================  ======================  ======================
 sign-off figure                run 17 (release 1.0)    run 20
@@ -86,4 +86,4 @@ Not run or not met
 - Sign-off fails on slew (12 pins), so run 20 is not signed off, and its views are not committed.
 - The clock spread at FF is 33.3 ps from the 5th to the 95th percentile, against the target of 25 ps.
 - Setup at SS is +7.7 ps, against the target of +15 ps.
-- The repair stage still routed every signal net again, for 4 slew nets, which is what broke the slew limit.
+- The repair stage still routed every signal net again, for 4 slew nets, and the new route is where 12 pins went over the slew limit.

@@ -42,7 +42,7 @@ Every measured figure below comes from run 17, `make signoff` from a clean check
 
 ## Release 1.0
 
-Release 1.0 is the design and flow of commit 30453c0, which run 17 built from a clean checkout. The block is signed off: `make signoff` gave SIGNOFF PASS and the project's own checks passed on its final database (the abstract check, the measured results, the scan shift and four-state checks, each with its planted cases), and `signoff run signoff/ulc_slice.toml --release` on the same build gave SIGNOFF PASS under the release bars, with all 16 figures of runs/signoff.csv found again. Every database of run 17 is identical byte for byte to run 16's at the same stage, and the committed views in views/ equal the ones it built. The commits after 30453c0 change only documents, run records and the reason given for the open row of signoff/pending. What is still open is listed under Open items and in signoff/pending.
+Release 1.0 is the design and flow of commit 30453c0, which run 17 built from a clean checkout. The block is signed off: `make signoff` gave SIGNOFF PASS and the project's own checks passed on its final database (the abstract check, the measured results, the scan shift and four-state checks, each with its planted cases), and `signoff run signoff/ulc_slice.toml --release` on the same build gave SIGNOFF PASS under the release bars, with all 16 figures of runs/signoff.csv found again. Every database of run 17 is identical byte for byte to run 16's at the same stage, and the committed views in views/ equal the ones it built. The commits after 30453c0 up to 1dec687 change only documents, run records and the reason given for the open row of signoff/pending, and the later ones carry the work on release 1.1. What is still open is listed under Open items and in signoff/pending.
 
 ## Release 1.1, in progress
 
@@ -61,7 +61,7 @@ Release 1.1 is to keep everything that release 1.0 holds and recover what its cl
 | `clock_power_mw` | below 6.68 mW | 6.68 mW (38.5% of the logic) | 4.43 mW (29.5%) |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL: slew over 0.32 ns on 12 pins (0.358 ns), views not rebuilt, record |
 
-Run 20 (runs/20_clusters.rst) is `make signoff` at commit b7ff03d on run 17's placement. Its tree uses sink clusters of up to 12 within 25 um and no dummy loads, hold is repaired on the global routes with the kit's hold buffers, and its figures are sign-off's and `make clock-report`'s on its final database. Its repair stage still routed every signal net again, for four nets of slew, and the new wires broke the slew limit on 12 pins that the repair had buffered on the old ones.
+Run 20 (runs/20_clusters.rst) is `make signoff` at commit b7ff03d on run 17's placement. Its tree uses sink clusters of up to 12 within 25 um and no dummy loads, hold is repaired on the global routes with the kit's hold buffers, and its figures are sign-off's and `make clock-report`'s on its final database. Its repair stage still routed every signal net again, for four nets inside its slew margin, and on the new wires 12 pins went over the slew limit.
 
 The arrival figures come from `make clock-report`, which counts from the `clk` port with its driving cell and the SDC's derates. runs/19_clock_tree.rst gives the diagnosis of 1.0's tree and the tries at the tree stage.
 
