@@ -48,11 +48,12 @@ set port_clock_nets $::port_clock_nets
 read_sdc $::env(ULC_SDC)
 
 # repair
-# Sign-off read 19 pins over the slew limit, up to 0.465 ns at the far ends of long nets, where
-# the repair on the same SPEF saw five (run 09), so slew is repaired with a margin. The new route
-# of the signal nets after the repair cost the worst setup path 26 ps and the worst hold path
-# 16 ps in run 13, so the timing margins cover that.
-repair_design -slew_margin 20
+# The flow's SPEF of run 20's final database gave every slew that sign-off read on its own, to
+# 0.001 ps, so the slew margin here is small. With 20%, four nets between 256 and 304 ps sent
+# that run's routed block through the full repair and a new route, on whose wires 12 pins went
+# over the limit. The new route of the signal nets after the repair cost the worst setup path
+# 26 ps and the worst hold path 16 ps in run 13, so the timing margins cover that.
+repair_design -slew_margin 5
 
 # a routed block that meets timing keeps its wires
 # Setup needs no margin here, since the Vt swaps that follow change no wire. Sign-off read hold
@@ -80,6 +81,8 @@ if {$unchanged && $setup >= 0.0 && $hold >= 2.0} {
 }
 
 if {!$skip_repair} {
+  # flops stay LVT
+  set_dont_use [get_lib_cells */SDFH*_ASAP7_75t_SL]
   repair_timing -setup -setup_margin 30 -repair_tns 100 -max_utilization 75
   set hold_cells [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
   unset_dont_use $hold_cells

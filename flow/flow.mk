@@ -176,7 +176,9 @@ $(ULC_BUILD)/5_eco.odb: $(ULC_BUILD)/5_route.odb $(ULC_BUILD)/5_route.spef $(ULC
 vt-swap: $(ULC_BUILD)/5_vt.odb $(ULC_BUILD)/reports/5_vt.rpt
 
 $(ULC_BUILD)/5_vt.odb: $(ULC_BUILD)/5_eco.odb $(ULC_BUILD)/5_eco.spef $(ULC_BUILD)/stamps/vt_swap
-	$(ULC_OPENROAD) $(ULC_ROOT)/flow/vt_swap.tcl > $(ULC_BUILD)/logs/5_vt.log 2>&1 \
+	ULC_VT_STEP=choose $(ULC_OPENROAD) $(ULC_ROOT)/flow/vt_swap.tcl > $(ULC_BUILD)/logs/5_vt_choose.log 2>&1 \
+	  || { tail -20 $(ULC_BUILD)/logs/5_vt_choose.log; exit 1; }
+	ULC_VT_STEP=apply $(ULC_OPENROAD) $(ULC_ROOT)/flow/vt_swap.tcl > $(ULC_BUILD)/logs/5_vt.log 2>&1 \
 	  || { tail -20 $(ULC_BUILD)/logs/5_vt.log; exit 1; }
 
 # Fill normally follows the Vt swaps. ULC_FINAL_SOURCE = 5_route takes the routed block as it

@@ -7,12 +7,58 @@ source $flow_dir/settings.tcl
 set ::clock_tree_built 1
 read_sdc $::env(ULC_SDC)
 set block [ord::get_db_block]
+set swaps $::env(ULC_BUILD)/5_vt_swaps.txt
+set step $::env(ULC_VT_STEP)
+if {$step ni {choose apply}} {
+  error "vt swap: ULC_VT_STEP is '$step', not choose or apply"
+}
 
-# The repair stage's new route moves setup by tens of picoseconds (run 13), so the last setup
-# misses are taken on the SPEF of that route by Vt swaps alone. The LVT and SLVT cells share
-# their footprints and pin shapes, so no wire changes and the SPEF stays valid. Without global
-# routes in the session, the first cell swap stopped in the global router's callback (segfault),
-# so the routes are built first and only serve that callback.
+proc base_name {master} {
+  return [regsub {_ASAP7_75t_(L|SL)$} $master {}]
+}
+
+# The swaps are chosen in one session and applied in another on a fresh read of the database.
+# In the choosing session the global router's callback drops the wires of every net on a swapped
+# cell (run 15), and routing those nets again stopped with DRT-1231 (run 19). An LVT cell and its
+# SLVT twin share footprint and pin shapes, so swapMaster keeps every wire and the SPEF stays valid.
+if {$step eq "apply"} {
+  set source [open $swaps]
+  set swapped 0
+  foreach line [split [read $source] \n] {
+    if {$line eq ""} continue
+    lassign $line name from to
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "vt swap: no cell $name" }
+    if {[[$inst getMaster] getName] ne $from} { error "vt swap: $name is [[$inst getMaster] getName], not $from" }
+    if {[base_name $from] ne [base_name $to]} { error "vt swap: $from and $to are not one function" }
+    set master [[ord::get_db] findMaster $to]
+    if {$master eq "NULL"} { error "vt swap: no master $to" }
+    if {![$inst swapMaster $master]} { error "vt swap: $name could not take $to" }
+    incr swapped
+  }
+  close $source
+
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+      incr unrouted
+    }
+  }
+  if {$unrouted} { error "vt swap: $unrouted nets without wires after $swapped swaps" }
+
+  estimate_parasitics -placement
+  read_spef -corner slow $::env(ULC_BUILD)/5_eco.spef
+  read_spef -corner fast $::env(ULC_BUILD)/5_eco.spef
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  puts "vt swap: $swapped cells swapped, every wire kept"
+  write_db $::env(ULC_BUILD)/5_vt.odb
+  exit
+}
+
+# choose
+# Without global routes in the session, the first cell swap stopped in the global router's
+# callback (segfault), so the routes are built first and only serve that callback.
 global_route -congestion_iterations 0 -allow_congestion
 estimate_parasitics -placement
 read_spef -corner slow $::env(ULC_BUILD)/5_eco.spef
@@ -23,41 +69,30 @@ report_worst_slack -min -digits 1
 # flops stay LVT
 set_dont_use [get_lib_cells */SDFH*_ASAP7_75t_SL]
 
+# Sign-off read setup 0.9 ps below the repair stage's SPEF at SS (run 20), and the release
+# aims at +15 ps there, so paths are swapped up to a margin of 20 ps.
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
-repair_timing -setup -setup_margin 5 -sequence vt_swap
+repair_timing -setup -setup_margin 20 -sequence vt_swap
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # only masters may change
+set list [open $swaps w]
 set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} { error "vt swap: new cell $name" }
   set master [[$inst getMaster] getName]
   if {[dict get $before $name] eq $master} continue
-  if {[regsub {_ASAP7_75t_(L|SL)$} [dict get $before $name] {}] ne [regsub {_ASAP7_75t_(L|SL)$} $master {}]} {
+  if {[base_name [dict get $before $name]] ne [base_name $master]} {
     error "vt swap: $name changed from [dict get $before $name] to $master"
   }
-  puts "vt swap: $name [dict get $before $name] to $master"
+  puts $list [list $name [dict get $before $name] $master]
   incr swapped
 }
+close $list
 if {[dict size $before] != [llength [$block getInsts]]} { error "vt swap: cells were removed" }
-puts "vt swap: $swapped cells"
-
-# The global router's callback drops the wires of every net on a swapped cell (run 15), so
-# those nets are routed again.
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-    incr unrouted
-  }
-}
-puts "vt swap: $unrouted nets without wires"
-if {$unrouted} {
-  detailed_route -output_drc $::env(ULC_BUILD)/reports/5_vt_drc.rpt -droute_end_iter $::env(ULC_DRT_ITERS) \
-    -or_seed 42 -verbose 1
-}
-write_db $::env(ULC_BUILD)/5_vt.odb
+puts "vt swap: $swapped cells chosen"
