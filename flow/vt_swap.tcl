@@ -49,6 +49,7 @@ if {$step eq "apply"} {
   estimate_parasitics -placement
   read_spef -corner slow $::env(ULC_BUILD)/5_eco.spef
   read_spef -corner fast $::env(ULC_BUILD)/5_eco.spef
+  read_sdc $::env(ULC_SDC)
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
   puts "vt swap: $swapped cells swapped, every wire kept"
@@ -63,6 +64,10 @@ global_route -congestion_iterations 0 -allow_congestion
 estimate_parasitics -placement
 read_spef -corner slow $::env(ULC_BUILD)/5_eco.spef
 read_spef -corner fast $::env(ULC_BUILD)/5_eco.spef
+
+# The port delays follow the mean clock arrival at the port registers, which the first reading
+# took without parasitics, so the constraints are read again on the SPEF.
+read_sdc $::env(ULC_SDC)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
