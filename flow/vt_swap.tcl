@@ -74,6 +74,12 @@ report_worst_slack -min -digits 1
 # flops stay LVT
 set_dont_use [get_lib_cells */SDFH*_ASAP7_75t_SL]
 
+# The resizer counts the hold buffers among the buffers' Vt twins and took an HB4xp67 to a
+# BUFx4 in SLVT, so they are kept as they are.
+foreach inst [$block getInsts] {
+  if {[string match HB* [[$inst getMaster] getName]]} { $inst setDoNotTouch 1 }
+}
+
 # Sign-off read setup 0.9 ps below the repair stage's SPEF at SS (run 20), and the release
 # aims at +15 ps there, so paths are swapped up to a margin of 20 ps.
 set before {}
