@@ -74,19 +74,46 @@ report_worst_slack -min -digits 1
 # flops stay LVT
 set_dont_use [get_lib_cells */SDFH*_ASAP7_75t_SL]
 
+# Sign-off read setup 0.9 ps below the repair stage's SPEF at SS (run 20), and the release
+# aims at +15 ps there, so paths are swapped up to a margin of 20 ps.
+set margin 20
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# hold buffers on setup paths
+# The chain inputs took two HB4xp67 each in the hold repair on global routes, and on run 21's
+# repaired block they held 48 ps of hold at FF and limited setup at SS to 11.9 ps. A hold buffer
+# on a path below the margin takes its SLVT twin where every path through it keeps 30 ps of hold.
+set hold_floor 30
+set hold_twins [get_lib_cells {*/HB1xp67_*_SL */HB2xp67_*_SL */HB3xp67_*_SL */HB4xp67_*_SL}]
+unset_dont_use $hold_twins
+set candidates {}
+foreach inst [$block getInsts] {
+  if {![string match HB*xp67_ASAP7_75t_L [[$inst getMaster] getName]]} continue
+  set pin [get_pins "[$inst getName]/Y"]
+  if {![llength $pin]} { error "vt swap: no output pin on [$inst getName]" }
+  set setup [get_property $pin slack_max]
+  set hold [get_property $pin slack_min]
+  if {$setup ne "INF" && $setup < $margin && $hold ne "INF" && $hold >= $hold_floor} { lappend candidates $inst }
+}
+foreach inst $candidates {
+  set twin [regsub {_L$} [[$inst getMaster] getName] {_SL}]
+  replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$twin] 0]
+}
+puts "vt swap: [llength $candidates] hold buffers on setup paths to SLVT"
+set_dont_use $hold_twins
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
 # The resizer counts the hold buffers among the buffers' Vt twins and took an HB4xp67 to a
 # BUFx4 in SLVT, so they are kept as they are.
 foreach inst [$block getInsts] {
   if {[string match HB* [[$inst getMaster] getName]]} { $inst setDoNotTouch 1 }
 }
 
-# Sign-off read setup 0.9 ps below the repair stage's SPEF at SS (run 20), and the release
-# aims at +15 ps there, so paths are swapped up to a margin of 20 ps.
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
-repair_timing -setup -setup_margin 20 -sequence vt_swap
+repair_timing -setup -setup_margin $margin -sequence vt_swap
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
