@@ -306,11 +306,11 @@ The flow therefore uses the fitted capacitance per layer with the platform's res
 
 Hold is repaired on the global routes only, where its estimate is close to the routed block. On run 17, endpoints with less than 10 ps of hold at FF on the global routes lost at most 7.5 ps on the routed block's SPEF at the 1st percentile, while the repair after the tree, on the placement estimate of the tree's wires, had added 3,361 hold buffers. After the setup repair of the global-route stage the global routes' parasitics are written out as SPEF and read back in a session of their own, and hold is repaired on them with a margin of 15 ps, with the cells that existed before locked while the hold buffers are legalized. With 10 ps, hold went from +0.2 ps after the stage to -7.5 ps on the routed block (run 19). After the new global route and its setup repair, hold is repaired once more to the same margin on those routes. Both repairs may use the kit's hold buffers ``HB1xp67`` to ``HB4xp67``, which the platform otherwise keeps from use: on run 17's placement the same 1,477 endpoints took 1,392 of them against 2,839 ``BUFx2`` (run 19). Repair directly on the global routes had not ended its first pass after 20 minutes with the tree of run 06, and a margin of 15 ps on that tree took 3,973 hold buffers and crowded the detailed router (run 10). The repair stage on the routed block takes what is left, on the SPEF, with a margin of 15 ps.
 
-A routed block that meets setup at SS and hold at FF with 2 ps to spare, whose slew and port registers need no change, keeps every wire as routed. The Vt swap stage after it changes no wire, and sign-off read hold 0.9 ps above the repair stage's SPEF at FF (run 17).
+A routed block that meets setup at SS and hold at FF with 2 ps to spare, whose slew and port registers need no change, keeps every wire as routed. The Vt swap stage after it changes no wire, and sign-off read hold 0.9 ps above the repair stage's SPEF at FF (run 17). The stage repairs slew with a margin of 5%, because the flow's extraction of a routed block gives the same slews as sign-off's to 0.001 ps (run 21). With 20%, four nets between 256 and 304 ps sent run 20's routed block through the full repair and a new route, on whose wires 12 pins went over the limit.
 
 After its repair the stage gives the block a fresh global route and routes every signal net again on it, while the clock nets that the repair did not touch keep their wires. Routing only the changed nets, with the wires of the others kept, stalled at 4,039 markers on run 10's routed block (run 11), and on run 12's it stopped four times in a row on pins of unchanged flops that had no access point (run 13). It stopped on the first of those pins again after a fresh pin access analysis had given every pin an access point (run 18), so the stops come from inside the router's windows. A full route of every net, the tree included, moved the register clocks by -13 to +2 ps at SS (5th to 95th percentile) and cost 26 ps of setup slack and 16 ps of hold slack against the SPEF that the repair had seen (run 13). The stage therefore repairs setup to a margin of 30 ps and hold to 15 ps, and keeps the tree's wires. A net counts as changed where a cell on it is new, moved or resized, or where its set of pins changed, and ``ULC_ECO_ROUTE = changed`` routes only those. After three stops on a pin without access point, after any other stop of the router, and where markers are left while some wires are kept, every net is routed again once. The stages that lock the existing cells around a legalization free only the cells that they locked, because the floorplan keeps the tap cells locked from the start, and taps freed with the rest were moved (run 11).
 
-Even with the tree's wires kept, the new route of the signal nets moved single paths by up to 40 ps of setup (run 14), where a long net of a weak driver took another way. The setup misses that are left on the routed block are therefore taken by a stage of Vt swaps alone (flow/vt_swap.tcl), on the SPEF of the repair stage's route. An LVT cell and its SLVT twin share footprint and pin shapes, so the placement is not touched. Flops keep LVT. The global router's callback drops the wires of the nets on a swapped cell, so those nets alone are routed again (run 15).
+Even with the tree's wires kept, the new route of the signal nets moved single paths by up to 40 ps of setup (run 14), where a long net of a weak driver took another way. The setup paths below a margin of 20 ps on the routed block are therefore taken by a stage of Vt swaps alone (flow/vt_swap.tcl), on the SPEF of the repair stage's route. An LVT cell and its SLVT twin share footprint and pin shapes, so the placement is not touched. Flops keep LVT. A hold buffer on such a path takes its SLVT twin where every path through it keeps 30 ps of hold at FF, which serves the chain inputs, whose two ``HB4xp67`` each held 48 ps of hold and limited setup to +10.9 ps at sign-off (run 21). The resizer then swaps the other cells, with the hold buffers kept out of its reach, since it counts them among the Vt twins of the plain buffers. In the session that chooses the swaps, the global router's callback drops the wires of the nets on a swapped cell, and routing them again stopped with DRT-1231 (run 19), so the swaps are applied with swapMaster in a second session on a fresh read of the database, which keeps every wire.
 
 Hand-off views
 --------------

@@ -45,31 +45,26 @@ if {$step eq "apply"} {
     }
   }
   if {$unrouted} { error "vt swap: $unrouted nets without wires after $swapped swaps" }
+} else {
+  # Without global routes in the session, the first cell swap stopped in the global router's
+  # callback (segfault), so the routes are built first and only serve that callback.
+  global_route -congestion_iterations 0 -allow_congestion
+}
 
-  estimate_parasitics -placement
-  read_spef -corner slow $::env(ULC_BUILD)/5_eco.spef
-  read_spef -corner fast $::env(ULC_BUILD)/5_eco.spef
-  read_sdc $::env(ULC_SDC)
-  report_worst_slack -max -digits 1
-  report_worst_slack -min -digits 1
+# timing on the SPEF
+# The port delays follow the mean clock arrival at the port registers, which the first reading
+# took without parasitics, so the constraints are read again on the SPEF.
+estimate_parasitics -placement
+read_spef -corner slow $::env(ULC_BUILD)/5_eco.spef
+read_spef -corner fast $::env(ULC_BUILD)/5_eco.spef
+read_sdc $::env(ULC_SDC)
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+if {$step eq "apply"} {
   puts "vt swap: $swapped cells swapped, every wire kept"
   write_db $::env(ULC_BUILD)/5_vt.odb
   exit
 }
-
-# choose
-# Without global routes in the session, the first cell swap stopped in the global router's
-# callback (segfault), so the routes are built first and only serve that callback.
-global_route -congestion_iterations 0 -allow_congestion
-estimate_parasitics -placement
-read_spef -corner slow $::env(ULC_BUILD)/5_eco.spef
-read_spef -corner fast $::env(ULC_BUILD)/5_eco.spef
-
-# The port delays follow the mean clock arrival at the port registers, which the first reading
-# took without parasitics, so the constraints are read again on the SPEF.
-read_sdc $::env(ULC_SDC)
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
 
 # flops stay LVT
 set_dont_use [get_lib_cells */SDFH*_ASAP7_75t_SL]
