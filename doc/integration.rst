@@ -3,7 +3,7 @@ Acireale-ULC slice integration
 
 The chip holds four ``ulc_slice`` instances, one in each corner of the die. They are chained by their partial sums from a head slice to the last slice, whose ``psum_out`` carries the chip's combined layers. Each instance is a hard macro of 237.6 x 151.2 um. Its signal pins lie on M4 at the west and east edges and on M5 at the north and south edges, its routing obstructions cover the whole outline on M1 to M8, and its supply pins are straps on M9. The ports and registers are given in the interface specification, and the timing rules and budgets in the slice specification.
 
-Every figure below comes from the final database of release 1.0 and its views, built by run 17 from commit 30453c0, unless it names another run. The committed views are those of that database (section Views).
+Every figure below comes from the final database of release 1.1 and its views, built by run 23 from commit aa84d79, unless it names another run. The committed views are those of that database (section Views).
 
 Pins
 ----
@@ -44,15 +44,15 @@ No register may be added between two slices, because the chain's latency is fixe
 =========================================  ======================  ======================
 figure                                     SS                      FF
 =========================================  ======================  ======================
-``psum_out`` clock to output, late         423.0 to 491.1 ps       249.4 to 293.0 ps
-``psum_out`` clock to output, early        404.5 to 471.0 ps       240.9 to 282.3 ps
-``psum_in`` setup                          -186.7 to -132.9 ps     -125.0 to -103.0 ps
-``psum_in`` hold                           172.3 to 220.9 ps       118.8 to 148.3 ps
+``psum_out`` clock to output, late         433.2 to 502.9 ps       255.9 to 290.5 ps
+``psum_out`` clock to output, early        411.6 to 482.8 ps       245.1 to 280.8 ps
+``psum_in`` setup                          -180.0 to -92.9 ps      -121.1 to -82.9 ps
+``psum_in`` hold                           130.8 to 206.8 ps       106.3 to 139.4 ps
 =========================================  ======================  ======================
 
-With the ``clk`` pins of two neighbouring slices at the same arrival and 27 ps of setup uncertainty, 889 - 27 - 491.1 + 132.9 = 503.8 ps remain at SS for the link's wire and for a downstream ``clk`` pin that arrives early, 57% of the period. Hold at FF leaves 240.9 - 148.3 - 8 = 84.6 ps for a downstream ``clk`` pin that arrives late. The chip level's derates come off both margins. At the specification's port budgets, 578 ps outside the block on each side counted from the mean register arrival, the wire has 889 - 2 x 311 = 267 ps when both slices use their whole inside budget.
+With the ``clk`` pins of two neighbouring slices at the same arrival and 27 ps of setup uncertainty, 889 - 27 - 502.9 + 92.9 = 452.0 ps remain at SS for the link's wire and for a downstream ``clk`` pin that arrives early, 51% of the period. Hold at FF leaves 245.1 - 139.4 - 8 = 97.7 ps for a downstream ``clk`` pin that arrives late. The chip level's derates come off both margins. At the specification's port budgets, 578 ps outside the block on each side counted from the mean register arrival, the wire has 889 - 2 x 311 = 267 ps when both slices use their whole inside budget.
 
-The late Liberty views carry the late clock-to-output arcs and the early views the early ones (section Views). Timed with the early view, ``psum_out`` leaves 404.0 to 470.4 ps after the ``clk`` pin at SS and 240.4 to 281.8 ps at FF, within 0.7 ps of the flat block's early row above, and every early arc lies up to 2.8 ps below the flat block at SS and 2.5 ps at FF, so chain hold timed with the views is slightly pessimistic. With the late view alone, hold would be optimistic by up to 21.1 ps at SS and 10.5 ps at FF on ``psum_out`` and by 253.9 ps and 196.1 ps on ``s_axis_tready``.
+The late Liberty views carry the late clock-to-output arcs and the early views the early ones (section Views). Timed with the early view, ``psum_out`` leaves 411.1 to 482.3 ps after the ``clk`` pin at SS and 244.5 to 280.3 ps at FF, within 0.6 ps of the flat block's early row above, and every early arc lies 0.5 to 1.9 ps below the flat block at SS and 0.5 to 1.8 ps at FF, so chain hold timed with the views is slightly pessimistic. With the late view alone, hold would be optimistic by up to 24.1 ps at SS and 12.0 ps at FF on ``psum_out`` and by 272.0 ps and 187.3 ps on ``s_axis_tready``.
 
 Clocks
 ------
@@ -62,10 +62,10 @@ Clocks
 =========  ======  ======================  ======================
 clock      corner  rise                    fall
 =========  ======  ======================  ======================
-``clk``    SS      238.9 to 361.3 ps       260.2 to 380.2 ps
-``clk``    FF      151.1 to 233.3 ps       158.1 to 245.6 ps
-``hclk``   SS      56.3 to 107.8 ps        63.5 to 114.2 ps
-``hclk``   FF      35.0 to 66.5 ps         35.9 to 68.7 ps
+``clk``    SS      240.3 to 354.2 ps       262.5 to 374.1 ps
+``clk``    FF      151.1 to 225.8 ps       157.6 to 237.4 ps
+``hclk``   SS      52.5 to 107.5 ps        60.1 to 114.0 ps
+``hclk``   FF      33.4 to 66.3 ps         34.3 to 68.5 ps
 =========  ======  ======================  ======================
 
 The port registers of each interface lie near the block's mean arrival. Their mean insertion, measured on the final database with its SPEF:
@@ -73,12 +73,12 @@ The port registers of each interface lie near the block's mean arrival. Their me
 ====================  ======  ========  ========
 interface             clock   SS        FF
 ====================  ======  ========  ========
-stream in (west)      clk     347.0 ps  211.5 ps
-stream out (west)     clk     344.7 ps  212.1 ps
-chain in (south)      clk     352.5 ps  216.9 ps
-chain out (north)     clk     349.8 ps  215.1 ps
-fabric in (east)      hclk    111.6 ps  66.2 ps
-fabric out (east)     hclk    109.3 ps  62.4 ps
+stream in (west)      clk     350.2 ps  214.8 ps
+stream out (west)     clk     347.7 ps  209.6 ps
+chain in (south)      clk     353.7 ps  216.8 ps
+chain out (north)     clk     355.8 ps  215.2 ps
+fabric in (east)      hclk    110.4 ps  65.4 ps
+fabric out (east)     hclk    110.0 ps  63.1 ps
 ====================  ======  ========  ========
 
 The chip's ``clk`` tree must deliver the same arrival to the four ``clk`` pins, since the chain margins above assume it.
@@ -108,7 +108,7 @@ Supply
 
 Each bump of the chip, about 16 um wide on a 40 um lattice for each net, is modelled as points one strap width apart along every M9 strap of its net under the pad, as the plan's Power grid section gives. A chip grid that feeds the block at single points instead puts most of the drop into the thin M9 straps.
 
-The block is specified for a static drop of at most 3% per rail. With the pad feed, sign-off read 1.62% on ``VDD`` (11.4 mV) and 1.40% on ``VSS`` (9.8 mV). With single-point feeds on an earlier grid it had read 4.51% and 4.52% (31.6 mV, run 08). These figures take the bump points as ideal supplies, so the drop of the package, the bumps and any chip grid above the block adds to them. Within the block's 3%, that leaves 1.38% of ``VDD`` (8.7 mV) and 1.60% of ``VSS`` (10.1 mV) for the levels above, unless the chip's own budget gives the block a smaller share. Sign-off's power check read 83.3 mW on its workload at TT, 65.6 mW of it in the SRAMs, an estimate like every figure that rests on their models.
+The block is specified for a static drop of at most 3% per rail. With the pad feed, sign-off read 1.32% on ``VDD`` (9.2 mV) and 1.36% on ``VSS`` (9.5 mV). With single-point feeds on an earlier grid it had read 4.51% and 4.52% (31.6 mV, run 08). These figures take the bump points as ideal supplies, so the drop of the package, the bumps and any chip grid above the block adds to them. Within the block's 3%, that leaves 1.68% of ``VDD`` (11.8 mV at 0.7 V) and 1.64% of ``VSS`` (11.5 mV) for the levels above, unless the chip's own budget gives the block a smaller share. Sign-off's power check read 80.9 mW on its workload at TT, 65.6 mW of it in the SRAMs, an estimate like every figure that rests on their models.
 
 Resets
 ------
@@ -179,14 +179,14 @@ Each corner has two Liberty views with the same input checks and clock tree path
 ``make check-abstract`` holds the views to the routed block. Its layout part reads the LEF beside the final database and compares the size and origin with the die, every pin's name, direction, layer and rectangle with the database's port, and checks that each wire, via and instance shape on a routing layer lies under an obstruction of its layer or under a pin of its own net. Its timing part times the flat block on its SPEF and then the Liberty view in a wrapper, both with the same bare constraints, and compares the setup and hold of every input, the late and the early clock-to-output time of every output and the clock latency. An arc that one side has and the other lacks fails. ``make check-abstract-cases`` plants a pin moved by one M5 track and a missing M6 obstruction in the LEF, a setup 10 ps larger in the late Liberty view and an early arc 10 ps later in the early view, and each must fail on its own item.
 
 ==========================================  ===================================================
-check on run 17                             result
+check on run 23                             result
 ==========================================  ===================================================
 size, origin, pins                          237.6 x 151.2 um at 0 0, 611 pins, none moved
 obstructions                                every shape on M1 to M8 covered, M9 shapes are supply pins
-SS, 1,442 input and 468 output arcs         largest difference 2.2 ps (``hreadyout``)
-FF, 1,442 input and 468 output arcs         largest difference 1.8 ps (``hreadyout``)
-SS and FF, 468 early output arcs            largest difference 2.8 ps at SS, 2.5 ps at FF (``hreadyout``)
+SS, 1,442 input and 468 output arcs         largest difference 1.7 ps (``hrdata``)
+FF, 1,442 input and 468 output arcs         largest difference 1.6 ps (``hrdata``)
+SS and FF, 468 early output arcs            largest difference 1.9 ps at SS, 1.8 ps at FF (``hrdata``)
 planted cases                               all four fail on their own item
 ==========================================  ===================================================
 
-The views committed in the repository's views folder (LEF, late and early Liberty at SS and FF, chain pin order) are those of release 1.0, the early ones written later by ``make views`` from the same final database. Its final database is the routed block of the detailed-route stage after the repair stage and the Vt swap stage, filled and streamed out, and sign-off's rebuilt check found the committed views equal to the ones that run 17 built. The GDS, netlist, SPEF and SDC views are not committed and are rebuilt by ``make views``.
+The views committed in the repository's views folder (LEF, late and early Liberty at SS and FF, chain pin order) are those of release 1.1, written by ``make views`` from the final database of run 22, and sign-off's rebuilt check found them equal to the ones that run 23 built from a clean checkout. That final database is the routed block of the detailed-route stage, kept by the repair stage and changed by the Vt swap stage in masters only, filled and streamed out. The GDS, netlist, SPEF and SDC views are not committed and are rebuilt by ``make views``.

@@ -320,15 +320,15 @@ The LEF, the Liberty views at SS and FF, the netlist, the SPEF per corner, the S
 Measured results
 ----------------
 
-The register file placement and the read-port slack are read by ``make measure`` from the final database of release 1.0 (run 17, commit 30453c0) with its SPEF. The register file is read from the placed cells of ``u_rf`` and the region boundaries, and the read-port paths are timed from the register file flops and the lanes' registered read addresses to the 72 lane weight register pins, with propagated clocks.
+The register file placement and the read-port slack are read by ``make measure`` from the final database of release 1.1 (run 23, commit aa84d79) with its SPEF. The register file is read from the placed cells of ``u_rf`` and the region boundaries, and the read-port paths are timed from the register file flops and the lanes' registered read addresses to the 72 lane weight register pins, with propagated clocks.
 
 ======================================  ==========================================================
-result                                  run 17
+result                                  run 23
 ======================================  ==========================================================
-register file cells                     5,708 standard cells, no macro
+register file cells                     5,709 standard cells, no macro
 register file region                    every cell inside the region, both lane regions abut it
-read ports, worst setup slack           306.4 ps at SS, 545.6 ps at FF
-read ports, worst hold slack            66.1 ps at SS, 22.5 ps at FF
+read ports, worst setup slack           310.1 ps at SS, 550.7 ps at FF
+read ports, worst hold slack            67.9 ps at SS, 28.7 ps at FF
 ======================================  ==========================================================
 
 Size estimate

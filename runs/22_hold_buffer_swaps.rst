@@ -60,9 +60,9 @@ clock power                    6.68 mW                 4.42 mW                 4
 static drop                    1.62%                   1.36%                   1.36%
 =============================  ======================  ======================  ======================
 
-The clock report gives the same arrivals, hold cells and clock network as run 21, since no wire and no clock cell changed: 33.8 ps from the 5th to the 95th percentile at FF, 8.6 ps from east to west, 1,872 hold cells. SLVT cells are 14.3% of the total (``make measure``).
+The layout below is run 23's, whose final database is identical to this run's. The clock report gives the same arrivals, hold cells and clock network as run 21, since no wire and no clock cell changed: 33.8 ps from the 5th to the 95th percentile at FF, 8.6 ps from east to west, 1,872 hold cells. SLVT cells are 14.3% of the total (``make measure``).
 
-.. image:: ../doc/images/ulc_slice_routed_run22.png
+.. image:: ../doc/images/ulc_slice_routed_run23.png
 
 Not run or not met
 ------------------

@@ -1,15 +1,15 @@
 name,figure,value
 ulc_slice,bench_subcarrier_msps,105.38
-ulc_slice,cell_area_um2,9493.68
+ulc_slice,cell_area_um2,9293
 ulc_slice,core_area_um2,34264.2
 ulc_slice,die_area_um2,35925.1
 ulc_slice,excepted_endpoints,3044
 ulc_slice,exceptions,16
-ulc_slice,hold_slack_ns,0.005952
+ulc_slice,hold_slack_ns,0.008248
 ulc_slice,max_delays_ns,10.889
 ulc_slice,period_ns,0.889
-ulc_slice,power_mw,83.2749
-ulc_slice,setup_slack_ns,0.004432
+ulc_slice,power_mw,80.934
+ulc_slice,setup_slack_ns,0.019381
 ulc_slice,synth_cells,57115
 ulc_slice,timed_endpoints,44646
-ulc_slice,wire_length_um,688104
+ulc_slice,wire_length_um,675488

@@ -1,23 +1,23 @@
 # Acireale-ULC uplink combiner slice
 
-`ulc_slice` is the saturation-aware uplink combiner slice of a 32T32R massive-MIMO radio unit ASIC. It combines eight antennas of 12-bit I/Q samples into four uplink layers per subcarrier over a 100 MHz carrier, scales each antenna's weights by a reliability score derived per resource block from clipping and power, and adds its result to the partial sum of the slice upstream. Four slices are chained on the chip. The block is hardened flat in ASAP7 at 1.125 GHz (889 ps) with nine SRAM macros and about 52,000 logic cells (64,829 cells with scan, clock tree and repair in release 1.0).
+`ulc_slice` is the saturation-aware uplink combiner slice of a 32T32R massive-MIMO radio unit ASIC. It combines eight antennas of 12-bit I/Q samples into four uplink layers per subcarrier over a 100 MHz carrier, scales each antenna's weights by a reliability score derived per resource block from clipping and power, and adds its result to the partial sum of the slice upstream. Four slices are chained on the chip. The block is hardened flat in ASAP7 at 1.125 GHz (889 ps) with nine SRAM macros and about 52,000 logic cells (61,853 cells with scan, clock tree and repair in release 1.1).
 
-![routed ulc_slice](doc/images/ulc_slice_routed_run17.png)
+![routed ulc_slice](doc/images/ulc_slice_routed_run23.png)
 
-The routed and filled block of release 1.0 (run 17, runs/17_release.rst): the nine SRAM columns in one band, the register file region in the middle with the lane regions north and south of it.
+The routed and filled block of release 1.1 (run 23, runs/23_release.rst): the nine SRAM columns in one band, the register file region in the middle with the lane regions north and south of it.
 
 The specification is in doc/plan.rst, the ports and registers in doc/interface.rst, and the review of the plan in doc/design_review.rst.
 
 ## Targets and results
 
-Every measured figure below comes from run 17, `make signoff` from a clean checkout of commit 30453c0 with an empty build/ (runs/17_release.rst), and from the reports of its stages.
+Every measured figure below comes from run 23, `make signoff` from a clean checkout of commit aa84d79 with an empty build/ (runs/23_release.rst), and from the reports of its stages.
 
-| target | required | measured in run 17 | source |
+| target | required | measured in run 23 | source |
 |---|---|---|---|
-| compute clock at SS, setup | 889 ps, WNS >= 0 | +4.4 ps, TNS 0 | sign-off |
+| compute clock at SS, setup | 889 ps, WNS >= 0 | +19.4 ps, TNS 0 | sign-off |
 | compute clock at SS, setup after placement | 889 ps, within 45 ps | -18.3 ps, TNS -250.8 ps, ideal clocks, placement parasitics | placement stage report |
-| compute clock at SS, setup after the tree | 889 ps | +0.2 ps, TNS 0, propagated clocks, placement parasitics | tree stage report |
-| hold at FF, TT and SS | >= 0 | +6.0 ps at FF, +12.9 ps at TT, +14.7 ps at SS, both modes | sign-off |
+| compute clock at SS, setup after the tree | 889 ps | -3.5 ps, TNS -3.5 ps, propagated clocks, placement parasitics; hold is repaired on the global routes | tree stage report |
+| hold at FF, TT and SS | >= 0 | +8.2 ps at FF, +19.4 ps at TT, +30.3 ps at SS, both modes | sign-off |
 | sustained throughput | >= 92 M subcarriers/s | 105.38 | bench workload in sign-off |
 | detector-to-weight loop | <= 20 cycles | 17 cycles, fixed | sequencer assertion in every bench run of sign-off |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | sign-off |
@@ -25,45 +25,44 @@ Every measured figure below comes from run 17, `make signoff` from a clean check
 | lane count | 3 to 5, nearest 50,000 logic cells | 3, with 52,959 logic cells (57,115 cells with buffers and ties) | synthesized netlist; the count was chosen from the trial synthesis of run 01 |
 | utilization at RTL freeze | 52% | 51.6% (7,854 um2 of cells and 9,831 um2 of macros in 34,264 um2) | floorplan stage |
 | outline | about 1.6:1 | 233.28 x 146.88 um core, 1.59:1, in a 237.6 x 151.2 um die, fixed at RTL freeze | floorplan stage, sign-off |
-| SLVT share | <= 28% of cells | 13.2% of 64,829 cells | `make measure` |
-| static IR drop per rail | <= 3% | 1.62% VDD, 1.40% VSS | sign-off |
-| read-port paths, setup | reported at SS and FF | 306.4 ps SS, 545.6 ps FF, final database with its SPEF | `make measure` |
-| read-port paths, hold | reported at SS and FF | 66.1 ps SS, 22.5 ps FF, final database with its SPEF | `make measure` |
-| register file in one region abutting the lanes | placed design | held: 5,708 standard cells, none outside the region, both lane regions abut it (final database) | `make measure` |
-| slew | <= 0.32 ns | 0.280 ns at SS, no pin over | sign-off |
-| port register clock skew | within 44.45 ps of the mean | 22.1 ps at SS, 18.2 ps at TT, 17.9 ps at FF; clock slew 46.6 ps at TT | sign-off |
-| global route overflow | 0 | 2 edges after the global-route stage's setup repair and 1 after its hold repair; 7 in the repair stage's own global route; the detailed router cleared all of them | global-route and repair stage logs |
+| SLVT share | <= 28% of cells | 14.3% of 61,853 cells | `make measure` |
+| static IR drop per rail | <= 3% | 1.32% VDD, 1.36% VSS | sign-off |
+| read-port paths, setup | reported at SS and FF | 310.1 ps SS, 550.7 ps FF, final database with its SPEF | `make measure` |
+| read-port paths, hold | reported at SS and FF | 67.9 ps SS, 28.7 ps FF, final database with its SPEF | `make measure` |
+| register file in one region abutting the lanes | placed design | held: 5,709 standard cells, none outside the region, both lane regions abut it (final database) | `make measure` |
+| slew | <= 0.32 ns | 0.275 ns at SS, no pin over | sign-off |
+| port register clock skew | within 44.45 ps of the mean | 28.1 ps at SS, 23.6 ps at TT, 21.9 ps at FF; clock slew 50.7 ps at TT | sign-off |
+| global route overflow | 0 | 4 edges after the global-route stage's first route and 1 after its route for the hold repair; the detailed router cleared all of them | global-route stage logs |
 | scan chains | 7 equal clk chains, 1 hclk chain | flushed on the final netlist (1,433 to 1,434 flops on clk, 97 on hclk) | `make scan-shift` |
 | control outputs after reset | never unknown | known on RTL and on the final netlist | `make xcheck` |
 | detailed routing | no violations | none | sign-off |
-| abstract against the routed block | within 5 ps | size, origin, 611 pins and every routed shape match; arcs within 2.2 ps at SS and 1.8 ps at FF | `make check-abstract` |
-| DRC, LVS, sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, 4 not applicable (frozen, antenna, levels, faults); the same under the release bars | `make signoff`, then `signoff run --release` on its build |
-| power on the workload at TT | figure | 83.3 mW, an estimate, since it rests on the SRAM models | sign-off |
+| abstract against the routed block | within 5 ps | size, origin, 611 pins and every routed shape match; arcs within 1.7 ps at SS and 1.6 ps at FF, early arcs within 1.9 and 1.8 ps | `make check-abstract` |
+| DRC, LVS, sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed and the record written; under the release bars 30 passed, 4 not applicable (frozen, antenna, levels, faults) | `make signoff`, then `signoff run --release` on its build |
+| power on the workload at TT | figure | 80.9 mW, an estimate, since it rests on the SRAM models | sign-off |
+
+## Release 1.1
+
+Release 1.1 is the design and flow of commit aa84d79, which run 23 built from a clean checkout (runs/23_release.rst). It keeps the RTL, the testbench and every target of release 1.0 and recovers what 1.0's clock tree cost: a tree of sink clusters without dummy loads, hold repaired on the global routes with the kit's hold buffers, a repair stage that keeps the routed wires when the block needs nothing, and Vt swaps that change no wire. The block is signed off: `make signoff` gave SIGNOFF PASS and wrote its figures to runs/signoff.csv, the project's own checks passed on its final database (the abstract check with early arcs, the measured results, the clock report, the scan shift and four-state checks, each with its planted cases), and `signoff run signoff/ulc_slice.toml --release` on the same build gave SIGNOFF PASS under the release bars, its record check finding every figure of runs/signoff.csv again (16 items). Every database of run 23 equals run 22's byte for byte. The views in views/ are those of run 22's final database, and run 23 rebuilt them byte for byte. The commits after aa84d79 change only documents, run records, runs/signoff.csv and signoff/pending.
+
+| target of 1.1 | required | 1.0 (run 17) | 1.1 (run 23) |
+|---|---|---|---|
+| `clk` arrival at FF, 5th to 95th percentile | <= 25 ps | 39.7 ps | 33.8 ps, not met (signoff/pending) |
+| east and west half means at FF | within 10 ps | 16.2 ps | 8.6 ps |
+| whole `clk` range at SS | reported | 119.3 ps | 111.3 ps |
+| hold cells on the final database | <= 2,127 | 4,254 (310.1 um2) | 1,872 (191.0 um2) |
+| setup at SS | >= +15 ps, never below +4.4 ps | +4.4 ps | +19.4 ps |
+| hold at FF, TT and SS, both modes | >= 0 | +6.0, +12.9, +14.7 ps | +8.2, +19.4, +30.3 ps |
+| cells and standard-cell area | below 1.0 | 64,829 and 9,493.68 um2 | 61,853 and 9,293.00 um2 |
+| logic power at TT (`power_mw` less `macro_power_mw`) | below 17.64 mW | 17.64 mW | 15.30 mW |
+| `clock_power_mw` | below 6.68 mW | 6.68 mW (38.5% of the logic) | 4.42 mW (29.5%) |
+| hold cells' power at TT | figure | 0.171 mW (1.0%) | 0.073 mW (0.5%) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS, and under the release bars |
+
+The arrival and power-share figures come from `make clock-report`, which counts from the `clk` port with its driving cell and the SDC's derates, on sign-off's SPEF and workload activity. The clock spread is the one target of 1.1 that is not met. Sizing, delay buffers by tree depth and sink clusters were tried (runs 19 and 20), and the best figure is 33.3 ps (run 20). A leaf's arrival moves by 6.3 to 21.0 ps between the global routes and the final SPEF, which limits what any balancing before routing can hold. runs/19_clock_tree.rst gives the diagnosis of 1.0's tree.
 
 ## Release 1.0
 
 Release 1.0 is the design and flow of commit 30453c0, which run 17 built from a clean checkout. The block is signed off: `make signoff` gave SIGNOFF PASS and the project's own checks passed on its final database (the abstract check, the measured results, the scan shift and four-state checks, each with its planted cases), and `signoff run signoff/ulc_slice.toml --release` on the same build gave SIGNOFF PASS under the release bars, with all 16 figures of runs/signoff.csv found again. Every database of run 17 is identical byte for byte to run 16's at the same stage, and the committed views in views/ equal the ones it built. The commits after 30453c0 up to 1dec687 change only documents, run records and the reason given for the open row of signoff/pending, and the later ones carry the work on release 1.1. What is still open is listed under Open items and in signoff/pending.
-
-## Release 1.1, in progress
-
-Release 1.1 is to keep everything that release 1.0 holds and recover what its clock tree costs, with the RTL and the testbench unchanged. The main branch carries its flow from commit feaa0c8 on, while views/ still holds release 1.0's views, so `make signoff` on the main branch fails sign-off's rebuilt check until 1.1's views are committed. Release 1.0 builds from commit 30453c0.
-
-| target of 1.1 | required | 1.0 (run 17) | run 20 |
-|---|---|---|---|
-| `clk` arrival at FF, 5th to 95th percentile | <= 25 ps | 39.7 ps | 33.3 ps, not met |
-| east and west half means at FF | within 10 ps | 16.2 ps | 9.2 ps |
-| whole `clk` range at SS | reported | 119.3 ps | 116.5 ps |
-| hold cells on the final database | <= 2,127 | 4,254 (310.1 um2) | 1,958 (199.8 um2) |
-| setup at SS | >= +15 ps, never below +4.4 ps | +4.4 ps | +7.7 ps, not met |
-| hold at FF, TT and SS, both modes | >= 0 | +6.0, +12.9, +14.7 ps | +5.1, +7.5, +5.9 ps |
-| cells and standard-cell area | below 1.0 | 64,829 and 9,493.68 um2 | 61,946 and 9,303.22 um2 |
-| logic power at TT (`power_mw` less `macro_power_mw`) | below 17.64 mW | 17.64 mW | 15.29 mW |
-| `clock_power_mw` | below 6.68 mW | 6.68 mW (38.5% of the logic) | 4.43 mW (29.5%) |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL: slew over 0.32 ns on 12 pins (0.358 ns), views not rebuilt, record |
-
-Run 20 (runs/20_clusters.rst) is `make signoff` at commit b7ff03d on run 17's placement. Its tree uses sink clusters of up to 12 within 25 um and no dummy loads, hold is repaired on the global routes with the kit's hold buffers, and its figures are sign-off's and `make clock-report`'s on its final database. Its repair stage still routed every signal net again, for four nets inside its slew margin, and on the new wires 12 pins went over the slew limit.
-
-The arrival figures come from `make clock-report`, which counts from the `clk` port with its driving cell and the SDC's derates. runs/19_clock_tree.rst gives the diagnosis of 1.0's tree and the tries at the tree stage.
 
 ## RTL freeze
 
@@ -71,7 +70,7 @@ The RTL is frozen at commit cc19165. Its synthesized netlist has 7,854 um2 of st
 
 ## Building
 
-The project needs the installed `signoff` command, OpenROAD-flow-scripts in `$FLOW_HOME` (synthesis only), OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog and KLayout, with the ASAP7 platform of the flow. `build/` holds every result and is not committed. views/ holds the LEF, the Liberty views and the chain pin order of release 1.0's final database, written by `make views` (the early Liberty views were written later by the same target from the same database); sign-off compares them with a rebuild. doc/integration.rst gives the integration notes.
+The project needs the installed `signoff` command, OpenROAD-flow-scripts in `$FLOW_HOME` (synthesis only), OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog and KLayout, with the ASAP7 platform of the flow. `build/` holds every result and is not committed. views/ holds the LEF, the late and early Liberty views and the chain pin order of release 1.1's final database, written by `make views`; sign-off compares them with a rebuild. doc/integration.rst gives the integration notes.
 
 | command | what it does |
 |---|---|
@@ -94,9 +93,11 @@ The test command is `bash .ci/run`. It runs the function checks (lock, design, b
 
 ## Open items
 
-- The repair stage routes every signal net again after its repair, because routing only the changed nets stopped four times in a row with DRT-1231 on pins of unchanged flops (run 13), and an incremental global route had not ended after 13 minutes (run 09). In a fourth try (run 18) pin access was analysed again on the repaired block before routing, which gave every pin an access point, and the router still stopped in its first round on the same flop pin as in run 13. Retried without a limit, with every net of the reported cell routed again after each stop, it stopped six times on scan pins of other unchanged flops in 65 minutes, with more markers each time. This item stays in signoff/pending as repair-stage. The new route moved single setup paths by up to 40 ps (run 14), which the Vt swap stage takes back, so the setup margin at sign-off is 4.4 ps.
-- The hold buffers serve flop-to-flop paths across the tree's early branches. On release 1.0's final database the register clocks spread by 39.7 ps at FF (5th to 95th percentile) and the east half of the core is 16.2 ps later than the west (`make clock-report`, run 17). The spread grows below the tree's second level, where branch buffers stand off their ideal points beside the SRAMs, and a leaf's arrival moves by 6.3 to 21.0 ps from the global routes to the final SPEF, so balancing on the global routes cannot hold better than about 15 ps. Sizing and delay buffers were tried (run 19), and the target of 25 ps is not yet met.
-- Release 1.1 is in progress. Run 19 stopped in the Vt swap stage with DRT-1231 on a pin of an unchanged flop, after the repair stage had rebalanced the port registers and routed the block again (runs/19_clock_tree.rst). Run 20 failed sign-off on slew after the same full new route (runs/20_clusters.rst). Its clock spread (33.3 ps) and setup margin (+7.7 ps) miss their targets.
+- When the routed block needs a repair, the repair stage routes every signal net again, because routing only the changed nets stopped four times in a row with DRT-1231 on pins of unchanged flops (run 13), and an incremental global route had not ended after 13 minutes (run 09). In a fourth try (run 18) pin access was analysed again on the repaired block before routing, which gave every pin an access point, and the router still stopped in its first round on the same flop pin as in run 13. Retried without a limit, with every net of the reported cell routed again after each stop, it stopped six times on scan pins of other unchanged flops in 65 minutes, with more markers each time. Release 1.1's routed block needed no repair, so its wires were kept (runs 21 to 23), but a block that needs one still takes the full new route. This item stays in signoff/pending as repair-stage.
+- The register clocks of release 1.1 spread by 33.8 ps at FF from the 5th to the 95th percentile (`make clock-report`, run 23), against the target of 25 ps, and the item stands in signoff/pending as clock-spread. Below the tree's second level, branch buffers stand off their ideal points beside the SRAMs, and a leaf's arrival moves by 6.3 to 21.0 ps from the global routes to the final SPEF, so balancing on the global routes cannot hold better than about 15 ps (runs 19 and 20).
+- The global-route stage's setup repair swapped 52 scan flops to SLVT, where the specification keeps flops in LVT. The later stages keep flops in LVT, and no sign-off check covers it.
+- The hold repair on global routes put two `HB4xp67` on each chain input, which on the routed block held about 30 ps more hold at FF than needed (run 21). The Vt swap stage takes such hold buffers to SLVT for setup, but their area and power stay.
+- The stage reports (flow/report.tcl) read the constraints before the parasitics, so on the routed stages their port paths are timed against a reference register chosen without wires: run 23's report read +14.9 ps of setup on the routed block, where the repair stage, reading the constraints again on the SPEF, read +7.5 ps.
 - The gap between the global-route estimate and the SPEF was 64 ps in run 10 and 22.7 ps in run 12, against an aim of about 20 ps.
 - drc runs on 77 of the die's 384 windows, its own sample, so the rest of the die has not been checked by the deck.
 - Two mutants survive. One moves an ERROR response one hclk earlier when `rst_n` comes in the first two cycles of the first compute access after `hresetn`. The interface specification allows both outcomes, since its AHB-Lite section and the row on `rst_n` and a pending compute access in its section Requests that meet give the ERROR response for such an access without a number of wait states before it, so no run can tell them apart. The other removes the reset of the input ring address and is equivalent. After `rst_n` every beat is discarded until a slot start with CTRL.RUN set, so every sample buffer word that the lanes read after a reset was written after it. The address is used only as the sample buffers' write address and, through the RB tag, as the base of the lanes' read addresses, so another start value moves every write and every read by the same amount modulo 256, while the register file halves, the throttle and the sequencer's queue are reset and count RBs. This rests on the discard rule of the interface's Sample stream section. The reset test checks it with a reset inside an RB with the ring near word 210, followed by two whole symbols against the model, and the port traces of the mutant and the RTL were identical in every bench run. A four-state simulation would show the unreset address as unknown, which the mutant check, being two-state, does not see.
