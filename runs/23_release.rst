@@ -6,7 +6,7 @@ Run 23 is the release run of 1.1. It is ``make signoff NUM_CORES=14 SIGNOFF_CORE
 Repeatability
 -------------
 
-The placement, tree and global-route stages of runs 20 to 22 had run with 14, 4 and 14 threads, and the repair, Vt swap and final stages of runs 21 and 22 with 8. Run 23 ran every stage with 14 threads, and every database equals the one of the same stage in runs 17 (up to placement) and 22 byte for byte. The SPEF files differ only in their date line and the GDS in its time stamps::
+In runs 20 to 22 the placement (run 17's) and the detailed route had run with 14 threads, the tree and global-route stages with 4, and the repair, Vt swap and final stages with 8. Run 23 ran every stage with 14 threads, and every database equals the one of the same stage in runs 17 (up to placement) and 22 byte for byte. The SPEF files differ only in their date line and the GDS in its time stamps::
 
    2_floorplan.odb  2_scan.odb  3_pdn.odb  4_place.odb      same as runs 17 and 22
    5_cts.odb  5_grt_setup.odb  5_grt.odb  5_route.odb    same as run 22
