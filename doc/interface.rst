@@ -1,7 +1,7 @@
 Acireale-ULC slice interface
 ============================
 
-This is what is seen at the ports and registers of ``ulc_slice``. The arithmetic, the chain rules and the reset rules that it refers to are in the slice specification (doc/plan.rst), sections Data path, Partial-sum chain and Clocks, resets and modes.
+This is what is seen at the ports and registers of ``ulc_slice``. ``ERRORS.SATURATED`` and its ``IRQ_ENABLE`` bit arrive in release 1.2, as an ECO on the routed block of release 1.1. The arithmetic, the chain rules and the reset rules that it refers to are in the slice specification (doc/plan.rst), sections Data path, Partial-sum chain and Clocks, resets and modes.
 
 Ports
 -----
@@ -86,8 +86,8 @@ address   name               access  domain   content
 0x010C    ``HEAD_PERIOD``    RW      compute  bits 15 to 0, 8.8 cycles; reset 0x0C43 (12.262)
 0x0110    ``COMMAND``        WO      compute  bit 0 ``SWAP`` arms a swap, bit 1 ``SWEEP`` starts a map sweep
 0x0114    ``STATUS``         RO      compute  bit 0 ``ACTIVE``, bit 1 ``ARMED``, bit 2 ``IDLE_VALID``, bit 3 ``SWEEP_BUSY``, bit 4 ``RUNNING``, bits 11 to 8 symbol index
-0x0118    ``ERRORS``         W1C     compute  bit 0 ``FRAMING``, bit 1 ``NO_LOCAL``, bit 2 ``REALIGN``, bit 3 ``LATE``
-0x011C    ``IRQ_ENABLE``     RW      compute  bits 3 to 0, one per ``ERRORS`` bit; reset 0
+0x0118    ``ERRORS``         W1C     compute  bit 0 ``FRAMING``, bit 1 ``NO_LOCAL``, bit 2 ``REALIGN``, bit 3 ``LATE``, bit 4 ``SATURATED``; reset 0
+0x011C    ``IRQ_ENABLE``     RW      compute  bits 4 to 0, one per ``ERRORS`` bit; reset 0
 0x0200    ``SCORE_TABLE``    RW      compute  32 words, entry i at 0x0200 + 4i, bits 4 to 0; reset 16 - 4 (i >> 3)
 0x0300    ``WEIGHT_STAGE``   RW      compute  12 words, word i holds row bits 32i+31 to 32i
 0x0330    ``WEIGHT_WRITE``   WO      compute  bits 7 to 0 row address {buffer, bundle, half}: stage to row
@@ -106,7 +106,8 @@ Field rules:
 - A ``CTRL`` write while running that changes only ``RUN`` is accepted. ``SMOOTH`` is compared after values above 4 are stored as 4.
 - Writes to read-only registers get OKAY and change nothing. ``WEIGHT_STAGE`` and ``MAP_DATA`` have no reset value.
 - ``MAP_READ`` is refused for a word above 136.
-- ``ERRORS`` bits are sticky and cleared by writing 1. ``irq`` is high while any ``ERRORS`` bit with its ``IRQ_ENABLE`` bit is set, and follows it within 4 ``hclk`` cycles.
+- ``ERRORS`` bits are sticky and cleared by writing 1. ``irq`` is high while any ``ERRORS`` bit with its ``IRQ_ENABLE`` bit is set, and follows within 4 ``hclk`` cycles of the ``clk`` edge at which that condition changes.
+- ``ERRORS.SATURATED`` is set by a valid beat on ``psum_out`` with any of its eight components at full scale, 0x7FFFFF or 0x800000. A beat that is valid in ``clk`` cycle c sets the bit from cycle c + 1. This holds for every beat that leaves, whether the slice is a head, pairs the beat or forwards it unchanged. ``psum_out_data`` keeps the last beat while ``psum_out_valid`` is low, and that held value never sets the bit, so after a clear the bit stays 0 until the next valid beat at full scale. A write or read of ``ERRORS`` takes effect in one ``clk`` cycle inside its transfer's wait states, so the bit is still set after a clear when a full-scale beat left in every ``clk`` cycle from the transfer's address phase to its completion. When full-scale beats leave in only some of those cycles, the read after the clear may return either value. The bit is 0 while the compute reset is asserted, and no beat leaves then.
 - ``SCORE_TABLE`` entries above 16 act as 16.
 
 Requests that meet
@@ -121,6 +122,7 @@ lane read and stream write of a buffer      the lanes go first, and ``s_axis_tre
 ``COMMAND.SWAP`` and a slot's first RB      a swap armed before the last beat of that RB is accepted flips at that slot; an arm that completes later may flip at this slot or the next, and ``STATUS.ACTIVE`` shows which
 ``SCORE_TABLE`` write and a score lookup    a lookup after the write's completion uses the new entry; one in the same cycle may use either
 ``ERRORS`` set and write-1-to-clear         the set wins, so an event in the clearing cycle stays visible
+``ERRORS.SATURATED`` set and its clear      the same rule: a full-scale beat on ``psum_out`` in the cycle in which the compute domain performs the clear leaves the bit set
 ``rst_n`` and a pending compute access      ERROR response, or OKAY with valid data when the access had already completed in the compute domain before the reset (a reset in the last two wait states); a write may or may not have taken effect, and the reset clears it either way
 ``hresetn`` and a pending compute access    the access takes effect in the compute domain at most once and is never repeated
 ==========================================  ==================================================================

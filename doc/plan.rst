@@ -174,6 +174,13 @@ Local results are discarded, setting ``ERRORS.REALIGN``, when their symbol is ol
 
 While a downstream slice is not running, beats are forwarded unchanged with ``ERRORS.NO_LOCAL``, and local results that are still completed are discarded with ``ERRORS.REALIGN``. While ``rst_n`` is asserted, ``psum_out_valid`` is low and beats are lost.
 
+Saturation flag
+~~~~~~~~~~~~~~~
+
+Release 1.2 adds ``ERRORS.SATURATED``, which tells software that a result reached full scale. It reads the value that leaves, so a sum that is exactly at full scale sets it as well, and a clip of a lane result that the chain's addition brings back inside the range does not. A beat that is valid on ``psum_out`` in ``clk`` cycle c, with any of its eight 24-bit components at 0x7FFFFF or 0x800000, sets the bit from cycle c + 1. Every beat that leaves counts, so a downstream slice also reports a full-scale sum that it forwards unchanged. The flag is taken from the sum register, which holds the beat in the cycle before it is loaded into the north port register, and is registered beside that port register in ``u_chain`` as ``saturated_error``, so the port register's outputs get no new load. It is qualified by the sum register's valid bit, so the value that ``psum_out_data`` holds between beats never sets the bit. As for the other bits, a set wins over a clear in the same cycle, ``IRQ_ENABLE`` bit 4 enables it onto ``irq``, and ``rst_n`` clears both bits.
+
+The change is made as an ECO on the routed block of release 1.1, described in the ECO plan (doc/eco.rst).
+
 Integration rule for the start delay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -1,0 +1,65 @@
+Saturation flag ECO
+===================
+
+Release 1.2 adds ``ERRORS.SATURATED`` and ``IRQ_ENABLE`` bit 4 (slice specification, section Saturation flag) to the routed block of release 1.1 as an ECO. The RTL, testbench, constraints and flow scripts of release 1.1 are not changed, so ``make`` still rebuilds its final database byte for byte. The ECO is a set of scripts in eco/ that start from that database, with the RTL, model and testbench changes kept as patches that ``make`` applies to a copy under build/.
+
+Logic change
+------------
+
+==============================  ========  ===============================================================
+register                        change    next state
+==============================  ========  ===============================================================
+``u_chain.saturated_error``     new       sum register valid and any of its eight components at full scale
+``u_regs.errors[4]``            new       sticky, set by ``saturated_error``, cleared by a write of 1, set wins
+``u_regs.irq_enable[4]``        new       written with the other ``IRQ_ENABLE`` bits, behind their clock gate
+``u_regs.irq_level``            changed   gains the term ``errors[4] & irq_enable[4]``
+``u_regs.bus_read_data[4]``     changed   reads ``errors[4]`` at ``ERRORS`` and ``irq_enable[4]`` at ``IRQ_ENABLE``
+==============================  ========  ===============================================================
+
+The full-scale test reads the sum register ``u_chain.sum_data``, which feeds the north port register, and not the adders or the port register. The port register's outputs, which drive ``psum_out_data`` over the chain's 311 ps inside budget, therefore get no new load. The 192 sum register outputs each get one input pin of the test. ``saturated_error`` is loaded in the same edge as ``psum_out_valid``, so it is a pulse aligned with the beat on the port, and ``errors[4]`` takes it one cycle later. No other register changes its next state.
+
+Netlist patch
+-------------
+
+The patched RTL is synthesized with the settings of release 1.1, and this netlist is what the ECO's equivalence check compares the final netlist with. A script reads it, takes every register that release 1.1 lacks and every register whose fan-in reaches one of them, and writes their fan-in cones, traced back to register outputs, macro outputs and ports. A second script copies these cones into release 1.1's final database. Registers are matched by name. A cone input is taken from the register's output net, or from the buffered copy of that net whose nearest load lies closest to the new gate, so that no port net and no heavily loaded root net gains a pin. A copied gate whose inputs and function equal those of an existing gate is not added, and the existing gate's output is used. The changed registers are then connected to their new cones, and every gate that is left without a load is removed. The record of each run counts the cells added, resized and removed.
+
+Placement
+---------
+
+Every cell of release 1.1 is locked. A new cell starts at the centre of the pins that it connects to and is legalized beside them by the detailed placer, which moves no locked cell. Filler cells are removed only under the new cells and the gaps are filled again afterwards, so the removed fillers are the only start cells that leave the placement apart from the swept gates. The full-scale test sits in the north band between the sum register and the port register, whose flops span x = 58 to 195 um, and the register bits sit beside ``errors[3:0]`` and ``irq_enable[3:0]`` at the east end of the band.
+
+Clock and scan
+--------------
+
+Each new flop takes its clock from an existing leaf of its own group near it. ``saturated_error``, ``errors[4]`` and ``irq_level`` share the plain ``clk``, and ``irq_enable[4]`` the gate clone that clocks ``irq_enable[3:0]``. A leaf that drives a port register is never used, because a pin added to it moves the clock of the port registers, whose arrivals must stay within 5% of the period of their mean. Every flop on a leaf that gains a pin is a sink of a changed clock net, and every path launched or captured by such a sink is timed and repaired after the route, at SS, TT and FF in both modes. The clock arrival of the port registers is reported against release 1.1.
+
+A new flop is an ``SDFHx1`` in LVT, like the other flops, and is stitched into the ``clk`` chain whose flop lies nearest, between two flops of that chain. Each new flop goes to another chain, so the seven ``clk`` chains stay within one flop of each other. ``make scan-shift`` and ``make xcheck`` run on the ECO netlist.
+
+Route
+-----
+
+Only the changed nets are routed: new nets, nets whose pins changed, and the nets of cells that moved or were removed. Routing them in the full database, with the other wires kept, stopped with DRT-1231 on pins of unchanged flops (runs 13 and 18), so the route runs in a separate session read from the DEF. There every other net is made a special net whose wires are special wires, and the router sees them as fixed shapes. The changed nets are routed there on M2 to M6, and their wiring is copied back into the patched database, where no other net is touched. M7 is used only where a run shows that a changed net needs it.
+
+Timing repair
+-------------
+
+The patched and routed block is extracted and timed with the parasitics read before the constraints, so that the port budgets are measured from a reference register chosen with wires. Hold misses on the changed paths are repaired with delay cells, which are placed and routed by the same steps. Setup is recovered with same-footprint Vt swaps, which change no wire. The 52 scan flops that the global-route stage of release 1.1 left in SLVT go back to LVT wherever setup at SS keeps its margin.
+
+Frozen design
+-------------
+
+The sign-off configuration of the ECO, signoff/ulc_slice_saturated.toml, holds the locked limits and these frozen items against release 1.1's final database.
+
+=============  ================================================================  ===========================================
+item           kept                                                              exception
+=============  ================================================================  ===========================================
+ports          every port and its direction                                      none
+pins           pin shapes                                                        none
+pin_order      chain pin order on the north and south edges                      none
+outline        die and core                                                      none
+placement      every start cell in its place                                     swept gates and fillers under new cells
+clock_tree     clock cells, their places and sinks                               the new flops, added as sinks
+layers         M7, M8 and M9 with their vias                                     none
+=============  ================================================================  ===========================================
+
+The ECO's own goal is that the nets rerouted are at most the nets whose pins the patch changes plus 200 neighbours that the router had to move.
