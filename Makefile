@@ -8,8 +8,9 @@ include flow/flow.mk
 include flow/checks.mk
 include flow/views.mk
 include flow/clock.mk
+include eco/eco.mk
 
-.PHONY: all lint bench function early signoff ci-function ci-flow ci-early ci-floorplan ci-netlist
+.PHONY: all lint bench function eco-function early signoff ci-function ci-flow ci-early ci-floorplan ci-netlist
 
 all: place
 
@@ -33,6 +34,10 @@ bench:
 function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
+# function checks of the ECO's patched RTL and testbench
+eco-function: eco-sources
+	signoff run signoff/ulc_slice_saturated.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/function_saturated
+
 # constraints and taps on the placed block
 early: $(ULC_BUILD)/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $< --out build/signoff/early
@@ -41,7 +46,8 @@ early: $(ULC_BUILD)/4_place.odb
 # The command's verdict and the project's own checks of the final netlist and database are all
 # run, and the target fails if any of them failed. The feed points that the power grid stage
 # writes must match the committed copy that the sign-off configuration includes. The views are
-# built first, since sign-off compares the committed LEF and Liberty views with them.
+# built first, since sign-off compares the committed LEF and Liberty views with them. The ECO of
+# release 1.2 then runs on the final database and is signed off and checked in the same way.
 ULC_FINAL_CHECKS = ULC_CHECK_NETLIST=$(ULC_BUILD)/6_final.v
 
 signoff: $(ULC_BUILD)/6_final.gds
@@ -53,10 +59,11 @@ signoff: $(ULC_BUILD)/6_final.gds
 	$(MAKE) --no-print-directory measure measure-cases || status=1; \
 	$(MAKE) --no-print-directory clock-report clock-report-cases || status=1; \
 	$(MAKE) --no-print-directory $(ULC_FINAL_CHECKS) scan-shift scan-shift-cases xcheck xcheck-cases || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # continuous integration
-ci-function: function
+ci-function: function eco-function
 ci-flow: place
 ci-early: early
 ci-floorplan: check-floorplan check-floorplan-cases

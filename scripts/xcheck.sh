@@ -1,6 +1,7 @@
 #!/bin/sh
 # usage: xcheck.sh <netlist> or xcheck.sh rtl, with ULC_CELLS naming the run-time cell models and
-# ULC_WORK the folder for the compiled bench and the log
+# ULC_WORK the folder for the compiled bench and the log. ULC_DESIGN names another design
+# description than design.json for the rtl run.
 set -u
 
 design=${1:-${ULC_NETLIST:-}}
@@ -25,8 +26,9 @@ mkdir -p "$work"
 # design sources
 if [ "$design" = rtl ]; then
   name=rtl
-  sources=$(cd "$root" && python3 -c "import json; print(' '.join('$root/' + f for f in json.load(open('design.json'))['files']))") \
-    || fail "cannot read the file list of design.json"
+  description=${ULC_DESIGN:-design.json}
+  sources=$(cd "$root" && python3 -c "import json; print(' '.join('$root/' + f for f in json.load(open('$description'))['files']))") \
+    || fail "cannot read the file list of $description"
 else
   [ -f "$design" ] || fail "no netlist '$design'"
   name=$(basename "$design" .v)

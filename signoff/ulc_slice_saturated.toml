@@ -1,0 +1,188 @@
+include = ["signoff/ulc_slice.limits.toml", "signoff/power_sources.toml"]
+design = "eco/design.json"
+patience = 4
+
+[files]
+synth = "build/ulc_slice_saturated/synth/1_synth.v"
+odb = "build/ulc_slice_saturated/6_final.odb"
+gds = "build/ulc_slice_saturated/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram_256x128"
+
+# scan chains and their ports are added after synthesis
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into chains after placement"
+
+# scan ports in the functional mode, at the budget of the shift mode
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# IDLE and BUSY both get a zero-wait OKAY, so only htrans[1] is decoded
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "htrans[1] alone tells a transfer (NONSEQ, SEQ) from IDLE and BUSY, which are answered alike"
+
+# clock and reset crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.acknowledge_toggle", "u_bridge.request_toggle", "u_regs.irq_level"]
+reason = "bridge request and acknowledge toggles and the interrupt level, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_rst_hclk.first", "u_rst_hclk.second"]
+reason = "fabric reset, asserted asynchronously and released through its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_clk.first", "u_rst_clk.second"]
+reason = "compute reset, asserted asynchronously and released through its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_rst_clk.second", "u_rst_hclk.second"]
+reason = "each synchronized reset reaches the other domain through a synchronizer of that domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.response_error", "u_bridge.host_read_data"]
+reason = "held in the compute domain until the acknowledge toggle, synchronized to hclk, ends the transfer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.host_address", "u_ahb.host_write", "u_ahb.host_write_data"]
+reason = "held in the fabric domain from the request toggle until its acknowledge; the compute side reads them on the synchronized toggle edge"
+
+# release 1.1's final database, which the ECO changes
+[frozen]
+start = "build/ulc_slice/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
+except = [
+  "u_chain.saturated_error$_SDFF_PP0_",
+  "u_regs.errors[4]$_SDFF_PP0_",
+  "u_regs.irq_enable[4]$_SDFF_PP0_",
+  "u_regs._4078_",
+  "u_regs._4079_",
+  "u_regs._4081_",
+  "u_regs._4082_",
+  "u_regs._4083_",
+  "u_regs._4085_",
+  "u_regs._4086_",
+  "u_regs._4087_",
+  "u_regs._4088_",
+  "u_regs._4089_",
+  "u_regs._4090_",
+  "u_regs._4091_",
+  "u_regs._4092_",
+  "u_regs._4093_",
+  "u_regs._4094_",
+  "u_regs._4095_",
+  "u_regs._4096_",
+  "u_regs._4097_",
+  "u_regs._4098_",
+  "u_regs._4099_",
+  "u_regs._4100_",
+  "u_regs._4101_",
+  "u_regs._4102_",
+  "u_regs._4103_",
+  "u_regs._4104_",
+  "u_regs._4105_",
+  "u_regs._4106_",
+  "u_regs._4107_",
+  "u_regs._4108_",
+  "u_regs._4111_",
+  "u_regs._4112_",
+  "u_regs._4114_",
+  "u_regs._4115_",
+  "u_regs._4116_",
+  "u_regs._4117_",
+  "u_regs._4119_",
+  "u_regs._4122_",
+  "u_regs._4123_",
+  "u_regs._4124_",
+  "u_regs._4125_",
+  "u_regs._4129_",
+  "u_regs._4130_",
+  "u_regs._4131_",
+  "u_regs._4133_",
+  "u_regs._4134_",
+  "u_regs._4136_",
+  "u_regs._4138_",
+  "u_regs._4140_",
+  "u_regs._4141_",
+  "u_regs._4142_",
+  "u_regs._4143_",
+  "u_regs._4144_",
+  "u_regs._4145_",
+  "u_regs._4146_",
+  "u_regs._4148_",
+  "u_regs._4149_",
+  "u_regs._4150_",
+  "u_regs._4151_",
+  "u_regs._4152_",
+  "u_regs._4154_",
+  "u_regs._4155_",
+  "u_regs._4156_",
+  "u_regs._4157_",
+  "u_regs._4158_",
+  "u_regs._4159_",
+  "u_regs._4160_",
+  "u_regs._4161_",
+  "u_regs._4162_",
+  "u_regs._4163_",
+  "u_regs._4164_",
+  "u_regs._4165_",
+  "u_regs._4166_",
+  "u_regs._4167_",
+  "u_regs._4168_",
+  "u_regs._4169_",
+  "u_regs._4170_",
+  "u_regs._4171_",
+  "u_regs._5259_",
+  "u_regs._5260_",
+  "u_regs._5261_",
+  "u_regs.place6341",
+  "u_regs.place6595",
+  "u_regs.wire11303",
+  "u_regs.wire11304"
+]
+reason = "the ECO adds three flops to the clock tree as sinks, and removes the 84 gates of the old cones of u_regs.irq_level and u_regs.bus_read_data[4] that the patch leaves without a load (the list is the patch stage's 7_patch_removed.txt, fillers aside)"
+
+[[goal]]
+figure = "nets_rerouted"
+max = 793
+
+# hand-off views of release 1.2, beside release 1.1's
+[[rebuilt]]
+committed = "views/saturated/ulc_slice.lef"
+built = "build/ulc_slice_saturated/views/ulc_slice.lef"
+
+[[rebuilt]]
+committed = "views/saturated/ulc_slice_*.lib"
+built = "build/ulc_slice_saturated/views/ulc_slice_*.lib"
+
+[[rebuilt]]
+committed = "views/saturated/ulc_slice_chain_pins.csv"
+built = "build/ulc_slice_saturated/views/ulc_slice_chain_pins.csv"
