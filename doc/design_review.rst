@@ -123,3 +123,60 @@ Second review
      - medium
      - While a swap is armed neither buffer is idle, and weight row writes get ERROR.
      - ``swap``
+
+Saturation flag ECO
+-------------------
+
+The change of release 1.2 and its ECO plan were reviewed in the same way, against the requirements, the specification and the ECO plan, before the RTL patch was written. The review worked the flag's cycle, clears that meet a set, the value held between beats, resets in mid-traffic, the bridge reads and the interrupt bound through the plan, and the netlist patch, placement, clock, scan, route and frozen table through the ECO's steps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 36 14
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SF-1
+     - A changed net that carried M7 wire in release 1.1, such as a clock leaf, is routed again on M2 to M6 and changes M7, which the frozen table keeps without exception.
+     - high
+     - The patch stage lists the changed nets before their wires are removed. None of them has M7 wire in release 1.1, so the route keeps M2 to M6 and the frozen layers stay V6 to M9.
+     - run 24, frozen
+   * - SF-2
+     - The changed nets cannot be finished among fixed special wires, and the plan names no next step.
+     - medium
+     - A route that ends with violations stops the stage, and the run's record names them. No fallback of released neighbours was needed.
+     - run 24
+   * - SF-3
+     - ``saturated_error`` is stitched after a north port flop, so that flop's output net, which leads to ``psum_out_data``, gains a pin and is routed again.
+     - medium
+     - A new flop is never stitched beside a port register, and a flop on its own leaf is preferred.
+     - run 24 patch log, scan shift
+   * - SF-4
+     - Every filler is a locked start cell, so the detailed placer finds no site, and refilling every gap would move start cells.
+     - medium
+     - Fillers within 2.5 um and two rows of each new cell are removed before legalization and the gaps are filled again with fillers of their own names. Only cells with an output can be swept.
+     - frozen
+   * - SF-5
+     - The equivalence check compares the ECO netlist with the netlist that its cones came from, so a fault of that synthesis would pass.
+     - medium
+     - Sign-off's rtl check compares the ECO netlist with the patched RTL, and the testbench, with its saturation run, runs on the ECO netlist in gate simulation.
+     - rtl, gatesim
+   * - SF-6
+     - With chains of L+1 and L flops the nearest chain of a new flop can be one of L+1, which leaves chains two flops apart.
+     - low
+     - Each new flop goes to one of the shortest chains, and the patch stops if the chains differ by more than one flop.
+     - run 24 patch log
+   * - SF-7
+     - The SE pin of a new flop could be tied to the ``scan_en`` port net, which would gain a pin.
+     - low
+     - SE is taken from the scan enable net of the chain flop that the new flop follows.
+     - run 24 patch log
+   * - SF-8
+     - The release 1.2 results would keep run 23's register file and read-port figures, although the ECO reroutes leaf clock nets and may add delay cells.
+     - low
+     - ``make measure`` runs on the ECO's final database, and the README gives its figures.
+     - release run
+
+The review also found the specification ambiguous where a correct RTL and a correct testbench could disagree: the outcome of a clear while full-scale beats leave in only some cycles of its transfer, the span of a transfer in ``clk`` cycles, the flag's meaning (a value at full scale, not a clip), the reset value of ``ERRORS``, a reset that meets a beat, and the start of the interrupt bound. The interface specification now states each of them, and the testbench run ``saturated`` follows it.

@@ -26,7 +26,7 @@ The patched RTL is synthesized with the settings of release 1.1, and this netlis
 Placement
 ---------
 
-Every cell of release 1.1 is locked. A new cell starts at the centre of the pins that it connects to and is legalized beside them by the detailed placer, which moves no locked cell. Filler cells are removed only under the new cells and the gaps are filled again afterwards, so the removed fillers are the only start cells that leave the placement apart from the swept gates. The full-scale test sits in the north band between the sum register and the port register, whose flops span x = 58 to 195 um, and the register bits sit beside ``errors[3:0]`` and ``irq_enable[3:0]`` at the east end of the band.
+Every cell of release 1.1 is locked. A new cell starts at the centre of the pins that it connects to, or at the nearest edge of a fence where that centre lies inside one, since no new cell belongs to a fence. It is then placed into the nearest run of fillers where no wire on M1 or M2 passes over it, with one filler site left on each side. The fillers under it are removed, and the gaps are filled again with fillers of their own names, so the swept gates are the only start cells that leave the placement. The other nets' wires are held in the route, and a pin under a held wire has no access: with the detailed placer, which knows no wires, 207 of 233 new cells stood under held M1 or M2 wires (run 24). Where no clear site lies within 12 um, the site is chosen by distance and by the number of nets whose wires pass over it, and those nets are routed again with the changed ones.
 
 Clock and scan
 --------------
@@ -38,7 +38,7 @@ A new flop is an ``SDFHx1`` in LVT, like the other flops, and is stitched into t
 Route
 -----
 
-Only the changed nets are routed: new nets, nets whose pins changed, and the nets of cells that moved or were removed. Routing them in the full database, with the other wires kept, stopped with DRT-1231 on pins of unchanged flops (runs 13 and 18), so the route runs in a separate session read from the DEF. There every other net is made a special net whose wires are special wires, and the router sees them as fixed shapes. The changed nets are routed there on M2 to M6, and their wiring is copied back into the patched database, where no other net is touched. M7 is used only where a run shows that a changed net needs it.
+Only the changed nets are routed: new nets, nets whose pins changed, the nets of removed cells and the nets that a new cell displaced. Routing them in the full database, with the other wires kept, stopped with DRT-1231 on pins of unchanged flops (runs 13 and 18), so the route runs in a separate session read from the DEF. There every other net is made a special net whose wires are special wires, which the router takes as fixed metal. The changed nets are routed there on M2 to M6, and their wiring is copied back into the patched database, where no other net is touched. The router does not hold its new wires to the rules of a special wire's edges, so the copied wiring is checked with the router's own checker on tiles around the changed wires, and each marker becomes a keep-out for another route, for up to three rounds. Where the route itself ends with violations, the held nets that its markers name are routed in the next round as well, up to 200, which the ECO's goal allows for.
 
 Timing repair
 -------------

@@ -26,7 +26,7 @@ $(ULC_ECO_BUILD)/stamps/eco_cones: ulc-force
 	$(call content_stamp,$@,$(ULC_ROOT)/eco/cones.tcl $(ULC_FLOW_TCL))
 
 $(ULC_ECO_BUILD)/stamps/eco_patch: ulc-force
-	$(call content_stamp,$@,$(addprefix $(ULC_ROOT)/eco/,patch.tcl place.tcl) $(ULC_ECO_TCL),$(ULC_DPL_PAD))
+	$(call content_stamp,$@,$(addprefix $(ULC_ROOT)/eco/,patch.tcl place.tcl equivalent.py) $(ULC_ECO_TCL),$(ULC_DPL_PAD))
 
 $(ULC_ECO_BUILD)/stamps/eco_route: ulc-force
 	$(call content_stamp,$@,$(addprefix $(ULC_ROOT)/eco/,route_held.tcl route_splice.tcl) $(ULC_FLOW_TCL),$(ULC_DRT_ITERS))
@@ -68,6 +68,7 @@ $(ULC_ECO_BUILD)/7_cones.txt: $(ULC_BASE_BUILD)/6_final.odb $(ULC_ECO_BUILD)/syn
 $(ULC_ECO_BUILD)/7_patch.odb: $(ULC_ECO_BUILD)/7_cones.txt $(ULC_ECO_BUILD)/stamps/eco_patch
 	ULC_ECO_BASE=$(ULC_BASE_BUILD)/6_final.odb ULC_ECO_CONES=$< ULC_ECO_OUT=$@ \
 	  ULC_ECO_NETS=$(ULC_ECO_BUILD)/7_patch_nets.txt ULC_ECO_REMOVED=$(ULC_ECO_BUILD)/7_patch_removed.txt \
+	  ULC_ECO_OLD_CONES=$(ULC_ECO_BUILD)/7_old_cones.txt ULC_ECO_EQUIVALENT=$(ULC_ECO_BUILD)/7_equivalent.txt \
 	  $(ULC_OPENROAD) $(ULC_ROOT)/eco/patch.tcl > $(ULC_ECO_BUILD)/logs/7_patch.log 2>&1 \
 	  || { tail -20 $(ULC_ECO_BUILD)/logs/7_patch.log; exit 1; }
 

@@ -92,15 +92,102 @@ dict for {name gate} $gates {
 }
 proc resolve_alias {key} {
   while {[dict exists $::alias $key]} { set key [dict get $::alias $key] }
+  if {[dict exists $::equivalent $key]} { return [list dbnet [dict get $::equivalent $key]] }
   return $key
 }
 
-# nodes: gates to copy and new registers
+# existing nets of the same function
+# A net of the new cones whose function an existing net already has is taken from that net, and
+# its cone is not copied. Copied whole, the cone of bus_read_data[4] tapped about 30 decode nets
+# of the register block with up to 55 pins, each of which then had to be routed again among held
+# wires, and the route of run 24 stalled at over 900 violations. The candidates are the nets in
+# the fan-in of the register block's registers and clock gate enables, and equivalent.py matches
+# them by simulation; sign-off's equivalence check proves the result.
+proc db_key {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} { return [list port [$bterm getName]] }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(DFF|SDF|ICG|DHL|DLL|fakeram)} [[$inst getMaster] getName]]} {
+      return [list pin [$inst getName] [[$iterm getMTerm] getName]]
+    }
+    return [list net [$net getName]]
+  }
+  return [list undriven [$net getName]]
+}
+set old_cones [open $::env(ULC_ECO_OLD_CONES) w]
+set seen [dict create]
+set front {}
+foreach inst [$block getInsts] {
+  if {![string match u_regs/* [$inst getName]]} continue
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(DFF|SDF)} $master]} { lappend front [[$inst findITerm D] getNet] }
+  if {[regexp {^ICG} $master]} { lappend front [[$inst findITerm ENA] getNet] }
+}
+while {[llength $front]} {
+  set next {}
+  foreach net $front {
+    if {$net eq "NULL" || [dict exists $seen $net]} continue
+    dict set seen $net 1
+    set key [db_key $net]
+    if {[lindex $key 0] ne "net"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set gate [$iterm getInst]
+      set pins {}
+      foreach pin [$gate getITerms] {
+        set pin_net [$pin getNet]
+        if {$pin_net eq "NULL" || [$pin_net getSigType] in {POWER GROUND}} continue
+        lappend pins [[$pin getMTerm] getName] [db_key $pin_net]
+        if {[$pin isInputSignal]} { lappend next $pin_net }
+      }
+      puts $old_cones [list gate [$gate getName] [[$gate getMaster] getName] $pins [[$iterm getMTerm] getName]]
+    }
+  }
+  set front $next
+}
+close $old_cones
+set libraries [glob $lib_dir/asap7sc7p5t_*_LVT_SS_nldm_* $lib_dir/asap7sc7p5t_*_SLVT_SS_nldm_*]
+puts [exec python3 $eco_dir/equivalent.py $::env(ULC_ECO_CONES) $::env(ULC_ECO_OLD_CONES) $::env(ULC_ECO_EQUIVALENT) {*}$libraries]
+set equivalent [dict create]
+set file [open $::env(ULC_ECO_EQUIVALENT)]
+while {[gets $file line] >= 0} {
+  dict set equivalent [list {*}[lindex $line 0]] [lindex $line 1 1]
+}
+close $file
+
+# nodes: gates to copy, up to the existing nets, and new registers
+set output_of [dict create]
+dict for {name gate} $gates {
+  lassign $gate master pins output
+  dict set output_of [dict get $pins $output] $name
+}
+set needed [dict create]
+set front {}
+foreach register $registers {
+  lappend front [resolve_alias [dict get [lindex $register 3] D]]
+}
+while {[llength $front]} {
+  set next {}
+  foreach key $front {
+    if {![dict exists $output_of $key]} continue
+    set name [dict get $output_of $key]
+    if {[dict exists $needed $name]} continue
+    dict set needed $name 1
+    lassign [dict get $gates $name] master pins output
+    dict for {pin input} $pins {
+      if {$pin ne $output} { lappend next [resolve_alias $input] }
+    }
+  }
+  set front $next
+}
 set nodes [dict create]
 set drivers [dict create]
 dict for {name gate} $gates {
   lassign $gate master pins
-  if {[is_buffer $master]} continue
+  if {[is_buffer $master] || ![dict exists $needed $name]} continue
   set keyed {}
   dict for {pin key} $pins { lappend keyed $pin [resolve_alias $key] }
   dict set nodes $name [list gate $master $keyed]
@@ -120,7 +207,7 @@ foreach register $registers {
 }
 dict for {name gate} $gates {
   lassign $gate master pins output
-  if {![is_buffer $master]} { dict set drivers [dict get $pins $output] $name }
+  if {![is_buffer $master] && [dict exists $needed $name]} { dict set drivers [dict get $pins $output] $name }
 }
 foreach name $new_flops {
   dict set drivers [list pin $name QN] $name
@@ -128,6 +215,12 @@ foreach name $new_flops {
 
 # anchors: existing pins that a node connects to, on nets of a few loads
 proc anchor {key} {
+  if {[lindex $key 0] eq "dbnet"} {
+    set net [$::block findNet [lindex $key 1]]
+    if {[llength [loads $net]] > 16} { return "" }
+    set driver [$net getFirstOutput]
+    return [expr {$driver eq "NULL" ? "" : [center [$driver getInst]]}]
+  }
   if {[lindex $key 0] ne "pin"} { return "" }
   set inst [$::block findInst [lindex $key 1]]
   if {$inst eq "NULL"} { return "" }
@@ -236,6 +329,7 @@ proc key_net {key position} {
     return [nearest_copy [dict get $::net_of $key] $position]
   }
   switch [lindex $key 0] {
+    dbnet { return [nearest_copy [$::block findNet [lindex $key 1]] $position] }
     port { return [nearest_copy [[$::block findBTerm [lindex $key 1]] getNet] $position] }
     pin {
       set inst [$::block findInst [lindex $key 1]]
@@ -475,11 +569,6 @@ foreach flops [chains] { lappend lengths [llength $flops] }
 puts "eco patch: clk chains of $lengths flops"
 if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} { error "eco patch: chains differ by more than one flop" }
 
-# placement
-set removed_fillers [place_added $block $added ECO_FILLER_]
-global_connect
-check_placement -verbose
-
 # changed nets lose their wires
 set changed {}
 foreach name [lsort [dict keys [dict merge $touched $created_nets]]] {
@@ -488,11 +577,22 @@ foreach name [lsort [dict keys [dict merge $touched $created_nets]]] {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   lappend changed $name
 }
+
+# placement
+lassign [place_added $block $added ECO_FILLER_] removed_fillers displaced
+foreach name $displaced {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  if {$name ni $changed} { lappend changed $name }
+}
+global_connect
+check_placement -verbose
+
 set out [open $::env(ULC_ECO_NETS) w]
 puts $out [join $changed \n]
 close $out
 set out [open $::env(ULC_ECO_REMOVED) w]
 puts $out [join [concat $removed $removed_fillers] \n]
 close $out
-puts "eco patch: [llength $changed] changed nets, [llength $added] cells added, [llength $removed] removed"
+puts "eco patch: [llength $changed] changed nets ([llength $displaced] of them displaced by new cells), [llength $added] cells added, [llength $removed] removed"
 write_db $::env(ULC_ECO_OUT)

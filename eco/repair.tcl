@@ -82,13 +82,18 @@ foreach line $kept {
 
 # delay cells placed beside their loads
 if {[llength $added]} {
-  place_added $block $added ECO_HOLD_FILLER_
-  global_connect
-  check_placement -verbose
   foreach name [lsort -unique $changed] {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
+  lassign [place_added $block $added ECO_HOLD_FILLER_] removed_fillers displaced
+  foreach name $displaced {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    lappend changed $name
+  }
+  global_connect
+  check_placement -verbose
 }
 set out [open $::env(ULC_ECO_NETS) w]
 puts -nonewline $out [join [lsort -unique $changed] \n]

@@ -83,81 +83,11 @@ except = [
   "u_chain.saturated_error$_SDFF_PP0_",
   "u_regs.errors[4]$_SDFF_PP0_",
   "u_regs.irq_enable[4]$_SDFF_PP0_",
-  "u_regs._4078_",
-  "u_regs._4079_",
-  "u_regs._4081_",
-  "u_regs._4082_",
-  "u_regs._4083_",
-  "u_regs._4085_",
-  "u_regs._4086_",
-  "u_regs._4087_",
-  "u_regs._4088_",
-  "u_regs._4089_",
-  "u_regs._4090_",
-  "u_regs._4091_",
-  "u_regs._4092_",
-  "u_regs._4093_",
-  "u_regs._4094_",
-  "u_regs._4095_",
-  "u_regs._4096_",
-  "u_regs._4097_",
-  "u_regs._4098_",
-  "u_regs._4099_",
   "u_regs._4100_",
   "u_regs._4101_",
-  "u_regs._4102_",
-  "u_regs._4103_",
-  "u_regs._4104_",
-  "u_regs._4105_",
   "u_regs._4106_",
   "u_regs._4107_",
   "u_regs._4108_",
-  "u_regs._4111_",
-  "u_regs._4112_",
-  "u_regs._4114_",
-  "u_regs._4115_",
-  "u_regs._4116_",
-  "u_regs._4117_",
-  "u_regs._4119_",
-  "u_regs._4122_",
-  "u_regs._4123_",
-  "u_regs._4124_",
-  "u_regs._4125_",
-  "u_regs._4129_",
-  "u_regs._4130_",
-  "u_regs._4131_",
-  "u_regs._4133_",
-  "u_regs._4134_",
-  "u_regs._4136_",
-  "u_regs._4138_",
-  "u_regs._4140_",
-  "u_regs._4141_",
-  "u_regs._4142_",
-  "u_regs._4143_",
-  "u_regs._4144_",
-  "u_regs._4145_",
-  "u_regs._4146_",
-  "u_regs._4148_",
-  "u_regs._4149_",
-  "u_regs._4150_",
-  "u_regs._4151_",
-  "u_regs._4152_",
-  "u_regs._4154_",
-  "u_regs._4155_",
-  "u_regs._4156_",
-  "u_regs._4157_",
-  "u_regs._4158_",
-  "u_regs._4159_",
-  "u_regs._4160_",
-  "u_regs._4161_",
-  "u_regs._4162_",
-  "u_regs._4163_",
-  "u_regs._4164_",
-  "u_regs._4165_",
-  "u_regs._4166_",
-  "u_regs._4167_",
-  "u_regs._4168_",
-  "u_regs._4169_",
   "u_regs._4170_",
   "u_regs._4171_",
   "u_regs._5259_",
@@ -168,7 +98,7 @@ except = [
   "u_regs.wire11303",
   "u_regs.wire11304"
 ]
-reason = "the ECO adds three flops to the clock tree as sinks, and removes the 84 gates of the old cones of u_regs.irq_level and u_regs.bus_read_data[4] that the patch leaves without a load (the list is the patch stage's 7_patch_removed.txt, fillers aside)"
+reason = "the ECO adds three flops to the clock tree as sinks, and removes the 14 gates of the old cones of u_regs.irq_level and u_regs.bus_read_data[4] that the patch leaves without a load (the patch stage lists them in 7_patch_removed.txt, fillers aside)"
 
 [[goal]]
 figure = "nets_rerouted"
