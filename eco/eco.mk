@@ -8,6 +8,8 @@ ULC_ECO_PATCHES = $(addprefix $(ULC_ROOT)/eco/,rtl.patch model.patch tb.patch)
 ULC_ECO_TCL = $(ULC_FLOW_TCL) $(ULC_ROOT)/flow/port_clock.tcl $(ULC_SDC)
 ULC_ECO_SIGNOFF = $(ULC_ROOT)/build/signoff/ulc_slice_saturated
 ULC_ECO_CHECKS = $(ULC_ROOT)/build/own_saturated
+# top layer of the changed nets' route, M7 since run 24
+export ULC_ECO_ROUTE_TOP ?= M7
 
 # the ECO's own build folder for the base flow's rules (final, gds, views, checks)
 ULC_ECO_MAKE = $(MAKE) --no-print-directory ULC_BUILD=$(ULC_ECO_BUILD) ULC_FINAL_SOURCE=7_eco \
@@ -29,10 +31,10 @@ $(ULC_ECO_BUILD)/stamps/eco_patch: ulc-force
 	$(call content_stamp,$@,$(addprefix $(ULC_ROOT)/eco/,patch.tcl place.tcl equivalent.py) $(ULC_ECO_TCL),$(ULC_DPL_PAD))
 
 $(ULC_ECO_BUILD)/stamps/eco_route: ulc-force
-	$(call content_stamp,$@,$(addprefix $(ULC_ROOT)/eco/,route_held.tcl route_splice.tcl) $(ULC_FLOW_TCL),$(ULC_DRT_ITERS))
+	$(call content_stamp,$@,$(addprefix $(ULC_ROOT)/eco/,route_held.tcl route_splice.tcl) $(ULC_FLOW_TCL),$(ULC_DRT_ITERS) $(ULC_ECO_ROUTE_TOP))
 
 $(ULC_ECO_BUILD)/stamps/eco_repair: ulc-force
-	$(call content_stamp,$@,$(addprefix $(ULC_ROOT)/eco/,repair.tcl place.tcl route_held.tcl route_splice.tcl) $(ULC_ECO_TCL),$(ULC_DPL_PAD) $(ULC_DRT_ITERS))
+	$(call content_stamp,$@,$(addprefix $(ULC_ROOT)/eco/,repair.tcl place.tcl route_held.tcl route_splice.tcl) $(ULC_ECO_TCL),$(ULC_DPL_PAD) $(ULC_DRT_ITERS) $(ULC_ECO_ROUTE_TOP))
 
 $(ULC_ECO_BUILD)/stamps/eco_report: ulc-force
 	$(call content_stamp,$@,$(ULC_ROOT)/eco/report.tcl $(ULC_ECO_TCL))

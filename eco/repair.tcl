@@ -10,6 +10,8 @@ source $flow_dir/settings.tcl
 read_spef -corner slow $source.spef
 read_spef -corner fast $source.spef
 set ::clock_tree_built 1
+# scan left open, so that the shift paths into and out of the new flops are timed as well
+set ::scan_free 1
 read_sdc $::env(ULC_SDC)
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -233,7 +233,7 @@ puts "route_held: $violations violations after the detailed route"
 if {$violations} {
   set neighbours {}
   foreach {- sources} [regexp -all -inline -line {^\s*srcs: (.*)$} $markers] {
-    foreach source $sources {
+    foreach source [regexp -all -inline {\S+} $sources] {
       if {![regexp {^net:(.*)$} $source -> name]} continue
       set net [$block findNet $name]
       if {$net eq "NULL" || [dict exists $listed [$net getName]] || [$net getSigType] in {POWER GROUND}} continue

@@ -261,11 +261,12 @@ proc check_connectivity {} {
 
 # rounds
 # Each round routes every listed net in the scratch block, splices the wiring, and checks the
-# spliced block. Markers on listed nets become keep-outs for the next round. Where the route
+# spliced block, for up to ULC_ECO_ROUTE_ROUNDS rounds. Markers on listed nets become keep-outs for
+# the next round. Where the route
 # itself ends with violations, the held nets that its markers name are routed as well in the
 # next round, up to ULC_ECO_ROUTE_NEIGHBOURS of them in all.
 file delete $work/route_held_keepouts.txt
-set rounds 3
+set rounds [expr {[info exists ::env(ULC_ECO_ROUTE_ROUNDS)] ? $::env(ULC_ECO_ROUTE_ROUNDS) : 6}]
 set budget [expr {[info exists ::env(ULC_ECO_ROUTE_NEIGHBOURS)] ? $::env(ULC_ECO_ROUTE_NEIGHBOURS) : 200}]
 set released {}
 for {set round 1} {1} {incr round} {
@@ -293,6 +294,10 @@ for {set round 1} {1} {incr round} {
     set file [open $work/route_neighbours.txt w]
     puts $file [join $released "\n"]
     close $file
+    set file [open $work/route_nets.txt w]
+    puts $file [join [dict keys $listed] "\n"]
+    close $file
+    set ::env(ULC_ECO_ROUTE_NETS) $work/route_nets.txt
     continue
   }
   read_wiring

@@ -78,7 +78,7 @@ reason = "held in the fabric domain from the request toggle until its acknowledg
 [frozen]
 start = "build/ulc_slice/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
+layers = ["V7", "M8", "V8", "M9"]
 except = [
   "u_chain.saturated_error$_SDFF_PP0_",
   "u_regs.errors[4]$_SDFF_PP0_",
