@@ -141,12 +141,12 @@ The change of release 1.2 and its ECO plan were reviewed in the same way, agains
    * - SF-1
      - A changed net that carried M7 wire in release 1.1, such as a clock leaf, is routed again on M2 to M6 and changes M7, which the frozen table keeps without exception.
      - high
-     - The patch stage lists the changed nets before their wires are removed. None of them has M7 wire in release 1.1, so the route keeps M2 to M6 and the frozen layers stay V6 to M9.
+     - None of the changed nets has M7 wire in release 1.1. The route on M2 to M6 did not end clean, and on M2 to M7 it did (run 24), so the frozen table keeps M8, M9 and their vias, and M7 is no longer frozen.
      - run 24, frozen
    * - SF-2
      - The changed nets cannot be finished among fixed special wires, and the plan names no next step.
      - medium
-     - A route that ends with violations stops the stage, and the run's record names them. No fallback of released neighbours was needed.
+     - The held nets that the last markers name are routed in the next round, up to 200, and M7 is opened where that does not end clean. Run 24 needed M7.
      - run 24
    * - SF-3
      - ``saturated_error`` is stitched after a north port flop, so that flop's output net, which leads to ``psum_out_data``, gains a pin and is routed again.

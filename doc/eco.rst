@@ -38,7 +38,7 @@ A new flop is an ``SDFHx1`` in LVT, like the other flops, and is stitched into t
 Route
 -----
 
-Only the changed nets are routed: new nets, nets whose pins changed, the nets of removed cells and the nets that a new cell displaced. Routing them in the full database, with the other wires kept, stopped with DRT-1231 on pins of unchanged flops (runs 13 and 18), so the route runs in a separate session read from the DEF. There every other net is made a special net whose wires are special wires, which the router takes as fixed metal. The changed nets are routed there on M2 to M6, and their wiring is copied back into the patched database, where no other net is touched. The router does not hold its new wires to the rules of a special wire's edges, so the copied wiring is checked with the router's own checker on tiles around the changed wires, and each marker becomes a keep-out for another route, for up to three rounds. Where the route itself ends with violations, the held nets that its markers name are routed in the next round as well, up to 200, which the ECO's goal allows for.
+Only the changed nets are routed: new nets, nets whose pins changed, the nets of removed cells and the nets that a new cell displaced. Routing them in the full database, with the other wires kept, stopped with DRT-1231 on pins of unchanged flops (runs 13 and 18), so the route runs in a separate session read from the DEF. There every other net is made a special net whose wires are special wires, which the router takes as fixed metal. The changed nets are routed there on M2 to M7, and their wiring is copied back into the patched database, where no other net is touched. On M2 to M6 the route of run 24 kept 9 violations after its last round, and routing the held nets that they named as well left more in each round, while on M2 to M7 it ended clean with 99 um of wire on M7, so the frozen table keeps M8 and M9 and not M7. The router does not hold its new wires to the rules of a special wire's edges, so the copied wiring is checked with the router's own checker on tiles around the changed wires, and each marker becomes a keep-out for another route, for up to three rounds. Where the route itself ends with violations, the held nets that its markers name are routed in the next round as well, up to 200, which the ECO's goal allows for.
 
 Timing repair
 -------------
@@ -59,7 +59,7 @@ pin_order      chain pin order on the north and south edges                     
 outline        die and core                                                      none
 placement      every start cell in its place                                     swept gates and fillers under new cells
 clock_tree     clock cells, their places and sinks                               the new flops, added as sinks
-layers         M7, M8 and M9 with their vias                                     none
+layers         M8 and M9 with their vias                                         none
 =============  ================================================================  ===========================================
 
 The ECO's own goal is that the nets rerouted are at most the nets whose pins the patch changes plus 200 neighbours that the router had to move.

@@ -5,6 +5,11 @@ The chip holds four ``ulc_slice`` instances, one in each corner of the die. They
 
 Every figure below comes from the final database of release 1.1 and its views, built by run 23 from commit aa84d79, unless it names another run. The committed views are those of that database (section Views).
 
+Release 1.2
+-----------
+
+Release 1.2 adds ``ERRORS.SATURATED`` and ``IRQ_ENABLE`` bit 4 (interface specification, registers ``ERRORS`` and ``IRQ_ENABLE``), which tell software that a beat left ``psum_out`` at full scale. Software that writes 0x0F to clear ``ERRORS`` leaves the new bit set, and should write 0x1F. The ports, the pin order and the outline are those of release 1.1, and the change is made as an ECO on release 1.1's routed block (ECO plan). Its views will stand in views/saturated/ beside release 1.1's once the ECO is signed off, and until then the figures above and the views in views/ are those of release 1.1.
+
 Pins
 ----
 

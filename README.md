@@ -42,7 +42,7 @@ Every measured figure below comes from run 23, `make signoff` from a clean check
 
 ## Release 1.1
 
-Release 1.1 is the design and flow of commit aa84d79, which run 23 built from a clean checkout (runs/23_release.rst). It keeps the RTL, the testbench and every target of release 1.0 and recovers what 1.0's clock tree cost: a tree of sink clusters without dummy loads, hold repaired on the global routes with the kit's hold buffers, a repair stage that keeps the routed wires when the block needs nothing, and Vt swaps that change no wire. The block is signed off: `make signoff` gave SIGNOFF PASS and wrote its figures to runs/signoff.csv, the project's own checks passed on its final database (the abstract check with early arcs, the measured results, the clock report, the scan shift and four-state checks, each with its planted cases), and `signoff run signoff/ulc_slice.toml --release` on the same build gave SIGNOFF PASS under the release bars, its record check finding every figure of runs/signoff.csv again (16 items). Every database of run 23 equals run 22's byte for byte. The views in views/ are those of run 22's final database, and run 23 rebuilt them byte for byte. The commits after aa84d79 change only documents, run records, runs/signoff.csv and signoff/pending.
+Release 1.1 is the design and flow of commit aa84d79, which run 23 built from a clean checkout (runs/23_release.rst). It keeps the RTL, the testbench and every target of release 1.0 and recovers what 1.0's clock tree cost: a tree of sink clusters without dummy loads, hold repaired on the global routes with the kit's hold buffers, a repair stage that keeps the routed wires when the block needs nothing, and Vt swaps that change no wire. The block is signed off: `make signoff` gave SIGNOFF PASS and wrote its figures to runs/signoff.csv, the project's own checks passed on its final database (the abstract check with early arcs, the measured results, the clock report, the scan shift and four-state checks, each with its planted cases), and `signoff run signoff/ulc_slice.toml --release` on the same build gave SIGNOFF PASS under the release bars, its record check finding every figure of runs/signoff.csv again (16 items). Every database of run 23 equals run 22's byte for byte. The views in views/ are those of run 22's final database, and run 23 rebuilt them byte for byte. The commits after aa84d79 add the ECO of release 1.2 (eco/, signoff/ulc_slice_saturated.toml, its make rules, a CI step and a design description option of scripts/xcheck.sh) and change no file that builds release 1.1's databases.
 
 | target of 1.1 | required | 1.0 (run 17) | 1.1 (run 23) |
 |---|---|---|---|
@@ -59,6 +59,15 @@ Release 1.1 is the design and flow of commit aa84d79, which run 23 built from a 
 | sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS, and under the release bars |
 
 The arrival and power-share figures come from `make clock-report`, which counts from the `clk` port with its driving cell and the SDC's derates, on sign-off's SPEF and workload activity. The clock spread is the one target of 1.1 that is not met. Sizing, delay buffers by tree depth and sink clusters were tried (runs 19 and 20), and the best figure is 33.3 ps (run 20). A leaf's arrival moves by 6.3 to 21.0 ps between the global routes and the final SPEF, which limits what any balancing before routing can hold. runs/19_clock_tree.rst gives the diagnosis of 1.0's tree.
+
+## Release 1.2, in progress
+
+Release 1.2 adds `ERRORS.SATURATED` and `IRQ_ENABLE` bit 4 (doc/interface.rst) as an ECO on release 1.1's final database, the way a change to a hardened block is made. The RTL, testbench, constraints and flow scripts of release 1.1 are unchanged, so `make` still builds release 1.1's databases, and the ECO's own stages, make rules and patches stand in eco/ with their plan in doc/eco.rst and its sign-off configuration in signoff/ulc_slice_saturated.toml. Release 1.2 is not signed off yet. What run 24 reached (runs/24_saturation_eco.rst):
+
+- The RTL, model and testbench patches: the testbench patch (run `saturated`) came first, from the specification, and fails on release 1.1's RTL. On the patched RTL the ECO configuration's lock, design and bench checks pass with 105.38 M subcarriers/s, as do coverage (1,140 of 1,140 lines, 382 of 383 branches) and mutants (30 of 30, 18 of 20 in control, the same two survivors as release 1.1).
+- The netlist patch: 151 cells added and 14 removed in release 1.1's final database, 419 changed nets, and sign-off's equiv, frozen and structure checks pass on the patched database.
+- The route of the changed nets alone, with every other net held, ends clean on M2 to M7; on M2 to M6 it kept violations after every round. The rule check of the spliced wiring then found 110 markers against held wires, which the route's later rounds were still clearing when this was written.
+- Not run yet: the repair stage, the final database, the views, the ECO's full sign-off and the own checks on its final database, and the release run from a clean checkout.
 
 ## Release 1.0
 
@@ -88,8 +97,11 @@ The project needs the installed `signoff` command, OpenROAD-flow-scripts in `$FL
 | `make check-abstract check-abstract-cases` | the LEF and Liberty views against the routed block, and the planted cases that it must reject |
 | `make signoff` | everything to GDS, the views, the whole sign-off run (`SIGNOFF_ARGS=--record` records its figures in runs/signoff.csv) and the own checks of the final database and netlist |
 | `signoff run signoff/ulc_slice.toml --release --out build/signoff/release` | the release bars on the build that `make signoff` finished |
+| `make eco-function` | lock, design and bench of the release 1.2 ECO configuration on the patched RTL and testbench |
+| `make eco-patch eco-route eco-repair eco-final` | the release 1.2 ECO on release 1.1's final database: patched netlist, changed nets routed with every other net held, hold repair and Vt swaps, fill and stream-out, under build/ulc_slice_saturated |
+| `make eco-signoff` | the ECO's views, its sign-off run and the own checks on its final database; `make signoff` runs it after release 1.1's |
 
-The test command is `bash .ci/run`. It runs the function checks (lock, design, bench, coverage and mutants), the flow through placement, the early sign-off run on the placed database, the floorplan check, and the scan shift and reset checks of the placed netlist, and prints a closing line of passed and failed steps.
+The test command is `bash .ci/run`. It runs the function checks (lock, design, bench, coverage and mutants, and lock, design and bench of the ECO configuration), the flow through placement, the early sign-off run on the placed database, the floorplan check, and the scan shift and reset checks of the placed netlist, and prints a closing line of passed and failed steps.
 
 ## Open items
 
