@@ -313,11 +313,46 @@ for {set round 1} {1} {incr round} {
   if {![llength $markers]} break
   foreach marker $markers { puts "route_splice: $marker" }
   if {$round == $rounds} {
-    puts "route_splice: listing the held nets of these markers as changed lets the router move them"
     error "route_splice: [llength $markers] markers left on listed nets after $rounds rounds"
   }
-  set file [open $work/route_held_keepouts.txt a]
+  # A held net in a marker is routed in the next round as well, so that the router holds the two
+  # nets to each other's rules. A marker between listed nets alone becomes a keep-out.
+  set neighbours {}
+  set keepouts {}
   foreach marker $markers {
+    set held {}
+    foreach name [lindex $marker 6] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { set net [$block findNet [string map {[ \\[ ] \\]} $name]] }
+      if {$net ne "NULL" && ![dict exists $listed [$net getName]] && [$net getSigType] in {SIGNAL CLOCK}} {
+        lappend held [$net getName]
+      }
+    }
+    if {[llength $held]} {
+      foreach name $held { if {$name ni $neighbours} { lappend neighbours $name } }
+    } else {
+      lappend keepouts $marker
+    }
+  }
+  if {[llength $released] + [llength $neighbours] > $budget} {
+    error "route_splice: round $round needs [llength $neighbours] more held nets, beyond [expr {$budget - [llength $released]}] left of $budget"
+  }
+  foreach name $neighbours {
+    dict set listed $name [$block findNet $name]
+    lappend released $name
+  }
+  if {[llength $neighbours]} {
+    puts "route_splice: [llength $neighbours] held nets in the markers are routed in the next round ([llength $released] of $budget)"
+    set file [open $work/route_neighbours.txt w]
+    puts $file [join $released "\n"]
+    close $file
+    set file [open $work/route_nets.txt w]
+    puts $file [join [dict keys $listed] "\n"]
+    close $file
+    set ::env(ULC_ECO_ROUTE_NETS) $work/route_nets.txt
+  }
+  set file [open $work/route_held_keepouts.txt a]
+  foreach marker $keepouts {
     lassign $marker type layer_name x1 y1 x2 y2
     set layer [$tech findLayer $layer_name]
     if {[$layer getType] ne "ROUTING"} { set layer [$layer getUpperLayer] }
