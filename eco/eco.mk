@@ -31,10 +31,10 @@ $(ULC_ECO_BUILD)/stamps/eco_patch: ulc-force
 	$(call content_stamp,$@,$(addprefix $(ULC_ROOT)/eco/,patch.tcl place.tcl equivalent.py) $(ULC_ECO_TCL),$(ULC_DPL_PAD))
 
 $(ULC_ECO_BUILD)/stamps/eco_route: ulc-force
-	$(call content_stamp,$@,$(addprefix $(ULC_ROOT)/eco/,route_held.tcl route_splice.tcl) $(ULC_FLOW_TCL),$(ULC_DRT_ITERS) $(ULC_ECO_ROUTE_TOP))
+	$(call content_stamp,$@,$(addprefix $(ULC_ROOT)/eco/,route_held.tcl route_splice.tcl route_vias.tcl) $(ULC_FLOW_TCL),$(ULC_DRT_ITERS) $(ULC_ECO_ROUTE_TOP))
 
 $(ULC_ECO_BUILD)/stamps/eco_repair: ulc-force
-	$(call content_stamp,$@,$(addprefix $(ULC_ROOT)/eco/,repair.tcl place.tcl route_held.tcl route_splice.tcl) $(ULC_ECO_TCL),$(ULC_DPL_PAD) $(ULC_DRT_ITERS) $(ULC_ECO_ROUTE_TOP))
+	$(call content_stamp,$@,$(addprefix $(ULC_ROOT)/eco/,repair.tcl place.tcl route_held.tcl route_splice.tcl route_vias.tcl) $(ULC_ECO_TCL),$(ULC_DPL_PAD) $(ULC_DRT_ITERS) $(ULC_ECO_ROUTE_TOP))
 
 $(ULC_ECO_BUILD)/stamps/eco_report: ulc-force
 	$(call content_stamp,$@,$(ULC_ROOT)/eco/report.tcl $(ULC_ECO_TCL))

@@ -231,14 +231,24 @@ puts "route_held: $violations violations after the detailed route"
 # The held nets that the markers name are written out, so that the next round can route them
 # as well.
 if {$violations} {
+  # A marker that names no held net, such as a cut spacing against a held via, takes the held
+  # nets within 0.1 um of it.
   set neighbours {}
-  foreach {- sources} [regexp -all -inline -line {^\s*srcs: (.*)$} $markers] {
+  set units [$block getDbUnitsPerMicron]
+  foreach {- sources box} [regexp -all -inline -line {^\s*srcs: (.*)\n\s*bbox = (.*)$} $markers] {
+    set named 0
     foreach source [regexp -all -inline {\S+} $sources] {
       if {![regexp {^net:(.*)$} $source -> name]} continue
       set net [$block findNet $name]
       if {$net eq "NULL" || [dict exists $listed [$net getName]] || [$net getSigType] in {POWER GROUND}} continue
       dict incr neighbours [$net getName]
+      set named 1
     }
+    if {$named} continue
+    regexp {\(\s*([-\d.]+),\s*([-\d.]+)\s*\)\s*-\s*\(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $box -> x1 y1 x2 y2
+    set rect [odb::Rect]
+    $rect init [expr {round($x1 * $units) - 100}] [expr {round($y1 * $units) - 100}] [expr {round($x2 * $units) + 100}] [expr {round($y2 * $units) + 100}]
+    foreach name [held_nets_near $block $rect] { dict incr neighbours $name }
   }
   set file [open $work/route_held_neighbours.txt w]
   dict for {name count} $neighbours { puts $file [list $name $count] }
@@ -250,25 +260,7 @@ if {$violations} {
 # wiring of the listed nets
 # Each net is written as the opcodes of its wire, and each block via by its definition, so that
 # route_splice.tcl can encode them again in the input database.
-proc via_definition {via} {
-  if {[$via hasParams]} {
-    set params [$via getViaParams]
-    set values {}
-    foreach field {XCutSize YCutSize XCutSpacing YCutSpacing XTopEnclosure YTopEnclosure XBottomEnclosure
-        YBottomEnclosure NumCutRows NumCutCols XOrigin YOrigin XTopOffset YTopOffset XBottomOffset YBottomOffset} {
-      lappend values $field [$params get$field]
-    }
-    foreach field {BottomLayer CutLayer TopLayer} {
-      lappend values $field [[$params get$field] getName]
-    }
-    return [list rule [[$via getViaGenerateRule] getName] $values]
-  }
-  set boxes {}
-  foreach box [$via getBoxes] {
-    lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  return [list boxes [lsort $boxes]]
-}
+source [file join [file dirname [info script]] route_vias.tcl]
 
 set decoder [odb::dbWireDecoder]
 set vias {}

@@ -54,25 +54,8 @@ proc run_step {step} {
 # block vias
 # A via that the router made in the scratch block is taken by name where the input block has
 # the same via, and is created otherwise, under a new name if the name is taken.
-proc via_definition {via} {
-  if {[$via hasParams]} {
-    set params [$via getViaParams]
-    set values {}
-    foreach field {XCutSize YCutSize XCutSpacing YCutSpacing XTopEnclosure YTopEnclosure XBottomEnclosure
-        YBottomEnclosure NumCutRows NumCutCols XOrigin YOrigin XTopOffset YTopOffset XBottomOffset YBottomOffset} {
-      lappend values $field [$params get$field]
-    }
-    foreach field {BottomLayer CutLayer TopLayer} {
-      lappend values $field [[$params get$field] getName]
-    }
-    return [list rule [[$via getViaGenerateRule] getName] $values]
-  }
-  set boxes {}
-  foreach box [$via getBoxes] {
-    lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  return [list boxes [lsort $boxes]]
-}
+source $eco_dir/route_vias.tcl
+
 
 proc create_via {block tech name definition} {
   set via [odb::dbVia_create $block $name]
@@ -269,6 +252,26 @@ file delete $work/route_held_keepouts.txt
 set rounds [expr {[info exists ::env(ULC_ECO_ROUTE_ROUNDS)] ? $::env(ULC_ECO_ROUTE_ROUNDS) : 6}]
 set budget [expr {[info exists ::env(ULC_ECO_ROUTE_NEIGHBOURS)] ? $::env(ULC_ECO_ROUTE_NEIGHBOURS) : 200}]
 set released {}
+
+# held nets routed from the next round on, and the list that the scratch session reads
+proc release {neighbours round} {
+  if {[llength $::released] + [llength $neighbours] > $::budget} {
+    error "route_splice: round $round needs [llength $neighbours] more held nets, beyond [expr {$::budget - [llength $::released]}] left of $::budget"
+  }
+  foreach name $neighbours {
+    dict set ::listed $name [$::block findNet $name]
+    lappend ::released $name
+  }
+  puts "route_splice: after round $round, [llength $neighbours] held nets are routed as well ([llength $::released] of $::budget)"
+  set work $::env(ULC_ECO_ROUTE_WORK)
+  set file [open $work/route_neighbours.txt w]
+  puts $file [join $::released "\n"]
+  close $file
+  set file [open $work/route_nets.txt w]
+  puts $file [join [dict keys $::listed] "\n"]
+  close $file
+  set ::env(ULC_ECO_ROUTE_NETS) $work/route_nets.txt
+}
 for {set round 1} {1} {incr round} {
   dict for {name net} $listed {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
@@ -283,21 +286,8 @@ for {set round 1} {1} {incr round} {
       if {$line ne "" && ![dict exists $listed [lindex $line 0]]} { lappend neighbours [lindex $line 0] }
     }
     close $file
-    if {[llength $released] + [llength $neighbours] > $budget} {
-      error "route_splice: round $round needs [llength $neighbours] more held nets, beyond [expr {$budget - [llength $released]}] left of $budget: $message"
-    }
-    foreach name $neighbours {
-      dict set listed $name [$block findNet $name]
-      lappend released $name
-    }
-    puts "route_splice: round $round left violations, and [llength $neighbours] held nets in its markers are routed in the next round ([llength $released] of $budget)"
-    set file [open $work/route_neighbours.txt w]
-    puts $file [join $released "\n"]
-    close $file
-    set file [open $work/route_nets.txt w]
-    puts $file [join [dict keys $listed] "\n"]
-    close $file
-    set ::env(ULC_ECO_ROUTE_NETS) $work/route_nets.txt
+    if {![llength $neighbours]} { error $message }
+    release $neighbours $round
     continue
   }
   read_wiring
@@ -334,23 +324,7 @@ for {set round 1} {1} {incr round} {
       lappend keepouts $marker
     }
   }
-  if {[llength $released] + [llength $neighbours] > $budget} {
-    error "route_splice: round $round needs [llength $neighbours] more held nets, beyond [expr {$budget - [llength $released]}] left of $budget"
-  }
-  foreach name $neighbours {
-    dict set listed $name [$block findNet $name]
-    lappend released $name
-  }
-  if {[llength $neighbours]} {
-    puts "route_splice: [llength $neighbours] held nets in the markers are routed in the next round ([llength $released] of $budget)"
-    set file [open $work/route_neighbours.txt w]
-    puts $file [join $released "\n"]
-    close $file
-    set file [open $work/route_nets.txt w]
-    puts $file [join [dict keys $listed] "\n"]
-    close $file
-    set ::env(ULC_ECO_ROUTE_NETS) $work/route_nets.txt
-  }
+  if {[llength $neighbours]} { release $neighbours $round }
   set file [open $work/route_held_keepouts.txt a]
   foreach marker $keepouts {
     lassign $marker type layer_name x1 y1 x2 y2
