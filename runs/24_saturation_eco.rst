@@ -40,6 +40,8 @@ c     419 nets, equivalent nets cut         M2 to M6: 1,355, 202, 140, 40, 33, .
 d     as c, 9 and then 15 held nets added   M2 to M6: 9 left, then 19, then 90 at round 15        stopped
 e     as c                                  M2 to M7: 1,328, 170, 123, 18, 14, 14, 2, 2, 0          110 rule markers
 f     as e, keep-outs at the markers        M2 to M7: 4 left, then 1 left                         stopped after 3 rounds
+g     as e, held nets of the markers        M2 to M7: 79 held nets added, 1 left; 23 more added,  stopped
+                                            then 2,420 ... 96 at round 14, 83 at round 24
 ====  ====================================  ===================================================  ======================
 
 In try a the detailed placer, which knows no wires, had put 207 of 233 new cells under M1 or M2 wires of held nets, whose pins then had no access. Placing the new cells into filler runs under clear wiring (try b) left the count about the same, which pointed at the large decode nets, and the cut at equivalent nets (try c) brought it down to 9. The held nets named in the last markers were then routed as well (try d), and each round named more and left more. On M2 to M7 the route of the 419 changed nets ended clean in nine rounds, with 99 um of the 7,973 um of new wire on M7 (try e). The frozen table therefore keeps M8, M9 and their vias, and not M7, as the ECO plan allows where a run shows that the changed nets need it.
@@ -49,4 +51,4 @@ The router does not hold new wires to the rules of a special wire's edges, so th
    route_splice: round 1, 110 markers on listed nets
    route_splice: {Metal Spacing} M4 117145 140784 117157 140808 {u_regs/_2024_ u_scaler/net6441}
 
-With each marker as a keep-out for the next route (try f), the route kept 4 violations and then 1, whose held net was routed as well, and the three rounds were used up. The held net of each marker is now routed with the changed nets in the next round instead, so that the router holds the two nets to each other's rules, within the goal's 200 neighbours.
+With each marker as a keep-out for the next route (try f), the route kept 4 violations and then 1, whose held net was routed as well, and the three rounds were used up. The held net of each marker is now routed with the changed nets in the next round instead, so that the router holds the two nets to each other's rules, within the goal's 200 neighbours (try g). The 110 markers named 79 held nets, and the second round, with 498 nets, left one cut spacing marker on V6 that named only a routed neighbour. The held nets within 0.1 um of such a marker are now taken as well, 23 here, and the third round, with 521 nets, still had 83 violations after 24 of its 30 router rounds, when it was stopped. Each round that routes more neighbours in the crowded band north of the lanes leaves more to do, so this way does not close. The router's own result on M2 to M7 (try e) was clean, and its 110 misses were all against the edges of held wires, so the next try is a repair of those spots in the spliced block, where every net is an ordinary net again and the router holds them to each other's rules. The repair stage, the final database, the views and the ECO's sign-off have not run.

@@ -31,5 +31,5 @@ run  commit    stage reached        WNS (SS)    TNS         hold (FF)      overf
 21   a686bed   SIGNOFF FAIL         +10.9 ps    0.0 ps      +8.2 ps        not run   0      61,853 cells; views not committed
 22   e53f487   SIGNOFF FAIL         +19.4 ps    0.0 ps      +8.2 ps        not run   0      61,853 cells; views not committed
 23   aa84d79   SIGNOFF PASS         +19.4 ps    0.0 ps      +8.2 ps        4         0      61,853 cells; release 1.1
-24   23084a4   ECO route            not timed   not timed   not timed      0         open   +151 and -14 cells; ECO
+24   ea3bd7d   ECO route            not timed   not timed   not timed      0         open   +151 and -14 cells; ECO
 ===  ========  ===================  ==========  ==========  =============  ========  =====  ==============================

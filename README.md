@@ -66,8 +66,8 @@ Release 1.2 adds `ERRORS.SATURATED` and `IRQ_ENABLE` bit 4 (doc/interface.rst) a
 
 - The RTL, model and testbench patches: the testbench patch (run `saturated`) came first, from the specification, and fails on release 1.1's RTL. On the patched RTL the ECO configuration's lock, design and bench checks pass with 105.38 M subcarriers/s, as do coverage (1,140 of 1,140 lines, 382 of 383 branches) and mutants (30 of 30, 18 of 20 in control, the same two survivors as release 1.1).
 - The netlist patch: 151 cells added and 14 removed in release 1.1's final database, 419 changed nets, and sign-off's equiv, frozen and structure checks pass on the patched database.
-- The route of the changed nets alone, with every other net held, ends clean on M2 to M7; on M2 to M6 it kept violations after every round. The rule check of the spliced wiring then found 110 markers against held wires, which the route's later rounds were still clearing when this was written.
-- Not run yet: the repair stage, the final database, the views, the ECO's full sign-off and the own checks on its final database, and the release run from a clean checkout.
+- The route of the changed nets alone, with every other net held, ends clean on M2 to M7, and on M2 to M6 it kept violations after every round. The router does not hold new wires to the rules of held wires' edges, and the rule check of the spliced wiring found 110 such markers. Keep-outs at the markers, and routing the held nets that they name, both left violations (the second 83 after 24 router rounds of its third round), so the routed patch is not yet clean.
+- Not run yet: the cleanup of those markers, the repair stage, the final database, the views, the ECO's full sign-off and the own checks on its final database, and the release run from a clean checkout.
 
 ## Release 1.0
 
