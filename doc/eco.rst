@@ -38,12 +38,14 @@ A new flop is an ``SDFHx1`` in LVT, like the other flops, and is stitched into t
 Route
 -----
 
-Only the changed nets are routed: new nets, nets whose pins changed, the nets of removed cells and the nets that a new cell displaced. Routing them in the full database, with the other wires kept, stopped with DRT-1231 on pins of unchanged flops (runs 13 and 18), so the route runs in a separate session read from the DEF. There every other net is made a special net whose wires are special wires, which the router takes as fixed metal. The changed nets are routed there on M2 to M7, and their wiring is copied back into the patched database, where no other net is touched. On M2 to M6 the route of run 24 kept 9 violations after its last round, and routing the held nets that they named as well left more in each round, while on M2 to M7 it ended clean with 99 um of wire on M7, so the frozen table keeps M8 and M9 and not M7. The router does not hold its new wires to the rules of a special wire's edges, so the copied wiring is checked with the router's own checker on tiles around the changed wires, and each marker becomes a keep-out for another route, for up to three rounds. Where the route itself ends with violations, the held nets that its markers name are routed in the next round as well, up to 200, which the ECO's goal allows for.
+Only the changed nets are routed: new nets, nets whose pins changed, the nets of removed cells and the nets that a new cell displaced. Routing them in the full database, with the other wires kept, stopped with DRT-1231 on pins of unchanged flops (runs 13 and 18), so the route runs in a separate session read from the DEF. There every other net is made a special net whose wires are special wires, which the router takes as fixed metal. The changed nets are routed there on M2 to M7, and their wiring is copied back into the patched database, where no other net is touched. On M2 to M6 the route of run 24 kept 9 violations after its last round, while on M2 to M7 it ended clean with 99 um of wire on M7, so the frozen table keeps M8 and M9 and not M7.
+
+The router does not hold its new wires to the end-of-line and corner rules of a special wire's edges, so the spliced block, where every net is ordinary again, is handed to the router in single steps. The first step keeps every wire and lists the rule markers of the whole block. Each later step rips up and reroutes only the nets near a marker, until none is left. Those neighbours are the nets that the router had to move, and the ECO's goal allows up to 200 of them.
 
 Timing repair
 -------------
 
-The patched and routed block is extracted and timed with the parasitics read before the constraints, so that the port budgets are measured from a reference register chosen with wires. Hold misses on the changed paths are repaired with delay cells, which are placed and routed by the same steps. Setup is recovered with same-footprint Vt swaps, which change no wire. The 52 scan flops that the global-route stage of release 1.1 left in SLVT go back to LVT wherever setup at SS keeps its margin.
+The patched and routed block is extracted and timed with the parasitics read before the constraints, so that the port budgets are measured from a reference register chosen with wires. A start cell whose net gained a far load can break the slew limit, and it may not be resized, so the new loads of such a net get a buffer of their own beside the driver. Hold misses on the changed paths are repaired with delay cells. Both are placed and routed by the same steps as the patch. Setup is recovered with same-footprint Vt swaps, which change no wire. The 52 scan flops that the global-route stage of release 1.1 left in SLVT go back to LVT wherever setup at SS keeps its margin.
 
 Frozen design
 -------------

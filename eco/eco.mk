@@ -10,6 +10,10 @@ ULC_ECO_SIGNOFF = $(ULC_ROOT)/build/signoff/ulc_slice_saturated
 ULC_ECO_CHECKS = $(ULC_ROOT)/build/own_saturated
 # top layer of the changed nets' route, M7 since run 24
 export ULC_ECO_ROUTE_TOP ?= M7
+# The ECO's routes run at a thread count of their own, so that a build at another NUM_CORES
+# repeats them exactly.
+ULC_ECO_THREADS = 8
+ULC_ECO_OPENROAD = NUM_CORES=$(ULC_ECO_THREADS) openroad -no_init -threads $(ULC_ECO_THREADS) -exit
 
 # the ECO's own build folder for the base flow's rules (final, gds, views, checks)
 ULC_ECO_MAKE = $(MAKE) --no-print-directory ULC_BUILD=$(ULC_ECO_BUILD) ULC_FINAL_SOURCE=7_eco \
@@ -31,10 +35,10 @@ $(ULC_ECO_BUILD)/stamps/eco_patch: ulc-force
 	$(call content_stamp,$@,$(addprefix $(ULC_ROOT)/eco/,patch.tcl place.tcl equivalent.py) $(ULC_ECO_TCL),$(ULC_DPL_PAD))
 
 $(ULC_ECO_BUILD)/stamps/eco_route: ulc-force
-	$(call content_stamp,$@,$(addprefix $(ULC_ROOT)/eco/,route_held.tcl route_splice.tcl route_vias.tcl) $(ULC_FLOW_TCL),$(ULC_DRT_ITERS) $(ULC_ECO_ROUTE_TOP))
+	$(call content_stamp,$@,$(addprefix $(ULC_ROOT)/eco/,route_held.tcl route_splice.tcl route_shared.tcl) $(ULC_FLOW_TCL),$(ULC_DRT_ITERS) $(ULC_ECO_ROUTE_TOP))
 
 $(ULC_ECO_BUILD)/stamps/eco_repair: ulc-force
-	$(call content_stamp,$@,$(addprefix $(ULC_ROOT)/eco/,repair.tcl place.tcl route_held.tcl route_splice.tcl route_vias.tcl) $(ULC_ECO_TCL),$(ULC_DPL_PAD) $(ULC_DRT_ITERS) $(ULC_ECO_ROUTE_TOP))
+	$(call content_stamp,$@,$(addprefix $(ULC_ROOT)/eco/,repair.tcl place.tcl route_held.tcl route_splice.tcl route_shared.tcl) $(ULC_ECO_TCL),$(ULC_DPL_PAD) $(ULC_DRT_ITERS) $(ULC_ECO_ROUTE_TOP))
 
 $(ULC_ECO_BUILD)/stamps/eco_report: ulc-force
 	$(call content_stamp,$@,$(ULC_ROOT)/eco/report.tcl $(ULC_ECO_TCL))
@@ -64,14 +68,14 @@ $(ULC_ECO_BUILD)/7_cones.txt: $(ULC_BASE_BUILD)/6_final.odb $(ULC_ECO_BUILD)/syn
 	@mkdir -p $(ULC_ECO_BUILD)/logs
 	ULC_ECO_NETLIST=$(ULC_ECO_BUILD)/synth/1_synth.v ULC_ECO_BASE=$(ULC_BASE_BUILD)/6_final.odb \
 	  ULC_ECO_BASE_NETLIST=$(ULC_BASE_BUILD)/synth/1_synth.v ULC_ECO_CONES=$@ ULC_LEFS="$(ULC_LEFS)" \
-	  $(ULC_OPENROAD) $(ULC_ROOT)/eco/cones.tcl > $(ULC_ECO_BUILD)/logs/7_cones.log 2>&1 \
+	  $(ULC_ECO_OPENROAD) $(ULC_ROOT)/eco/cones.tcl > $(ULC_ECO_BUILD)/logs/7_cones.log 2>&1 \
 	  || { rm -f $@; tail -20 $(ULC_ECO_BUILD)/logs/7_cones.log; exit 1; }
 
 $(ULC_ECO_BUILD)/7_patch.odb: $(ULC_ECO_BUILD)/7_cones.txt $(ULC_ECO_BUILD)/stamps/eco_patch
 	ULC_ECO_BASE=$(ULC_BASE_BUILD)/6_final.odb ULC_ECO_CONES=$< ULC_ECO_OUT=$@ \
 	  ULC_ECO_NETS=$(ULC_ECO_BUILD)/7_patch_nets.txt ULC_ECO_REMOVED=$(ULC_ECO_BUILD)/7_patch_removed.txt \
 	  ULC_ECO_OLD_CONES=$(ULC_ECO_BUILD)/7_old_cones.txt ULC_ECO_EQUIVALENT=$(ULC_ECO_BUILD)/7_equivalent.txt \
-	  $(ULC_OPENROAD) $(ULC_ROOT)/eco/patch.tcl > $(ULC_ECO_BUILD)/logs/7_patch.log 2>&1 \
+	  $(ULC_ECO_OPENROAD) $(ULC_ROOT)/eco/patch.tcl > $(ULC_ECO_BUILD)/logs/7_patch.log 2>&1 \
 	  || { tail -20 $(ULC_ECO_BUILD)/logs/7_patch.log; exit 1; }
 
 # the changed nets alone, with every other wire held
@@ -81,8 +85,11 @@ $(ULC_ECO_BUILD)/7_route.odb: $(ULC_ECO_BUILD)/7_patch.odb $(ULC_ECO_BUILD)/stam
 	rm -rf $(ULC_ECO_BUILD)/route
 	ULC_ECO_ROUTE_DB=$< ULC_ECO_ROUTE_NETS=$(ULC_ECO_BUILD)/7_patch_nets.txt ULC_ECO_ROUTE_OUT=$@ \
 	  ULC_ECO_ROUTE_WORK=$(ULC_ECO_BUILD)/route ULC_LEFS="$(ULC_LEFS)" \
-	  $(ULC_OPENROAD) $(ULC_ROOT)/eco/route_splice.tcl > $(ULC_ECO_BUILD)/logs/7_route.log 2>&1 \
+	  $(ULC_ECO_OPENROAD) $(ULC_ROOT)/eco/route_splice.tcl > $(ULC_ECO_BUILD)/logs/7_route.log 2>&1 \
 	  || { tail -20 $(ULC_ECO_BUILD)/logs/7_route.log; exit 1; }
+
+# the SPEF files stay for the stage reports and the views
+.SECONDARY: $(ULC_ECO_BUILD)/7_route.spef $(ULC_ECO_BUILD)/7_eco.spef
 
 $(ULC_ECO_BUILD)/%.spef: $(ULC_ECO_BUILD)/%.odb $(ULC_BUILD)/stamps/extract
 	ULC_BUILD=$(ULC_ECO_BUILD) ULC_EXTRACT_SOURCE=$* $(ULC_OPENROAD) $(ULC_ROOT)/flow/extract.tcl \
@@ -93,7 +100,8 @@ eco-repair: $(ULC_ECO_BUILD)/7_eco.odb $(ULC_ECO_BUILD)/reports/7_eco.rpt
 
 $(ULC_ECO_BUILD)/7_repair.odb: $(ULC_ECO_BUILD)/7_route.odb $(ULC_ECO_BUILD)/7_route.spef $(ULC_ECO_BUILD)/stamps/eco_repair
 	ULC_ECO_BUILD=$(ULC_ECO_BUILD) ULC_ECO_SOURCE=7_route ULC_ECO_OUT=$@ ULC_ECO_NETS=$(ULC_ECO_BUILD)/7_repair_nets.txt \
-	  $(ULC_OPENROAD) $(ULC_ROOT)/eco/repair.tcl > $(ULC_ECO_BUILD)/logs/7_repair.log 2>&1 \
+	  ULC_ECO_CONES=$(ULC_ECO_BUILD)/7_cones.txt ULC_ECO_PATCH_NETS=$(ULC_ECO_BUILD)/7_patch_nets.txt \
+	  $(ULC_ECO_OPENROAD) $(ULC_ROOT)/eco/repair.tcl > $(ULC_ECO_BUILD)/logs/7_repair.log 2>&1 \
 	  || { tail -20 $(ULC_ECO_BUILD)/logs/7_repair.log; exit 1; }
 
 $(ULC_ECO_BUILD)/7_eco.odb: $(ULC_ECO_BUILD)/7_repair.odb
@@ -101,7 +109,7 @@ $(ULC_ECO_BUILD)/7_eco.odb: $(ULC_ECO_BUILD)/7_repair.odb
 	if [ -s $(ULC_ECO_BUILD)/7_repair_nets.txt ]; then \
 	  ULC_ECO_ROUTE_DB=$< ULC_ECO_ROUTE_NETS=$(ULC_ECO_BUILD)/7_repair_nets.txt ULC_ECO_ROUTE_OUT=$@ \
 	    ULC_ECO_ROUTE_WORK=$(ULC_ECO_BUILD)/route_repair ULC_LEFS="$(ULC_LEFS)" \
-	    $(ULC_OPENROAD) $(ULC_ROOT)/eco/route_splice.tcl > $(ULC_ECO_BUILD)/logs/7_eco.log 2>&1 \
+	    $(ULC_ECO_OPENROAD) $(ULC_ROOT)/eco/route_splice.tcl > $(ULC_ECO_BUILD)/logs/7_eco.log 2>&1 \
 	    || { tail -20 $(ULC_ECO_BUILD)/logs/7_eco.log; exit 1; }; \
 	else cp $< $@; fi
 
@@ -128,7 +136,8 @@ eco-final: $(ULC_ECO_BUILD)/7_eco.odb
 eco-views: eco-final
 	$(ULC_ECO_MAKE) views
 
-# sign-off of the ECO and the project's own checks on its final database
+# sign-off of the ECO and the project's own checks on its final database, whose chain pin order
+# is the floorplan's of release 1.1
 ULC_ECO_CHECK_LIST = check-abstract check-abstract-cases measure measure-cases clock-report clock-report-cases \
   scan-shift scan-shift-cases xcheck xcheck-cases
 
@@ -136,7 +145,8 @@ eco-signoff: eco-final
 	status=0; \
 	$(ULC_ECO_MAKE) views || status=1; \
 	signoff run signoff/ulc_slice_saturated.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(ULC_ECO_SIGNOFF) || status=1; \
-	$(ULC_ECO_MAKE) ULC_DESIGN=eco/design.json ULC_CHECK_NETLIST=$(ULC_ECO_BUILD)/6_final.v $(ULC_ECO_CHECK_LIST) || status=1; \
+	ULC_CHAIN_PINS=$(ULC_BASE_BUILD)/chain_pins.csv $(ULC_ECO_MAKE) ULC_DESIGN=eco/design.json \
+	  ULC_CHECK_NETLIST=$(ULC_ECO_BUILD)/6_final.v $(ULC_ECO_CHECK_LIST) || status=1; \
 	exit $$status
 
 endif

@@ -28,12 +28,63 @@ proc worst_ps {args} {
   return [sta::time_sta_ui [[lindex $paths 0] slack]]
 }
 
+# slew on the changed nets
+# A start cell whose net gained a far load can drive it too slowly (0.49 ns at SS on
+# u_regs/eco_61/B behind u_regs/_4105_ in run 25). The new loads of such a net get a buffer of
+# their own beside the driver, so that the start cell keeps its old load and is not resized.
+# Sign-off's limit is 0.32 ns, and 10% are kept for the route of the buffered nets.
+set new_cells {}
+set cones [open $::env(ULC_ECO_CONES)]
+foreach line [split [read $cones] "\n"] {
+  if {[lrange $line 0 1] eq {register new}} { dict set new_cells [lindex $line 2] 1 }
+}
+close $cones
+foreach inst [$block getInsts] {
+  if {[string match */eco_* [$inst getName]]} { dict set new_cells [$inst getName] 1 }
+}
+
+set slew_limit 288.0
+set added {}
+set changed {}
+set names [open $::env(ULC_ECO_PATCH_NETS)]
+set patch_nets [split [string trim [read $names]] "\n"]
+close $names
+foreach name $patch_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set worst 0.0
+  set driver ""
+  set new_loads {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} continue
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[dict exists $new_cells [$inst getName]]} {
+      lappend new_loads $pin
+    }
+  }
+  if {$worst <= $slew_limit} continue
+  if {$driver eq "" || [dict exists $new_cells [$driver getName]] || ![llength $new_loads]} {
+    puts [format "eco repair: %s has a slew of %.1f ps and no start driver with new loads, left to sign-off" $name $worst]
+    continue
+  }
+  lassign [center $driver] x y
+  set buffer eco_slew_[llength $added]
+  # insert_buffer appends a number to both names
+  set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $new_loads \
+    -location [list [um $x] [um $y]] -buffer_name $buffer -net_name ${buffer}_net]]
+  lappend added $inst
+  lappend changed [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]
+  puts [format "eco repair: %s slew %.1f ps, %d new loads behind %s" $name $worst [llength $new_loads] [$inst getName]]
+}
+
 # hold at FF
 # A delay cell goes in front of each data pin that the route left below the margin. Sign-off
 # extracts with the same rules, and its hold read 0.9 ps above the flow's SPEF (run 17).
 set hold_margin 5.0
-set added {}
-set changed {}
 set endpoints {}
 foreach path [find_timing_paths -path_delay min -scenes fast -slack_max [sta::time_ui_sta $hold_margin] \
     -group_path_count 10000 -endpoint_path_count 1] {
@@ -47,9 +98,8 @@ foreach pin $endpoints {
     set iterm [sta::sta_to_db_pin $pin]
     lassign [center [$iterm getInst]] x y
     set buffer eco_hold_[incr serial]
-    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins [list $pin] -location [list [um $x] [um $y]] \
-      -buffer_name $buffer -net_name ${buffer}_net
-    set inst [$block findInst $buffer]
+    set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins [list $pin] \
+      -location [list [um $x] [um $y]] -buffer_name $buffer -net_name ${buffer}_net]]
     lappend added $inst
     lappend changed [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]
   }
@@ -100,5 +150,5 @@ if {[llength $added]} {
 set out [open $::env(ULC_ECO_NETS) w]
 puts -nonewline $out [join [lsort -unique $changed] \n]
 close $out
-puts "eco repair: [llength $added] delay cells, [llength [lsort -unique $changed]] nets to route"
+puts "eco repair: [llength $added] cells added, [llength [lsort -unique $changed]] nets to route"
 write_db $::env(ULC_ECO_OUT)

@@ -65,22 +65,23 @@ set values {}
 foreach pin [port_registers clk] {
   set arrival [arrival_ps $pin]
   lappend values $arrival
-  puts $arrivals [format "%s %.1f" [get_full_name $pin] [sta::time_sta_ui $arrival]]
+  puts $arrivals [format "%s %.1f" [get_full_name $pin] $arrival]
 }
 close $arrivals
 set values [lsort -real $values]
 set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 puts $summary [format "port registers: %d, clock arrival at SS mean %.1f ps, from %.1f to %.1f ps" [llength $values] \
-  [sta::time_sta_ui $mean] [sta::time_sta_ui [lindex $values 0]] [sta::time_sta_ui [lindex $values end]]]
+  $mean [lindex $values 0] [lindex $values end]]
 
 # cells
 set counts {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [string match TAPCELL* $master] || [string match *FILLER* $master]} continue
+  dict incr counts cells
   if {[regexp {^SDFH} $master]} { dict incr counts scan_flops }
   if {[regexp {^SDFH.*_SL$} $master]} { dict incr counts slvt_flops }
   if {[regexp {_SL$} $master]} { dict incr counts slvt }
-  if {![[$inst getMaster] isBlock] && ![string match TAPCELL* $master] && ![string match *FILLER* $master]} { dict incr counts cells }
 }
 puts $summary [format "cells %d, scan flops %d (%d SLVT), SLVT %.1f%%" [dict get $counts cells] [dict get $counts scan_flops] \
   [expr {[dict exists $counts slvt_flops] ? [dict get $counts slvt_flops] : 0}] [expr {100.0 * [dict get $counts slvt] / [dict get $counts cells]}]]

@@ -9,18 +9,12 @@ set tech [[ord::get_db] getTech]
 # listed nets
 # Every listed net must come without wires, and every other net with two pins or more must be
 # routed, since the route adds wires to the listed nets and to no other.
-set listed {}
-set names [open $::env(ULC_ECO_ROUTE_NETS)]
-foreach name [split [read $names] "\n"] {
-  set name [string trim $name]
-  if {$name eq ""} continue
-  set net [$block findNet $name]
-  if {$net eq "NULL"} { error "route_splice: listed net $name is not in the database" }
+source $eco_dir/route_shared.tcl
+set listed [listed_nets $block]
+dict for {name net} $listed {
   if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} { error "route_splice: listed net $name is not a signal net" }
   if {[$net getWire] ne "NULL"} { error "route_splice: listed net $name still has wires" }
-  dict set listed [$net getName] $net
 }
-close $names
 if {![dict size $listed]} { error "route_splice: no nets listed" }
 
 set open_nets {}
@@ -34,29 +28,9 @@ if {[llength $open_nets]} {
   error "route_splice: [llength $open_nets] nets are neither routed nor listed: [lrange $open_nets 0 9]"
 }
 
-# scratch sessions
-proc run_step {step} {
-  set work $::env(ULC_ECO_ROUTE_WORK)
-  set ::env(ULC_ECO_ROUTE_STEP) $step
-  set log $work/route_held_$step.log
-  set start [clock seconds]
-  if {[catch {exec openroad -no_init -threads $::env(NUM_CORES) -exit $::eco_dir/route_held.tcl > $log 2>@1}]} {
-    set file [open $log]
-    set lines [split [read $file] "\n"]
-    close $file
-    puts [join [lsearch -all -inline -regexp [lrange $lines 0 end-10] {route_held:|ERROR}] "\n"]
-    puts [join [lrange $lines end-10 end] "\n"]
-    error "route_splice: the scratch $step failed, see $log"
-  }
-  puts "route_splice: scratch $step took [expr {[clock seconds] - $start}] s"
-}
-
 # block vias
 # A via that the router made in the scratch block is taken by name where the input block has
 # the same via, and is created otherwise, under a new name if the name is taken.
-source $eco_dir/route_vias.tcl
-
-
 proc create_via {block tech name definition} {
   set via [odb::dbVia_create $block $name]
   lassign $definition kind value fields
@@ -78,67 +52,7 @@ proc create_via {block tech name definition} {
   return $via
 }
 
-proc read_wiring {} {
-  global block tech work wiring via_map created
-  set wiring {}
-  set via_map {}
-  set created 0
-  set dump [open $work/route_held_wiring.tcl]
-  foreach line [split [read $dump] "\n"] {
-    if {$line eq ""} continue
-    lassign $line kind name data
-    if {$kind eq "net"} {
-      dict set wiring $name $data
-      continue
-    }
-    set via [$block findVia $name]
-    if {$via ne "NULL" && [via_definition $via] eq $data} {
-      dict set via_map $name $via
-      continue
-    }
-    set new_name $name
-    for {set index 1} {[$block findVia $new_name] ne "NULL"} {incr index} { set new_name ${name}_eco$index }
-    dict set via_map $name [create_via $block $tech $new_name $data]
-    incr created
-  }
-  close $dump
-}
-
 # splice
-proc splice_wiring {} {
-  global block tech listed wiring via_map
-  set encoder [odb::dbWireEncoder]
-  dict for {name net} $listed {
-    if {![dict exists $wiring $name]} {
-      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { error "route_splice: no wiring for $name" }
-      continue
-    }
-    set wire [odb::dbWire_create $net]
-    $encoder begin $wire
-    foreach op [dict get $wiring $name] {
-      set args [lrange $op 1 end]
-      switch -- [lindex $op 0] {
-        path {
-          lassign $args layer_name type rule
-          set layer [$tech findLayer $layer_name]
-          if {$rule eq ""} {
-            $encoder newPath $layer $type
-          } else {
-            $encoder newPath $layer $type [[$block findNonDefaultRule $rule] getLayerRule $layer]
-          }
-        }
-        point { $encoder addPoint {*}$args }
-        techvia { $encoder addTechVia [$tech findVia [lindex $args 0]] }
-        via { $encoder addVia [dict get $via_map [lindex $args 0]] }
-        rect { $encoder addRect {*}$args }
-        iterm { $encoder addITerm [[$block findInst [lindex $args 0]] findITerm [lindex $args 1]] }
-        bterm { $encoder addBTerm [$block findBTerm [lindex $args 0]] }
-        default { error "route_splice: unknown step $op in the wiring of $name" }
-      }
-    }
-    $encoder end
-  }
-}
 
 # connectivity
 # Every pin of a listed net and every piece of its new wire must form one body. Shapes touch
@@ -225,115 +139,122 @@ proc body_count {bodies} {
   return [dict size $roots]
 }
 
-proc check_connectivity {} {
-  global listed created
-  set open_nets {}
-  set shapes 0
-  dict for {name net} $listed {
-    if {[$net getWire] eq "NULL"} continue
-    lassign [net_bodies $net] pins bodies
-    incr shapes [expr {[llength $bodies] - $pins}]
-    set count [body_count $bodies]
-    if {$count != 1} { lappend open_nets "$name ($count pieces)" }
-  }
-  puts "route_splice: [dict size $listed] nets spliced with $shapes shapes, $created block vias created"
-  if {[llength $open_nets]} {
-    error "route_splice: [llength $open_nets] listed nets are open: [lrange $open_nets 0 9]"
-  }
+# held route
+foreach net [dict values $listed] {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-
-# rounds
-# Each round routes every listed net in the scratch block, splices the wiring, and checks the
-# spliced block, for up to ULC_ECO_ROUTE_ROUNDS rounds. Markers on listed nets become keep-outs for
-# the next round. Where the route
-# itself ends with violations, the held nets that its markers name are routed as well in the
-# next round, up to ULC_ECO_ROUTE_NEIGHBOURS of them in all.
-file delete $work/route_held_keepouts.txt
-set rounds [expr {[info exists ::env(ULC_ECO_ROUTE_ROUNDS)] ? $::env(ULC_ECO_ROUTE_ROUNDS) : 6}]
-set budget [expr {[info exists ::env(ULC_ECO_ROUTE_NEIGHBOURS)] ? $::env(ULC_ECO_ROUTE_NEIGHBOURS) : 200}]
-set released {}
-
-# held nets routed from the next round on, and the list that the scratch session reads
-proc release {neighbours round} {
-  if {[llength $::released] + [llength $neighbours] > $::budget} {
-    error "route_splice: round $round needs [llength $neighbours] more held nets, beyond [expr {$::budget - [llength $::released]}] left of $::budget"
-  }
-  foreach name $neighbours {
-    dict set ::listed $name [$::block findNet $name]
-    lappend ::released $name
-  }
-  puts "route_splice: after round $round, [llength $neighbours] held nets are routed as well ([llength $::released] of $::budget)"
-  set work $::env(ULC_ECO_ROUTE_WORK)
-  set file [open $work/route_neighbours.txt w]
-  puts $file [join $::released "\n"]
+write_def $work/held.def
+file delete $work/route_held_wiring.tcl
+set log $work/route_held.log
+set start [clock seconds]
+if {[catch {exec openroad -no_init -threads $::env(NUM_CORES) -exit $eco_dir/route_held.tcl > $log 2>@1}]} {
+  set file [open $log]
+  set lines [split [read $file] "\n"]
   close $file
-  set file [open $work/route_nets.txt w]
-  puts $file [join [dict keys $::listed] "\n"]
-  close $file
-  set ::env(ULC_ECO_ROUTE_NETS) $work/route_nets.txt
+  puts [join [lsearch -all -inline -regexp [lrange $lines 0 end-10] {route_held:|ERROR}] "\n"]
+  puts [join [lrange $lines end-10 end] "\n"]
+  error "route_splice: the held route failed, see $log"
 }
-for {set round 1} {1} {incr round} {
-  dict for {name net} $listed {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
-  write_def $work/held.def
-  file delete $work/route_held_wiring.tcl $work/route_check.txt $work/route_held_neighbours.txt
-  if {[catch {run_step route} message]} {
-    if {$round == $rounds || ![file exists $work/route_held_neighbours.txt]} { error $message }
-    set file [open $work/route_held_neighbours.txt]
-    set neighbours {}
-    foreach line [split [read $file] "\n"] {
-      if {$line ne "" && ![dict exists $listed [lindex $line 0]]} { lappend neighbours [lindex $line 0] }
-    }
-    close $file
-    if {![llength $neighbours]} { error $message }
-    release $neighbours $round
+puts "route_splice: held route took [expr {[clock seconds] - $start}] s"
+
+# wiring of the held route
+set wiring {}
+set via_map {}
+set created 0
+set dump [open $work/route_held_wiring.tcl]
+foreach line [split [read $dump] "\n"] {
+  if {$line eq ""} continue
+  lassign $line kind name data
+  if {$kind eq "net"} {
+    dict set wiring $name $data
     continue
   }
-  read_wiring
-  splice_wiring
-  check_connectivity
-  write_db $work/route_splice.odb
-
-  run_step check
-  set file [open $work/route_check.txt]
-  set markers [lsearch -all -inline -not [split [read $file] "\n"] {}]
-  close $file
-  puts "route_splice: round $round, [llength $markers] markers on listed nets"
-  if {![llength $markers]} break
-  foreach marker $markers { puts "route_splice: $marker" }
-  if {$round == $rounds} {
-    error "route_splice: [llength $markers] markers left on listed nets after $rounds rounds"
+  set via [$block findVia $name]
+  if {$via ne "NULL" && [via_definition $via] eq $data} {
+    dict set via_map $name $via
+    continue
   }
-  # A held net in a marker is routed in the next round as well, so that the router holds the two
-  # nets to each other's rules. A marker between listed nets alone becomes a keep-out.
-  set neighbours {}
-  set keepouts {}
-  foreach marker $markers {
-    set held {}
-    foreach name [lindex $marker 6] {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} { set net [$block findNet [string map {[ \\[ ] \\]} $name]] }
-      if {$net ne "NULL" && ![dict exists $listed [$net getName]] && [$net getSigType] in {SIGNAL CLOCK}} {
-        lappend held [$net getName]
-      }
-    }
-    if {[llength $held]} {
-      foreach name $held { if {$name ni $neighbours} { lappend neighbours $name } }
-    } else {
-      lappend keepouts $marker
-    }
-  }
-  if {[llength $neighbours]} { release $neighbours $round }
-  set file [open $work/route_held_keepouts.txt a]
-  foreach marker $keepouts {
-    lassign $marker type layer_name x1 y1 x2 y2
-    set layer [$tech findLayer $layer_name]
-    if {[$layer getType] ne "ROUTING"} { set layer [$layer getUpperLayer] }
-    set margin [expr {[$layer getPitch] / 2}]
-    puts $file [list $layer_name [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
-  }
-  close $file
+  set new_name $name
+  for {set index 1} {[$block findVia $new_name] ne "NULL"} {incr index} { set new_name ${name}_eco$index }
+  dict set via_map $name [create_via $block $tech $new_name $data]
+  incr created
 }
+close $dump
+
+# splice
+set encoder [odb::dbWireEncoder]
+dict for {name net} $listed {
+  if {![dict exists $wiring $name]} {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { error "route_splice: no wiring for $name" }
+    continue
+  }
+  set wire [odb::dbWire_create $net]
+  $encoder begin $wire
+  foreach op [dict get $wiring $name] {
+    set args [lrange $op 1 end]
+    switch -- [lindex $op 0] {
+      path {
+        lassign $args layer_name type rule
+        set layer [$tech findLayer $layer_name]
+        if {$rule eq ""} {
+          $encoder newPath $layer $type
+        } else {
+          $encoder newPath $layer $type [[$block findNonDefaultRule $rule] getLayerRule $layer]
+        }
+      }
+      point { $encoder addPoint {*}$args }
+      techvia { $encoder addTechVia [$tech findVia [lindex $args 0]] }
+      via { $encoder addVia [dict get $via_map [lindex $args 0]] }
+      rect { $encoder addRect {*}$args }
+      iterm { $encoder addITerm [[$block findInst [lindex $args 0]] findITerm [lindex $args 1]] }
+      bterm { $encoder addBTerm [$block findBTerm [lindex $args 0]] }
+      default { error "route_splice: unknown step $op in the wiring of $name" }
+    }
+  }
+  $encoder end
+}
+
+# connectivity of the spliced nets
+set open_nets {}
+set shapes 0
+dict for {name net} $listed {
+  if {[$net getWire] eq "NULL"} continue
+  lassign [net_bodies $net] pins bodies
+  incr shapes [expr {[llength $bodies] - $pins}]
+  set count [body_count $bodies]
+  if {$count != 1} { lappend open_nets "$name ($count pieces)" }
+}
+puts "route_splice: [dict size $listed] nets spliced with $shapes shapes, $created block vias created"
+if {[llength $open_nets]} {
+  error "route_splice: [llength $open_nets] listed nets are open: [lrange $open_nets 0 9]"
+}
+write_db $work/route_splice.odb
+
+# rule repair in the full block
+# The router holds no new wire to the end-of-line and corner rules of a held wire's edges, and
+# the spliced block had 59 such markers in run 24. Here every net is an ordinary net again. The
+# first step keeps every wire and finds the markers (rip-up mode 3), and the later steps rip up
+# only the nets near a marker (mode 2), so that few held nets move.
+set top_layer [expr {[info exists ::env(ULC_ECO_ROUTE_TOP)] ? $::env(ULC_ECO_ROUTE_TOP) : "M6"}]
+set_routing_layers -signal $::env(ULC_MIN_LAYER)-$top_layer -clock M4-$top_layer
+detailed_route -single_step_dr -output_drc $work/route_repair_drc.rpt -or_seed 42 -verbose 1
+proc repair_step {args} {
+  tee -variable log [list drt::detailed_route_step_drt {*}$args]
+  set counts [regexp -all -inline {Number of violations = (\d+)} $log]
+  if {![llength $counts]} { error "route_splice: no violation count from the repair step $args" }
+  return [lindex $counts end]
+}
+set violations [repair_step 7 0 8 8 32 8 0.95 3 false]
+puts "route_splice: $violations violations in the spliced block"
+set steps 12
+set offsets {0 -2 -4 -1 -3 -5 -6}
+for {set step 1} {$step <= $steps && $violations > 0} {incr step} {
+  set offset [lindex $offsets [expr {($step - 1) % [llength $offsets]}]]
+  set marker_cost [expr {32 * (1 + ($step - 1) / [llength $offsets])}]
+  set violations [repair_step 7 $offset 8 8 $marker_cost 8 0.95 2 false]
+  puts "route_splice: repair step $step, $violations violations"
+}
+drt::step_end
+if {$violations > 0} { error "route_splice: $violations violations left after $steps repair steps" }
 
 write_db $::env(ULC_ECO_ROUTE_OUT)

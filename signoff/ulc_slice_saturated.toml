@@ -100,9 +100,10 @@ except = [
 ]
 reason = "the ECO adds three flops to the clock tree as sinks, and removes the 14 gates of the old cones of u_regs.irq_level and u_regs.bus_read_data[4] that the patch leaves without a load (the patch stage lists them in 7_patch_removed.txt, fillers aside)"
 
+# the patch changes the pins of 419 nets, and the router may move 200 neighbours
 [[goal]]
 figure = "nets_rerouted"
-max = 793
+max = 619
 
 # hand-off views of release 1.2, beside release 1.1's
 [[rebuilt]]

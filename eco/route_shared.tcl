@@ -1,3 +1,18 @@
+# nets named in ULC_ECO_ROUTE_NETS
+proc listed_nets {block} {
+  set listed {}
+  set names [open $::env(ULC_ECO_ROUTE_NETS)]
+  foreach name [split [read $names] "\n"] {
+    set name [string trim $name]
+    if {$name eq ""} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "eco route: listed net $name is not in the block" }
+    dict set listed [$net getName] $net
+  }
+  close $names
+  return $listed
+}
+
 # a block via by its definition, which the scratch session writes and the splice compares
 proc via_definition {via} {
   if {[$via hasParams]} {
