@@ -51,4 +51,4 @@ The router does not hold new wires to the rules of a special wire's edges, so th
    route_splice: round 1, 110 markers on listed nets
    route_splice: {Metal Spacing} M4 117145 140784 117157 140808 {u_regs/_2024_ u_scaler/net6441}
 
-With each marker as a keep-out for the next route (try f), the route kept 4 violations and then 1, whose held net was routed as well, and the three rounds were used up. The held net of each marker is now routed with the changed nets in the next round instead, so that the router holds the two nets to each other's rules, within the goal's 200 neighbours (try g). The 110 markers named 79 held nets, and the second round, with 498 nets, left one cut spacing marker on V6 that named only a routed neighbour. The held nets within 0.1 um of such a marker are now taken as well, 23 here, and the third round, with 521 nets, still had 83 violations after 24 of its 30 router rounds, when it was stopped. Each round that routes more neighbours in the crowded band north of the lanes leaves more to do, so this way does not close. The router's own result on M2 to M7 (try e) was clean, and its 110 misses were all against the edges of held wires, so the next try is a repair of those spots in the spliced block, where every net is an ordinary net again and the router holds them to each other's rules. The repair stage, the final database, the views and the ECO's sign-off have not run.
+With each marker as a keep-out for the next route (try f), the route kept 4 violations and then 1, whose held net was routed as well, and the three rounds were used up. The held net of each marker is now routed with the changed nets in the next round instead, so that the router holds the two nets to each other's rules, within the goal's 200 neighbours (try g). The 110 markers named 79 held nets, and the second round, with 498 nets, left one cut spacing marker on V6 that named only a routed neighbour. The held nets within 0.1 um of such a marker are now taken as well, 23 here, and the third round, with 521 nets, still had 83 violations after 24 of its 30 router rounds, when it was stopped. Each round that routes more neighbours in the crowded band north of the lanes leaves more to do, so this way does not close. The router's own result on M2 to M7 (try e) was clean, and its 110 misses were all against the edges of held wires, so the next try is a repair of those spots in the spliced block, where every net is an ordinary net again and the router holds them to each other's rules. Run 25 made that repair. The repair stage, the final database, the views and the ECO's sign-off have not run.

@@ -15,7 +15,7 @@ Probes on run 24's spliced block (the held route of try e, with its 110 markers)
    route_splice: repair step 2, 4 violations
    route_splice: repair step 3, 0 violations
 
-The held route ended clean after nine router rounds (1,328, 170, 123, 18, 14, 14, 2, 2 and 0 violations), as in try e of run 24, and its wiring was the same shape for shape. The repair moved 39 nets that the patch had not changed, four of them the clock tree's root and upper nets (``clknet_0_clk``, ``clknet_1_0_0_clk``, ``clknet_1_1_0_clk``, ``clknet_2_2_0_clk``), which carry the tree's double-spacing rule that the held wires do not show to the router. Every ``clk`` register's arrival moved by about +0.5 ps at SS through them. ``make eco-route`` took 20 minutes with 8 threads.
+The held route ended clean after nine router rounds (1,328, 170, 123, 18, 14, 14, 2, 2 and 0 violations), as in try e of run 24, and its wiring was the same shape for shape. The repair moved 39 nets that the patch had not changed. Five are clock nets: the tree's root and three upper nets (``clknet_0_clk``, ``clknet_1_0_0_clk``, ``clknet_1_1_0_clk``, ``clknet_2_2_0_clk``), which carry the tree's double-spacing rule that the held wires do not show to the router, and one gated leaf (``u_det/word_gated_clk_19``). Every ``clk`` register's arrival moved by about +0.5 ps at SS through them. On the stage's SPEF the 537 port registers' clock arrival at SS moved by -0.4 to +1.0 ps against release 1.1 (mean 353.6 to 354.2 ps), and the 30 sinks of the three leaves that gained a flop kept at least 178.2 ps of setup at SS and 9.0 ps of hold at FF on every path that they launch or capture. ``make eco-route`` took 20 minutes with 8 threads.
 
 Repair stage and first sign-off
 -------------------------------
@@ -39,7 +39,28 @@ Three start cells had gained a far load through the patch: ``u_regs/_4105_`` and
    eco repair: u_scaler/_00457_ slew 350.7 ps, 1 new loads behind eco_slew_313667
    eco repair: 4 cells added, 8 nets to route
 
-The route of those 8 nets took the same two steps: a held route of 188 s, 13 violations in the spliced block, and 0 after three repair steps.
+The route of those 8 nets took the same two steps: a held route of 188 s, 13 violations in the spliced block, and 0 after three repair steps. The ECO's sign-off on the final database that followed passed every check but the record, since runs/signoff.csv had no row for the ECO yet (30 passed, antenna, levels and faults not applicable)::
+
+   PASS  electrical   13 of 13 items passed, 241 s
+   PASS  frozen       11 of 11 items passed, 178 s
+   PASS  goals        4 of 4 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+
+=================================  ======================  ======================
+figure (sign-off)                  release 1.1 (run 23)    run 25
+=================================  ======================  ======================
+setup at SS                        +19.4 ps                +19.8 ps
+hold at FF, TT, SS                 +8.2, +19.4, +30.3 ps   +7.7, +18.7, +30.3 ps
+cells, standard-cell area          61,853, 9,293.0 um2     61,994, 9,308.3 um2
+cells added, removed, resized      -                       155, 14, 50
+cells moved, nets rerouted         -                       0, 573 (goal 619)
+port skew, clock slew              32.6 ps, 50.7 ps        32.5 ps, 51.4 ps
+IR drop                            1.36%                   1.36%
+power at TT                        80.93 mW                80.95 mW
+throughput                         105.38 Msps             105.38 Msps
+=================================  ======================  ======================
+
+Sign-off counts 573 rerouted nets. Compared shape for shape with release 1.1's final database, 492 nets differ: the 423 nets that the patch and the repair stage changed (419, and the 4 new buffer outputs) and 69 others, which the two rule repairs moved (39 and 30). Either count is within the goal's 619.
 
 The rest of that first sign-off passed, frozen and the goal included (cells added 151, removed 14, resized 50, moved 0, nets rerouted 536 against the goal's 619). The record check failed only because runs/signoff.csv had no row for the ECO yet. Of the own checks, ``make measure`` missed the chain pin order, since it looked for the floorplan's pin order file in the ECO's build folder; the ECO's checks now read release 1.1's. With that, measure, the clock report, the scan shift (seven ``clk`` chains of 1,433 to 1,434 flops and the ``hclk`` chain of 97) and the four-state check passed on the ECO's netlist, each with its planted cases.
 
