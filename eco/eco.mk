@@ -132,6 +132,16 @@ $(ULC_ECO_BUILD)/reports/base.rpt: $(ULC_BASE_BUILD)/6_final.odb $(ULC_ECO_BUILD
 # final database, layout and views through the base flow's rules
 eco-final: $(ULC_ECO_BUILD)/7_eco.odb
 	$(ULC_ECO_MAKE) $(ULC_ECO_BUILD)/6_final.gds
+	$(MAKE) --no-print-directory $(ULC_ECO_BUILD)/reports/eco_changes.png
+
+# picture of the changed nets' wires (by layer), the new cells (white) and the macros
+$(ULC_ECO_BUILD)/reports/eco_changes.png: $(ULC_ECO_BUILD)/6_final.odb $(ULC_ROOT)/eco/picture.tcl $(ULC_ROOT)/eco/picture.py
+	@mkdir -p $(ULC_ECO_BUILD)/reports
+	ULC_ECO_DATABASE=$< ULC_ECO_BOXES=$(ULC_ECO_BUILD)/reports/eco_changes.txt \
+	  ULC_ECO_NET_LISTS="$(ULC_ECO_BUILD)/7_patch_nets.txt $(ULC_ECO_BUILD)/7_repair_nets.txt" \
+	  $(ULC_OPENROAD) $(ULC_ROOT)/eco/picture.tcl > $(ULC_ECO_BUILD)/logs/eco_picture.log 2>&1 \
+	  || { tail -20 $(ULC_ECO_BUILD)/logs/eco_picture.log; exit 1; }
+	python3 $(ULC_ROOT)/eco/picture.py $(ULC_ECO_BUILD)/reports/eco_changes.txt $@
 
 eco-views: eco-final
 	$(ULC_ECO_MAKE) views

@@ -64,6 +64,10 @@ Sign-off counts 573 rerouted nets. Compared shape for shape with release 1.1's f
 
 The rest of that first sign-off passed, frozen and the goal included (cells added 151, removed 14, resized 50, moved 0, nets rerouted 536 against the goal's 619). The record check failed only because runs/signoff.csv had no row for the ECO yet. Of the own checks, ``make measure`` missed the chain pin order, since it looked for the floorplan's pin order file in the ECO's build folder; the ECO's checks now read release 1.1's. With that, measure, the clock report, the scan shift (seven ``clk`` chains of 1,433 to 1,434 flops and the ``hclk`` chain of 97) and the four-state check passed on the ECO's netlist, each with its planted cases.
 
+.. image:: ../doc/images/ulc_slice_eco_run25.png
+
+The changed nets' wires on the final database of run 25, coloured by layer (M2 blue, M3 red, M4 green, M5 yellow, M6 magenta, M7 cyan), with the new cells in white and the SRAMs as outlines: the saturation flag beside the north port registers, the register block in the east, and the long nets between them. The picture comes from eco/picture.tcl and eco/picture.py, which ``make eco-final`` now runs, and was made here by hand from the same scripts.
+
 Not run
 -------
 
