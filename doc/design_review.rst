@@ -146,13 +146,13 @@ The change of release 1.2 and its ECO plan were reviewed in the same way, agains
    * - SF-2
      - The changed nets cannot be finished among fixed special wires, and the plan names no next step.
      - medium
-     - The held nets that the last markers name are routed in the next round, up to 200, and M7 is opened where that does not end clean. Run 24 needed M7.
-     - run 24
+     - M7 is opened where the held route does not end clean, which run 24 needed. The rule markers that the held route leaves against held wires are repaired by the router in the spliced block, where it moves only the nets near a marker, up to the goal's 200 neighbours (69 in run 26).
+     - runs 24 to 26, goals
    * - SF-3
      - ``saturated_error`` is stitched after a north port flop, so that flop's output net, which leads to ``psum_out_data``, gains a pin and is routed again.
      - medium
      - A new flop is never stitched beside a port register, and a flop on its own leaf is preferred.
-     - run 24 patch log, scan shift
+     - runs 24 and 26 patch logs, scan shift
    * - SF-4
      - Every filler is a locked start cell, so the detailed placer finds no site, and refilling every gap would move start cells.
      - medium
@@ -177,6 +177,6 @@ The change of release 1.2 and its ECO plan were reviewed in the same way, agains
      - The release 1.2 results would keep run 23's register file and read-port figures, although the ECO reroutes leaf clock nets and may add delay cells.
      - low
      - ``make measure`` runs on the ECO's final database, and the README gives its figures.
-     - release run
+     - run 26
 
 The review also found the specification ambiguous where a correct RTL and a correct testbench could disagree: the outcome of a clear while full-scale beats leave in only some cycles of its transfer, the span of a transfer in ``clk`` cycles, the flag's meaning (a value at full scale, not a clip), the reset value of ``ERRORS``, a reset that meets a beat, and the start of the interrupt bound. The interface specification now states each of them, and the testbench run ``saturated`` follows it.

@@ -8,7 +8,7 @@ Every figure below comes from the final database of release 1.1 and its views, b
 Release 1.2
 -----------
 
-Release 1.2 adds ``ERRORS.SATURATED`` and ``IRQ_ENABLE`` bit 4 (interface specification, registers ``ERRORS`` and ``IRQ_ENABLE``), which tell software that a beat left ``psum_out`` at full scale. Software that writes 0x0F to clear ``ERRORS`` leaves the new bit set, and should write 0x1F. The ports, the pin order and the outline are those of release 1.1, and the change is made as an ECO on release 1.1's routed block (ECO plan). Its views will stand in views/saturated/ beside release 1.1's once the ECO is signed off, and until then the figures above and the views in views/ are those of release 1.1.
+Release 1.2 adds ``ERRORS.SATURATED`` and ``IRQ_ENABLE`` bit 4 (interface specification, registers ``ERRORS`` and ``IRQ_ENABLE``), which tell software that a beat left ``psum_out`` at full scale. Software that writes 0x0F to clear ``ERRORS`` leaves the new bit set, and should write 0x1F. The ports, the pin order and the outline are those of release 1.1, and the change is made as an ECO on release 1.1's routed block (ECO plan). Its views stand in views/saturated/ beside release 1.1's in views/, under the same file names. The LEF and the chain pin order file equal release 1.1's. The Liberty tables of release 1.2 lie within 3.5 ps of release 1.1's, except the early arcs of ``s_axis_tready``, which are up to 13.9 ps later at SS and 5.1 ps at FF, so that hold at the chip level can only gain. The figures in the sections below are those of release 1.1.
 
 Pins
 ----
