@@ -8,9 +8,8 @@ include flow/flow.mk
 include flow/checks.mk
 include flow/views.mk
 include flow/clock.mk
-include eco/eco.mk
 
-.PHONY: all lint bench function eco-function early signoff ci-function ci-flow ci-early ci-floorplan ci-netlist
+.PHONY: all lint bench function early signoff ci-function ci-flow ci-early ci-floorplan ci-netlist
 
 all: place
 
@@ -27,16 +26,22 @@ lint: $(CELL_MODELS)
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-TIMESCALEMOD -Wno-SPECIFYIGN --top-module ulc_slice \
 	  $(PLATFORM_DIR)/verilog/fakeram_256x64.v $(PLATFORM_DIR)/verilog/fakeram_256x128.v $(CELL_MODELS) flow/lint.vlt $(RTL_FILES)
 
+# The testbench of release 1.1 stays as it is, and the tests of later releases are a patch that
+# is applied to a copy.
+BENCH_TB = build/bench/ulc_tb.sv
+
+$(BENCH_TB): tb/ulc_tb.sv tb/ulc_tb.patch
+	@mkdir -p $(dir $@)
+	cp tb/ulc_tb.sv $@.new
+	patch -s $@.new < tb/ulc_tb.patch
+	mv $@.new $@
+
 # function checks on the rtl
-bench:
+bench: $(BENCH_TB)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench
 
-function:
+function: $(BENCH_TB)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/function
-
-# function checks of the ECO's patched RTL and testbench
-eco-function: eco-sources
-	signoff run signoff/ulc_slice_saturated.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/function_saturated
 
 # constraints and taps on the placed block
 early: $(ULC_BUILD)/4_place.odb
@@ -46,8 +51,7 @@ early: $(ULC_BUILD)/4_place.odb
 # The command's verdict and the project's own checks of the final netlist and database are all
 # run, and the target fails if any of them failed. The feed points that the power grid stage
 # writes must match the committed copy that the sign-off configuration includes. The views are
-# built first, since sign-off compares the committed LEF and Liberty views with them. The ECO of
-# release 1.2 then runs on the final database and is signed off and checked in the same way.
+# built first, since sign-off compares the committed LEF and Liberty views with them.
 ULC_FINAL_CHECKS = ULC_CHECK_NETLIST=$(ULC_BUILD)/6_final.v
 
 signoff: $(ULC_BUILD)/6_final.gds
@@ -59,11 +63,10 @@ signoff: $(ULC_BUILD)/6_final.gds
 	$(MAKE) --no-print-directory measure measure-cases || status=1; \
 	$(MAKE) --no-print-directory clock-report clock-report-cases || status=1; \
 	$(MAKE) --no-print-directory $(ULC_FINAL_CHECKS) scan-shift scan-shift-cases xcheck xcheck-cases || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # continuous integration
-ci-function: function eco-function
+ci-function: function
 ci-flow: place
 ci-early: early
 ci-floorplan: check-floorplan check-floorplan-cases

@@ -48,7 +48,7 @@
     "top": "ulc_tb",
     "files": [
       "model/ulc_model_pkg.sv",
-      "tb/ulc_tb.sv"
+      "build/bench/ulc_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -63,7 +63,8 @@
       "+test=ahb +seed=7",
       "+test=reset +seed=8",
       "+test=pending +seed=9",
-      "+test=levels +seed=10"
+      "+test=levels +seed=10",
+      "+test=saturated +seed=11"
     ]
   },
   "spec": "doc/plan.rst",

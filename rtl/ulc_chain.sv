@@ -24,7 +24,8 @@ module ulc_chain
   output logic         result_take [LANES],
   output logic         no_local_error,
   output logic         realign_error,
-  output logic         late_error
+  output logic         late_error,
+  output logic         saturated_error
 );
 
   localparam int POINTER_BITS = $clog2(LANES);
@@ -359,6 +360,26 @@ module ulc_chain
   always_ff @(posedge out_clk) begin
     psum_out_data <= sum_data;
     psum_out_symbol <= sum_symbol;
+  end
+
+  // saturation flag, beside the north port register
+  logic full_scale;
+
+  always_comb begin
+    full_scale = 1'b0;
+    for (int component = 0; component < 8; component++) begin
+      if (sum_data[24*component +: 24] == 24'h7fffff || sum_data[24*component +: 24] == 24'h800000) begin
+        full_scale = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      saturated_error <= 1'b0;
+    end else begin
+      saturated_error <= sum_valid && full_scale;
+    end
   end
 
   // the first flag is reset so that the downstream slice never sees it unknown

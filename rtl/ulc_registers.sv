@@ -32,6 +32,7 @@ module ulc_registers
   input  logic         no_local_error,
   input  logic         realign_error,
   input  logic         late_error,
+  input  logic         saturated_error,
   output logic         irq_level,
 
   output logic         weight_request,
@@ -93,10 +94,10 @@ module ulc_registers
   logic        held_clock;
   logic        read_clock;
 
-  logic [3:0]  errors;
-  logic [3:0]  error_events;
-  logic [3:0]  error_clear;
-  logic [3:0]  irq_enable;
+  logic [4:0]  errors;
+  logic [4:0]  error_events;
+  logic [4:0]  error_clear;
+  logic [4:0]  irq_enable;
   logic [31:0] status;
   logic [31:0] read_value;
   logic [8:0]  held_row;
@@ -288,20 +289,20 @@ module ulc_registers
 
   always_ff @(posedge irq_enable_clock) begin
     if (reset) begin
-      irq_enable <= 4'd0;
+      irq_enable <= 5'd0;
     end else begin
-      irq_enable <= bus_write_data[3:0];
+      irq_enable <= bus_write_data[4:0];
     end
   end
 
   // errors
   // An event in the cycle of a write-1-to-clear sets its bit, so the event is not lost.
-  assign error_events = {late_error, realign_error, no_local_error, framing_error};
-  assign error_clear = (write_access && page_control && word[2:0] == 3'd6) ? bus_write_data[3:0] : 4'd0;
+  assign error_events = {saturated_error, late_error, realign_error, no_local_error, framing_error};
+  assign error_clear = (write_access && page_control && word[2:0] == 3'd6) ? bus_write_data[4:0] : 5'd0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      errors <= 4'd0;
+      errors <= 5'd0;
       irq_level <= 1'b0;
     end else begin
       errors <= (errors & ~error_clear) | error_events;
@@ -375,8 +376,8 @@ module ulc_registers
         3'd2: read_value = {16'd0, head_delay};
         3'd3: read_value = {16'd0, head_period};
         3'd5: read_value = status;
-        3'd6: read_value = {28'd0, errors};
-        3'd7: read_value = {28'd0, irq_enable};
+        3'd6: read_value = {27'd0, errors};
+        3'd7: read_value = {27'd0, irq_enable};
         default: ;
       endcase
     end

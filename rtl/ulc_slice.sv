@@ -80,6 +80,7 @@ module ulc_slice
   logic         no_local_error;
   logic         realign_error;
   logic         late_error;
+  logic         saturated_error;
   logic         irq_level;
 
   // host access to the weight banks and maps
@@ -415,7 +416,8 @@ module ulc_slice
     .result_take     (result_take),
     .no_local_error  (no_local_error),
     .realign_error   (realign_error),
-    .late_error      (late_error)
+    .late_error      (late_error),
+    .saturated_error (saturated_error)
   );
 
   // registers
@@ -449,6 +451,7 @@ module ulc_slice
     .no_local_error   (no_local_error),
     .realign_error    (realign_error),
     .late_error       (late_error),
+    .saturated_error  (saturated_error),
     .irq_level        (irq_level),
     .weight_request   (weight_request),
     .weight_write     (weight_write),
