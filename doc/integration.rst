@@ -124,10 +124,10 @@ Both resets are active low and asserted asynchronously. ``hresetn`` must be rele
 reset             shortest assertion  end
 ================  ==================  ==========================================================================
 ``rst_n``         40 ns               ``s_axis_tready`` rises at most 160 ``clk`` cycles after the release, ``COMPUTE_READY`` 2 to 5 ``hclk`` cycles after it
-``hresetn``       40 ns               second rising edge of ``hclk`` after the release, before which no transfer may start
+``hresetn``       40 ns               first transfer's address phase at the third rising edge of ``hclk`` after the release or later, as the interface specification's AHB-Lite section gives
 ================  ==================  ==========================================================================
 
-The resets may be asserted in any order. A slice that is reset while the chain runs loses the rest of the current symbol, as the slice specification's Downstream section gives.
+The resets may be asserted in any order. ``rst_n`` clears a slice's settings and score table, so a reset slice forwards the chain unchanged and adds nothing to it until software has set it up again and the next slot has started. The slices below it lose the rest of the symbol that the reset cut and pair again from the next symbol, as the slice specification's Downstream section gives. A reset head sends nothing until it starts again, and the slices below pair again from that slot start.
 
 Head and downstream settings
 ----------------------------
@@ -138,12 +138,12 @@ One slice, the first of the chain, is the head. The settings below are written w
 register           head (slice 0)          downstream (slices 1 to 3)
 =================  ======================  ===========================================================
 ``CTRL.HEAD``      1                       0
-``HEAD_DELAY``     D, reset value 300      not used
+``HEAD_DELAY``     D, reset value 300      at least D, shorter than a slot
 ``HEAD_PERIOD``    P, reset value 0x0C43   not used
 ``RB_COUNT``       273 for the carrier     273 for the carrier
 =================  ======================  ===========================================================
 
-D is the start delay in ``clk`` cycles from the head's first accepted beat of a symbol. It must cover the lag of every downstream slice's first beat behind the head's, as the slice specification's integration rule for the start delay gives, and its reset value of 300 cycles covers 76 cycles of input skew. P is an 8.8 fixed-point number of cycles per subcarrier. Its reset value 0x0C43 (3,139 / 256 = 12.262 cycles) suits the 100 MHz carrier. Each downstream slice sends a chain beat 4 cycles after it arrives.
+D is the start delay in ``clk`` cycles from the head's first accepted beat of a symbol. It must cover the lag of every downstream slice's first beat behind the head's, as the slice specification's integration rule for the start delay gives, and its reset value of 300 cycles covers 76 cycles of input skew. P is an 8.8 fixed-point number of cycles per subcarrier, at most 0x2000. Its reset value 0x0C43 (3,139 / 256 = 12.262 cycles) suits the 100 MHz carrier. Each downstream slice sends a chain beat 4 cycles after it arrives. In a downstream slice ``HEAD_DELAY`` bounds how long a local result waits for its chain beat, so its reset value serves when D stays at 300.
 
 Scan
 ----

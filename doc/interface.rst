@@ -1,7 +1,7 @@
 Acireale-ULC slice interface
 ============================
 
-This is what is seen at the ports and registers of ``ulc_slice``. ``ERRORS.SATURATED`` and its ``IRQ_ENABLE`` bit arrive in release 1.2, as an ECO on the routed block of release 1.1. The arithmetic, the chain rules and the reset rules that it refers to are in the slice specification (doc/plan.rst), sections Data path, Partial-sum chain and Clocks, resets and modes.
+This is what is seen at the ports and registers of ``ulc_slice``. The arithmetic, the chain rules and the reset rules that it refers to are in the slice specification (doc/plan.rst), sections Data path, Partial-sum chain and Clocks, resets and modes.
 
 Ports
 -----
@@ -68,7 +68,7 @@ The slave takes word transfers only. A transfer is taken when ``hsel``, ``htrans
 - OKAY after wait states, for compute registers, while the bridge carries the access to ``clk`` and back (at least 4 wait states);
 - the two-cycle ERROR response for an ``hsize`` other than 2, an address that is not word aligned, an unmapped address, a refused write (below), and a compute-register access while the compute domain is in reset or becomes reset before the access completes.
 
-IDLE and BUSY transfers get OKAY with zero wait states. A refused write changes nothing. Reads of write-only registers return 0. The master must not start a transfer before the fabric reset ends, which is the second rising edge of ``hclk`` after ``hresetn`` rises.
+IDLE and BUSY transfers get OKAY with zero wait states. A refused write changes nothing. Reads of write-only registers return 0. After ``hresetn`` rises, the first transfer's address phase must be sampled at the third rising edge of ``hclk`` or later. One sampled at the second edge is not taken and completes with OKAY and ``hrdata`` 0.
 
 Registers
 ---------
@@ -82,10 +82,10 @@ address   name               access  domain   content
 0x0004    ``FABRIC_STATUS``  RO      fabric   bit 0 ``COMPUTE_READY``: the compute domain is out of reset
 0x0100    ``CTRL``           RW      compute  bit 0 ``RUN``, bit 1 ``HEAD``, bits 7 to 4 ``SHIFT``, bits 10 to 8 ``SMOOTH``; reset 0x00000400
 0x0104    ``RB_COUNT``       RW      compute  bits 8 to 0, 1 to 273; reset 273
-0x0108    ``HEAD_DELAY``     RW      compute  bits 15 to 0, cycles; reset 300
+0x0108    ``HEAD_DELAY``     RW      compute  bits 15 to 0, cycles, the start delay of a head and the wait bound of a downstream slice; reset 300
 0x010C    ``HEAD_PERIOD``    RW      compute  bits 15 to 0, 8.8 cycles; reset 0x0C43 (12.262)
 0x0110    ``COMMAND``        WO      compute  bit 0 ``SWAP`` arms a swap, bit 1 ``SWEEP`` starts a map sweep
-0x0114    ``STATUS``         RO      compute  bit 0 ``ACTIVE``, bit 1 ``ARMED``, bit 2 ``IDLE_VALID``, bit 3 ``SWEEP_BUSY``, bit 4 ``RUNNING``, bits 11 to 8 symbol index
+0x0114    ``STATUS``         RO      compute  bit 0 ``ACTIVE``, bit 1 ``ARMED``, bit 2 ``IDLE_VALID``, bit 3 ``SWEEP_BUSY``, bit 4 ``RUNNING``, bits 11 to 8 symbol index of the last kept beat
 0x0118    ``ERRORS``         W1C     compute  bit 0 ``FRAMING``, bit 1 ``NO_LOCAL``, bit 2 ``REALIGN``, bit 3 ``LATE``, bit 4 ``SATURATED``; reset 0
 0x011C    ``IRQ_ENABLE``     RW      compute  bits 4 to 0, one per ``ERRORS`` bit; reset 0
 0x0200    ``SCORE_TABLE``    RW      compute  32 words, entry i at 0x0200 + 4i, bits 4 to 0; reset 16 - 4 (i >> 3)
@@ -101,12 +101,14 @@ Field rules:
 - ``SMOOTH`` values 5 to 7 are stored as 4. ``SHIFT`` is 0 to 15.
 - ``CTRL`` fields other than ``RUN``, and ``RB_COUNT``, ``HEAD_DELAY`` and ``HEAD_PERIOD``, can be written only while ``STATUS.RUNNING`` is 0. A write that would change one of them while running is refused. A ``RB_COUNT`` write outside 1 to 273 is refused.
 - ``IDLE_VALID`` is the inverse of ``ARMED``. While it is 1, the idle buffer is the one that ``ACTIVE`` does not name.
-- ``WEIGHT_WRITE`` is refused when the row's buffer is the active one, when a swap is armed, or when the bundle is above 45. ``WEIGHT_READ`` of any row with a bundle up to 45 is allowed.
+- ``WEIGHT_WRITE`` is refused when the row's buffer is the active one, when a swap is armed, or when the bundle is above 45. ``WEIGHT_READ`` of any row with a bundle up to 45 is allowed, and a ``WEIGHT_READ`` of a bundle above 45 is refused.
 - ``COMMAND.SWEEP`` is refused while ``STATUS.RUNNING`` is 1, and the whole write is then refused, ``SWAP`` included. ``COMMAND.SWAP`` while armed changes nothing.
 - A ``CTRL`` write while running that changes only ``RUN`` is accepted. ``SMOOTH`` is compared after values above 4 are stored as 4.
+- Work accepted before a stop is completed with the settings of the moment. ``HEAD_DELAY`` and ``HEAD_PERIOD`` written while ``RUNNING`` is 0 apply at once, also to results that still wait for their schedule or for their chain beat. A ``SHIFT`` write applies to the subcarriers whose lane work begins after it, so every result is rounded and shifted with one value, and results that are already waiting keep the value that they were computed with. A change of ``CTRL.HEAD`` while results wait drops them and sets ``ERRORS.REALIGN``.
+- In a chain, the head's ``HEAD_PERIOD`` is at most 0x2000 (32 cycles), and every downstream slice's ``HEAD_DELAY`` is at least the head's and shorter than a slot, as the specification's Downstream section gives.
 - Writes to read-only registers get OKAY and change nothing. ``WEIGHT_STAGE`` and ``MAP_DATA`` have no reset value.
 - ``MAP_READ`` is refused for a word above 136.
-- ``ERRORS`` bits are sticky and cleared by writing 1. ``irq`` is high while any ``ERRORS`` bit with its ``IRQ_ENABLE`` bit is set, and follows within 4 ``hclk`` cycles of the ``clk`` edge at which that condition changes.
+- ``ERRORS`` bits are sticky and cleared by writing 1. ``FRAMING`` is set from cycle c + 2 when the beat with the wrong ``s_axis_tlast`` is accepted in cycle c. ``NO_LOCAL`` and ``REALIGN`` are set from cycle c + 3 when the unpaired beat is valid on ``psum_in`` in cycle c, one cycle before it leaves, and ``REALIGN`` from cycle d + 2 when a result is discarded in cycle d without a beat. ``LATE`` is set from cycle c - 1 when the late beat is valid on ``psum_out`` in cycle c. ``irq`` is high while any ``ERRORS`` bit with its ``IRQ_ENABLE`` bit is set, and follows within 4 ``hclk`` cycles of the ``clk`` edge at which that condition changes.
 - ``ERRORS.SATURATED`` is set by a valid beat on ``psum_out`` with any of its eight components at full scale, 0x7FFFFF or 0x800000. A beat that is valid in ``clk`` cycle c sets the bit from cycle c + 1. This holds for every beat that leaves, whether the slice is a head, pairs the beat or forwards it unchanged. ``psum_out_data`` keeps the last beat while ``psum_out_valid`` is low, and that held value never sets the bit, so after a clear the bit stays 0 until the next valid beat at full scale. A write or read of ``ERRORS`` takes effect in one ``clk`` cycle inside its transfer's wait states, so the bit is still set after a clear when a full-scale beat left in every ``clk`` cycle from the transfer's address phase to its completion. When full-scale beats leave in only some of those cycles, the read after the clear may return either value. The bit is 0 while the compute reset is asserted, and no beat leaves then.
 - ``SCORE_TABLE`` entries above 16 act as 16.
 
@@ -120,7 +122,7 @@ host row write or read and scaler read      the scaler goes first, and the host 
 host map read and detector access           the detector goes first; the host's transfer completes when ``MAP_DATA`` holds the word
 lane read and stream write of a buffer      the lanes go first, and ``s_axis_tready`` is low in that cycle; the ring never overwrites a subcarrier that is still to be read
 ``COMMAND.SWAP`` and a slot's first RB      a swap armed before the last beat of that RB is accepted flips at that slot; an arm that completes later may flip at this slot or the next, and ``STATUS.ACTIVE`` shows which
-``SCORE_TABLE`` write and a score lookup    a lookup after the write's completion uses the new entry; one in the same cycle may use either
+``SCORE_TABLE`` write and a score lookup    antennas 0 to 3 of an RB are looked up in cycle c + 7, where c is the cycle in which beat 22 of the RB is accepted, and antennas 4 to 7 in cycle c + 7 after beat 23; a lookup after the write's completion uses the new entry, one during its transfer may use either, so a write can reach one group of an RB and not the other
 ``ERRORS`` set and write-1-to-clear         the set wins, so an event in the clearing cycle stays visible
 ``ERRORS.SATURATED`` set and its clear      the same rule: a full-scale beat on ``psum_out`` in the cycle in which the compute domain performs the clear leaves the bit set
 ``rst_n`` and a pending compute access      ERROR response, or OKAY with valid data when the access had already completed in the compute domain before the reset (a reset in the last two wait states); a write may or may not have taken effect, and the reset clears it either way
@@ -134,7 +136,7 @@ Reset lengths
 reset             shortest assertion  end
 ================  ==================  ==========================================================================
 ``rst_n``         40 ns               ``s_axis_tready`` may rise 160 ``clk`` cycles after the release at the latest; ``COMPUTE_READY`` rises 2 to 5 ``hclk`` cycles after the release
-``hresetn``       40 ns               second rising edge of ``hclk`` after the release
+``hresetn``       40 ns               the first transfer's address phase at the third rising edge of ``hclk`` after the release or later (section AHB-Lite)
 ================  ==================  ==========================================================================
 
 The two resets can be asserted in any order and overlap in any way. Each one's outcome is as if it were alone.

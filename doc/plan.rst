@@ -22,7 +22,7 @@ LANES   cycles / subcarrier  M subcarrier/s
 
 ``LANES`` is a parameter of ``ulc_pkg`` (3 to 5, planned 4). It is set once from the first synthesis, to the value whose logic cells (buffers and ties aside) come nearest 50,000. The register file has one read port per lane.
 
-The input needs two beats per subcarrier, so at one beat per cycle it runs four times faster than four lanes. The last beat of an RB is held (``s_axis_tready`` low) until the register file half that the RB will use is released, which bounds the work in flight to three RBs.
+The input needs two beats per subcarrier, so at one beat per cycle it runs four times faster than four lanes. The last beat of an RB is held (``s_axis_tready`` low) until the register file half that the RB will use is released. This bounds the RBs between the sample port and the lanes to three. Results of earlier RBs can still wait in the lanes' output registers and accumulators.
 
 Units
 -----
@@ -53,9 +53,9 @@ Data path
 Input stream
 ~~~~~~~~~~~~
 
-Samples are two's complement. Beat 0 of a subcarrier carries antennas 0 to 3 and beat 1 antennas 4 to 7, antenna k of a beat in ``s_axis_tdata[24k+23:24k]`` with I in the low 12 bits. ``s_axis_tuser`` marks the first beat of a slot and ``s_axis_tlast`` the last beat of a symbol. A symbol has ``RB_COUNT`` RBs (1 to 273), so it carries ``RB_COUNT`` x 24 beats. Symbol boundaries come from that count. A ``s_axis_tlast`` on any other beat, or a missing one, sets ``ERRORS.FRAMING`` and changes nothing else.
+Samples are two's complement. Beat 0 of a subcarrier carries antennas 0 to 3 and beat 1 antennas 4 to 7, antenna k of a beat in ``s_axis_tdata[24k+23:24k]`` with I in the low 12 bits. ``s_axis_tuser`` marks the first beat of a slot and ``s_axis_tlast`` the last beat of a symbol. A symbol has ``RB_COUNT`` RBs (1 to 273), so it carries ``RB_COUNT`` x 24 beats. Symbol boundaries come from that count. A ``s_axis_tlast`` on any other beat, or a missing one, sets ``ERRORS.FRAMING`` and changes nothing else. Discarded beats are not checked.
 
-After reset and the map sweep, beats are accepted and discarded until ``CTRL.RUN`` is 1 and a beat with ``s_axis_tuser`` arrives. That beat starts subcarrier 0 of symbol 0 of a slot, and the slice is running (``STATUS.RUNNING``). A beat with ``s_axis_tuser`` that arrives while ``CTRL.RUN`` is 0 stops a running slice, and beats are discarded from that beat on. Work already accepted is completed. This start rule keeps a slice that was reset in mid-symbol from taking a fragment of a symbol as a new one.
+After reset and the map sweep, beats are accepted and discarded until ``CTRL.RUN`` is 1 and a beat with ``s_axis_tuser`` arrives. That beat starts subcarrier 0 of symbol 0 of a slot, and the slice is running (``STATUS.RUNNING``). This is the slice's start. A beat with ``s_axis_tuser`` that arrives while ``CTRL.RUN`` is 0 stops a running slice, and beats are discarded from that beat on. Work already accepted is completed. This start rule keeps a slice that was reset in mid-symbol from taking a fragment of a symbol as a new one. A beat with ``s_axis_tuser`` while the slice is running and ``CTRL.RUN`` is 1 starts a new slot at that beat, also inside a symbol. The unfinished RB is then dropped, and ``ERRORS.FRAMING`` is not set.
 
 Every accepted beat is written to the sample buffers. Sample buffer k holds antennas 2k and 2k+1 of one subcarrier per word (48 bits, antenna 2k in bits 23 to 0), so beat 0 writes buffers 0 and 1 and beat 1 writes buffers 2 and 3. The word address is the subcarrier count modulo 256, so the ring holds 21 RBs, far more than the three RBs that the throttle lets in.
 
@@ -88,7 +88,7 @@ Map banks
 
 Bank m (``u_map[m]``) holds antennas 4m to 4m+3. RB n lives in word n >> 1, in bits 64 (n & 1) + 16 a' + 15 down to 64 (n & 1) + 16 a' for local antenna a', as {S[4:0], R[10:0]}. A bank uses 137 of its 256 words. Because the macro has no write mask, the detector reads the whole word, replaces the RB's four fields and writes the word back.
 
-The macros keep their contents through reset. After ``rst_n`` is released, and on ``COMMAND.SWEEP``, the detector writes the word 0xF800 repeated (S = 31, R = 0) into all 137 words of both banks, one word per cycle, while ``s_axis_tready`` is low. The sweep lasts 137 cycles, and ``s_axis_tready`` rises at most 160 cycles after the compute reset ends.
+The macros keep their contents through reset. After ``rst_n`` is released, and on ``COMMAND.SWEEP``, the detector writes the word 0xF800 repeated (S = 31, R = 0) into all 137 words of both banks, one word per cycle, while ``s_axis_tready`` is low. The sweep lasts 137 cycles, and ``s_axis_tready`` rises at most 160 cycles after the compute reset ends. A ``COMMAND.SWEEP`` during a sweep starts it again.
 
 The scores do not return through the map. They travel to the scaler in the sequencer's RB tag queue, so a short symbol cannot overwrite a score before it is used. The map copy serves the host and the next symbol's reference.
 
@@ -131,6 +131,8 @@ Each layer result is shifted right by ``CTRL.SHIFT`` (0 to 15) with rounding hal
 
     y = sat24((A + h) >>> SHIFT), h = 2^(SHIFT-1) for SHIFT > 0 and 0 otherwise.
 
+The lane takes ``SHIFT`` when it seeds the accumulators with h at the subcarrier's first CMAC, and keeps that value with the subcarrier for its shift, so every result is rounded and shifted with one value.
+
 A lane has an output register apart from its accumulators, so it can finish one more subcarrier while its last result waits for the chain. A lane takes no new subcarrier only while both are full.
 
 Detector-to-weight loop
@@ -161,25 +163,35 @@ Chain data is ``psum_*_data[48l+23:48l]`` = I and ``[48l+47:48l+24]`` = Q of lay
 Head
 ~~~~
 
-A slice with ``CTRL.HEAD`` set ignores ``psum_in_*`` and sends its own results. Subcarrier k of a symbol leaves in the first cycle, no earlier than c0 + ``HEAD_DELAY`` + floor(k x ``HEAD_PERIOD`` / 256), in which its result is ready, where c0 is the cycle in which the symbol's first beat was accepted. ``HEAD_PERIOD`` is an 8.8 fixed-point number of cycles. A late result delays the ones after it and is never skipped, so downstream slices keep their margin for the whole symbol. A result that leaves later than its scheduled cycle sets ``ERRORS.LATE``.
+A slice with ``CTRL.HEAD`` set ignores ``psum_in_*`` and sends its own results. Subcarrier k of a symbol leaves in the first cycle, no earlier than c0 + ``HEAD_DELAY`` + floor(k x ``HEAD_PERIOD`` / 256), in which its result is ready, where c0 is the cycle in which the symbol's first beat was accepted. ``HEAD_PERIOD`` is an 8.8 fixed-point number of cycles. A late result delays the ones after it and is never skipped, so downstream slices keep their margin for the whole symbol. A result that leaves later than its scheduled cycle sets ``ERRORS.LATE``. Downstream slices take a gap of more than 32 cycles between two beats of a symbol as a cut (section Downstream), so ``HEAD_PERIOD`` must be at most 32 cycles (0x2000), and a result that leaves more than 32 cycles after the one before it loses the rest of its symbol below the head.
 
 For the carrier, ``HEAD_PERIOD`` is set just below the real interval of 12.263 cycles, to 3,139 / 256 = 12.262 cycles. The schedule then runs ahead of the samples by at most 3,276 x 0.0013 = 4.4 cycles per symbol, and the pacing restarts at every symbol.
 
 Downstream
 ~~~~~~~~~~
 
-A slice without ``CTRL.HEAD`` adds local results to the chain. A beat on ``psum_in`` in cycle c leaves on ``psum_out`` in cycle c + 4, always. The beat is paired with the oldest local result when both have the same symbol index and the same first flag, when no beat of that symbol has left without its local partner, and when the result is in the lane's output register by cycle c. The beat then leaves as sat24(``psum_in`` + y) per component. Otherwise it leaves unchanged and sets ``ERRORS.NO_LOCAL`` (no local result waiting) or ``ERRORS.REALIGN`` (a local result of another position waiting).
+A slice without ``CTRL.HEAD`` adds local results to the chain. A beat on ``psum_in`` in cycle c leaves on ``psum_out`` in cycle c + 4, always. Local results wait in subcarrier order, each from the cycle after it enters its lane's output register. A beat is paired with the oldest waiting result that is not stale (below) when both have the same symbol index and the same first flag and the beat's chain symbol is not lost. The beat then leaves as sat24(``psum_in`` + y) per component. Otherwise it leaves unchanged and sets ``ERRORS.NO_LOCAL`` when no result waits, or ``ERRORS.REALIGN`` when one does.
 
-Local results are discarded, setting ``ERRORS.REALIGN``, when their symbol is older than the symbol of the latest chain beat, or when it is the chain's symbol and a beat of that symbol has already left unpaired. Symbols are compared modulo 16 (a difference of 8 to 15 is older). The comparison holds while slots carry at least 8 symbols (the carrier's slots carry 14), because the index returns to 0 at every slot start. Local results of a newer symbol wait. So a slice whose samples fall behind, or that is reset, loses the rest of the current symbol, and its output is exact again from the first symbol start at which its samples are back within the start delay's margin and its lanes are idle. The margin assumes the latency with idle lanes, so a symbol that starts within it while the lanes still work off input that arrived late in a burst can be lost as well.
+A chain symbol starts at a beat with the first flag or with a symbol index other than the previous beat's, counted from the slice's latest start. Its beats pair only from its first beat on and in order, so a beat is never summed with another subcarrier's result. The symbol is lost when one of its beats leaves unpaired, when the wait bound discards one of its results, and when a beat does not follow the previous one within 32 cycles. The rest of a lost symbol's beats leave unchanged and its results are discarded. A slice upstream that is reset leaves a gap of more than 45 cycles in the chain, so the rest of the symbol that the reset cuts is lost at every slice below it, and pairing resumes at the next symbol.
 
-While a downstream slice is not running, beats are forwarded unchanged with ``ERRORS.NO_LOCAL``, and local results that are still completed are discarded with ``ERRORS.REALIGN``. While ``rst_n`` is asserted, ``psum_out_valid`` is low and beats are lost.
+Stale results are discarded and set ``ERRORS.REALIGN``:
+
+- results of a symbol older than the latest chain beat's, where symbols are compared modulo 16 and a difference of 8 to 15 counts as older;
+- results of a lost symbol;
+- results of work accepted before the slice's latest start, and results that wait while ``CTRL.HEAD`` has changed since that start.
+
+Stale results that lie ahead of a beat's partner in the queue are discarded in the cycle in which the beat pairs, so a beat of a new symbol pairs with its own result although results of the symbol before are still queued. When its own result is not waiting, the beat leaves unpaired and its symbol is lost. Without a beat, stale results leave one per cycle. The comparison of symbols holds while slots carry at least 10 symbols (the carrier's slots carry 14), because the index returns to 0 at every slot start.
+
+Results of a newer symbol wait, but the oldest result waits at most ``HEAD_DELAY`` cycles, which in a downstream slice is this wait bound and must be at least the head's. A result that has waited that long is discarded with ``ERRORS.REALIGN``, and every later result is discarded as it arrives until a result that starts a slot (subcarrier 0 of symbol 0) reaches the head of the queue and waits in its turn, or a beat with the first flag arrives. A slice whose chain stops therefore keeps its input moving, and it pairs again from the first slot start after the chain resumes, which a head does after its own reset. Results of the same symbol index in two slots are told apart by this bound alone, so ``HEAD_DELAY`` must be shorter than a slot.
+
+A slice whose samples fall behind loses the rest of the current symbol, and its output is exact again from the first symbol start at which its samples are back within the start delay's margin and its lanes are idle. The margin assumes the latency with idle lanes, so a symbol that starts within it while the lanes still work off input that arrived late in a burst can be lost as well.
+
+A downstream slice that is stopped completes the work that it accepted before the stop, pairing those results by the rules above, and forwards every other beat unchanged with ``ERRORS.NO_LOCAL``. Results that no beat has met by the slice's next start are discarded. While ``rst_n`` is asserted, ``psum_out_valid`` is low and beats are lost. The reset clears ``CTRL`` and the score table, so the slice then forwards every beat unchanged and adds nothing to the chain until software has set it up again and a slot has started (section Resets).
 
 Saturation flag
 ~~~~~~~~~~~~~~~
 
-Release 1.2 adds ``ERRORS.SATURATED``, which tells software that a result reached full scale. It reads the value that leaves, so a sum that is exactly at full scale sets it as well, and a clip of a lane result that the chain's addition brings back inside the range does not. A beat that is valid on ``psum_out`` in ``clk`` cycle c, with any of its eight 24-bit components at 0x7FFFFF or 0x800000, sets the bit from cycle c + 1. Every beat that leaves counts, so a downstream slice also reports a full-scale sum that it forwards unchanged. The flag is taken from the sum register, which holds the beat in the cycle before it is loaded into the north port register, and is registered beside that port register in ``u_chain`` as ``saturated_error``, so the port register's outputs get no new load. It is qualified by the sum register's valid bit, so the value that ``psum_out_data`` holds between beats never sets the bit. As for the other bits, a set wins over a clear in the same cycle, ``IRQ_ENABLE`` bit 4 enables it onto ``irq``, and ``rst_n`` clears both bits.
-
-The change is made as an ECO on the routed block of release 1.1, described in the ECO plan (doc/eco.rst).
+``ERRORS.SATURATED`` tells software that a result reached full scale. It reads the value that leaves, so a sum that is exactly at full scale sets it as well, and a clip of a lane result that the chain's addition brings back inside the range does not. A beat that is valid on ``psum_out`` in ``clk`` cycle c, with any of its eight 24-bit components at 0x7FFFFF or 0x800000, sets the bit from cycle c + 1. Every beat that leaves counts, so a downstream slice also reports a full-scale sum that it forwards unchanged. The flag is taken from the sum register, which holds the beat in the cycle before it is loaded into the north port register, and is registered beside that port register in ``u_chain`` as ``saturated_error``, so the port register's outputs get no new load. It is qualified by the sum register's valid bit, so the value that ``psum_out_data`` holds between beats never sets the bit. As for the other bits, a set wins over a clear in the same cycle, ``IRQ_ENABLE`` bit 4 enables it onto ``irq``, and ``rst_n`` clears both bits.
 
 Integration rule for the start delay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -207,7 +219,7 @@ A reset must be asserted for at least 40 ns (20 ``hclk`` cycles, 45 ``clk`` cycl
 
 ``rst_n`` alone clears every compute register, including the control registers and the score table, and the compute half of the bridge. ``s_axis_tready`` is low from the first ``clk`` edge of the reset until the sweep has finished, and ``psum_out_valid`` is low while the synchronized reset is asserted. The map sweep then runs, and the slice waits for ``CTRL.RUN`` and a slot start. In the fabric domain, a pending compute-register transfer ends with a two-cycle ERROR response (or with OKAY and valid data when the access had already completed in the compute domain, which is the case for a reset in its last two wait states), and every compute-register access that starts while the compute domain is seen in reset (``FABRIC_STATUS.COMPUTE_READY`` low) gets ERROR. ``COMPUTE_READY`` rises 2 to 5 ``hclk`` cycles after ``rst_n`` is released. A write that was pending when the reset came may or may not have taken effect before it, and is cleared by the reset either way.
 
-``hresetn`` alone clears the AHB slave and the fabric half of the bridge. The AHB outputs hold their reset values (``hreadyout`` 1, ``hresp`` 0, ``hrdata`` 0, ``irq`` 0) while it is asserted, and the data path runs on. A compute-register access in flight completes in the compute domain at most once, and is never repeated. The fabric logic leaves reset on the second rising edge of ``hclk`` after ``hresetn`` rises, which ends the fabric reset. The fabric must not start a transfer before then, which an AHB master meets because the fabric releases ``hresetn`` synchronously and holds its masters idle for two cycles. The first transfer after that edge completes normally.
+``hresetn`` alone clears the AHB slave and the fabric half of the bridge. The AHB outputs hold their reset values (``hreadyout`` 1, ``hresp`` 0, ``hrdata`` 0, ``irq`` 0) while it is asserted, and the data path runs on. A compute-register access in flight completes in the compute domain at most once, and is never repeated. The fabric logic leaves reset on the second rising edge of ``hclk`` after ``hresetn`` rises, and the first transfer may follow as the interface specification's AHB-Lite section gives. An AHB master meets that rule when the fabric releases ``hresetn`` synchronously and holds its masters idle for two cycles.
 
 Both toggles of the bridge are cleared by either reset. Each domain masks its edge detection from the start of either reset until the other domain's toggle is known to be clear, so neither a false completion nor a repeated request can arise from a reset.
 

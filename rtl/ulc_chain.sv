@@ -5,7 +5,6 @@ module ulc_chain
   input  logic         reset,
   input  logic         scan_en,
   input  logic         head,
-  input  logic         running,
   input  logic [15:0]  head_delay,
   input  logic [15:0]  head_period,
   input  logic         symbol_start,
@@ -21,6 +20,8 @@ module ulc_chain
   input  logic [191:0] result_data [LANES],
   input  logic         result_first [LANES],
   input  logic [3:0]   result_symbol [LANES],
+  input  logic         result_run [LANES],
+  input  logic         run_tag,
   output logic         result_take [LANES],
   output logic         no_local_error,
   output logic         realign_error,
@@ -71,17 +72,25 @@ module ulc_chain
     in_data <= psum_in_data;
   end
 
-  // oldest local result
+  // local results in queue order, the oldest at the pointer
   logic [POINTER_BITS-1:0] pointer;
+  logic [POINTER_BITS-1:0] queue_lane [LANES];
   logic                    seen [LANES];
+  logic                    taken [LANES];
   logic                    local_valid;
-  logic                    local_seen;
   logic                    local_first;
   logic [3:0]              local_symbol;
-  logic                    take;
+  logic [POINTER_BITS-1:0] pick_lane;
+  logic [POINTER_BITS-1:0] next_pointer;
+
+  always_comb begin
+    for (int position = 0; position < LANES; position++) begin
+      queue_lane[position] = (32'(pointer) + position >= LANES) ? POINTER_BITS'(32'(pointer) + position - LANES)
+                                                                  : POINTER_BITS'(32'(pointer) + position);
+    end
+  end
 
   assign local_valid = result_valid[pointer];
-  assign local_seen = seen[pointer];
   assign local_first = result_first[pointer];
   assign local_symbol = result_symbol[pointer];
 
@@ -91,7 +100,17 @@ module ulc_chain
       if (reset) begin
         seen[lane] <= 1'b0;
       end else begin
-        seen[lane] <= result_valid[lane];
+        seen[lane] <= result_valid[lane] && !result_take[lane];
+      end
+    end
+  end
+
+  // the taken results are always the first ones of the queue
+  always_comb begin
+    next_pointer = pointer;
+    for (int position = 0; position < LANES; position++) begin
+      if (taken[position]) begin
+        next_pointer = (position == LANES - 1) ? pointer : queue_lane[position + 1];
       end
     end
   end
@@ -99,14 +118,19 @@ module ulc_chain
   always_ff @(posedge clk) begin
     if (reset) begin
       pointer <= '0;
-    end else if (take) begin
-      pointer <= (pointer == POINTER_BITS'(LANES - 1)) ? '0 : pointer + 1'b1;
+    end else begin
+      pointer <= next_pointer;
     end
   end
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      result_take[lane] = take && (pointer == POINTER_BITS'(lane));
+      result_take[lane] = 1'b0;
+    end
+    for (int position = 0; position < LANES; position++) begin
+      if (taken[position]) begin
+        result_take[queue_lane[position]] = 1'b1;
+      end
     end
   end
 
@@ -195,47 +219,177 @@ module ulc_chain
     end
   end
 
-  // downstream pairing and realignment
+  // run and mode changes
+  logic run_seen;
+  logic head_seen;
+  logic start;
+  logic retired;
+
+  assign start = run_tag != run_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      run_seen <= 1'b0;
+      head_seen <= 1'b0;
+      retired <= 1'b0;
+    end else begin
+      run_seen <= run_tag;
+      head_seen <= head;
+      if (start) begin
+        retired <= 1'b0;
+      end else if (head != head_seen) begin
+        retired <= 1'b1;
+      end
+    end
+  end
+
+  // chain symbol
+  // A symbol counts from a beat with a new index or a first flag. It is lost when one of its beats
+  // leaves unpaired, when the wait bound discards one of its results, and when no beat follows within
+  // 32 cycles, because the head paces beats closer than that and a reset upstream always leaves a
+  // longer gap. The pause counter is 1 in the cycle after a beat.
   logic       chain_seen;
   logic [3:0] chain_symbol;
   logic       broken;
+  logic [5:0] pause;
+  logic       chain_known;
   logic       new_symbol;
   logic       seen_now;
   logic [3:0] symbol_now;
   logic       broken_now;
   logic       broken_next;
-  logic [3:0] age;
-  logic       pair;
-  logic       unpaired;
-  logic       stale;
-  logic       discard;
 
-  assign new_symbol = in_valid && (!chain_seen || (in_symbol != chain_symbol));
-  assign seen_now = chain_seen || in_valid;
+  assign chain_known = chain_seen && !start;
+  assign new_symbol = in_valid && (!chain_known || (in_symbol != chain_symbol) || in_first);
+  assign seen_now = chain_known || in_valid;
   assign symbol_now = in_valid ? in_symbol : chain_symbol;
-  assign broken_now = broken && !new_symbol;
+  assign broken_now = broken && !start && !new_symbol;
 
-  assign pair = !head && running && in_valid && local_seen && !broken_now
-              && (local_symbol == in_symbol) && (local_first == in_first);
+  // queue positions
+  logic       stale [LANES];
+  logic       current [LANES];
+  logic       match [LANES];
+  logic [3:0] age [LANES];
+
+  always_comb begin
+    for (int position = 0; position < LANES; position++) begin
+      age[position] = result_symbol[queue_lane[position]] - symbol_now;
+      current[position] = seen_now && (age[position] == 4'd0);
+      stale[position] = (result_run[queue_lane[position]] != run_tag) || retired
+                        || (seen_now && age[position][3]) || (current[position] && broken_now);
+      match[position] = (result_symbol[queue_lane[position]] == in_symbol) && (result_first[queue_lane[position]] == in_first);
+    end
+  end
+
+  // head of the queue: wait bound
+  logic        head_waits;
+  logic [15:0] wait_count;
+  logic        absent;
+  logic        slot_first;
+  logic        expired;
+  logic        drop_head;
+
+  assign head_waits = !head && seen[pointer];
+  assign slot_first = local_first && (local_symbol == 4'd0);
+  assign expired = wait_count >= head_delay;
+  assign drop_head = head_waits && !in_valid && (expired || (absent && !slot_first));
+
+  always_ff @(posedge clk) begin
+    if (reset || !head_waits || taken[0]) begin
+      wait_count <= '0;
+    end else begin
+      wait_count <= wait_count + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || start || (in_valid && in_first)) begin
+      absent <= 1'b0;
+    end else if (timed_out) begin
+      absent <= 1'b1;
+    end else if (head_waits && slot_first && !drop_head) begin
+      absent <= 1'b0;
+    end
+  end
+
+  // pairing
+  // Stale results ahead of the beat's partner are discarded in the same cycle. A symbol pairs only
+  // from its first beat on, so a beat is never summed with another subcarrier's result.
+  logic ahead [LANES];
+  logic ahead_stale [LANES];
+  logic pair_at [LANES];
+  logic pair;
+  logic unpaired;
+  logic dropped;
+  logic dropped_current;
+  logic timed_out;
+
+  always_comb begin
+    for (int position = 0; position < LANES; position++) begin
+      ahead[position] = seen[queue_lane[position]] && stale[position];
+    end
+  end
+
+  always_comb begin
+    logic prefix;
+    prefix = 1'b1;
+    for (int position = 0; position < LANES; position++) begin
+      ahead_stale[position] = prefix;
+      prefix = prefix && ahead[position];
+    end
+  end
+
+  always_comb begin
+    pair = 1'b0;
+    dropped = 1'b0;
+    dropped_current = 1'b0;
+    pick_lane = pointer;
+    for (int position = 0; position < LANES; position++) begin
+      pair_at[position] = !head && in_valid && ahead_stale[position] && seen[queue_lane[position]] && !stale[position]
+                          && match[position] && !broken_now && !(new_symbol && !in_first);
+      if (!head && ahead_stale[position] && ahead[position]) begin
+        taken[position] = 1'b1;
+        dropped = 1'b1;
+      end else if (pair_at[position]) begin
+        taken[position] = 1'b1;
+        pair = 1'b1;
+        pick_lane = queue_lane[position];
+      end else begin
+        taken[position] = 1'b0;
+      end
+    end
+
+    // the head of the queue also leaves by the wait bound, or by a mode change in a head
+    timed_out = 1'b0;
+    if (!taken[0] && (drop_head || (head && local_valid && retired))) begin
+      taken[0] = 1'b1;
+      dropped = 1'b1;
+      dropped_current = drop_head && current[0];
+      timed_out = drop_head && expired;
+    end
+    if (send) begin
+      taken[0] = 1'b1;
+    end
+  end
+
   assign unpaired = !head && in_valid && !pair;
-  assign broken_next = broken_now || unpaired;
-
-  // stale: older than the chain by 8 to 15 symbols modulo 16, or of a symbol that left unpaired
-  assign age = local_symbol - symbol_now;
-  assign stale = seen_now && (age[3] || ((age == 4'd0) && broken_next));
-  assign discard = !head && local_seen && !pair && (!running || stale);
-
-  assign take = send || pair || discard;
+  assign broken_next = broken_now || unpaired || dropped_current || (chain_known && pause[5] && !in_valid);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       chain_seen <= 1'b0;
       chain_symbol <= '0;
       broken <= 1'b0;
+      pause <= '0;
     end else if (!head) begin
       chain_seen <= seen_now;
       chain_symbol <= symbol_now;
       broken <= broken_next;
+      if (in_valid) begin
+        pause <= 6'd1;
+      end else if (!pause[5]) begin
+        pause <= pause + 6'd1;
+      end
     end
   end
 
@@ -246,8 +400,8 @@ module ulc_chain
       realign_error <= 1'b0;
       late_error <= 1'b0;
     end else begin
-      no_local_error <= unpaired && !(running && local_seen);
-      realign_error <= (unpaired && running && local_seen) || discard;
+      no_local_error <= unpaired && !seen[pointer];
+      realign_error <= (unpaired && seen[pointer]) || dropped;
       late_error <= send && (target != '1);
     end
   end
@@ -275,7 +429,7 @@ module ulc_chain
 
   ulc_clock_gate u_local_gate (
     .clk       (clk),
-    .enable    (take),
+    .enable    (send || pair),
     .scan_en   (scan_en),
     .gated_clk (local_clk)
   );
@@ -285,7 +439,7 @@ module ulc_chain
   end
 
   always_ff @(posedge local_clk) begin
-    middle_local <= result_data[pointer];
+    middle_local <= result_data[pick_lane];
   end
 
   always_ff @(posedge clk) begin

@@ -15,6 +15,7 @@ module ulc_detector
   input  logic         beat_symbol_first,
   input  logic         beat_slot_first,
   input  logic [3:0]   beat_symbol,
+  input  logic         beat_run,
 
   input  logic [2:0]   smooth,
   input  logic [159:0] score_table,
@@ -38,6 +39,7 @@ module ulc_detector
   output logic         score_symbol_first,
   output logic         score_slot_first,
   output logic [3:0]   score_symbol,
+  output logic         score_run,
   output logic [7:0]   score_ring_base
 );
 
@@ -473,6 +475,7 @@ module ulc_detector
     score_symbol_first <= beat_symbol_first;
     score_slot_first <= beat_slot_first;
     score_symbol <= beat_symbol;
+    score_run <= beat_run;
     score_ring_base <= beat_ring_address - 8'd11;
   end
 

@@ -10,6 +10,7 @@ module ulc_lane
   input  logic         half,
   input  logic         first,
   input  logic [3:0]   symbol,
+  input  logic         run,
   output logic         ready,
   output logic         weights_done,
   output logic [5:0]   rf_address,
@@ -18,6 +19,7 @@ module ulc_lane
   output logic [191:0] result_data,
   output logic         result_first,
   output logic [3:0]   result_symbol,
+  output logic         result_run,
   input  logic         result_take
 );
 
@@ -137,6 +139,7 @@ module ulc_lane
   logic       next_half;
   logic       next_first;
   logic [3:0] next_symbol;
+  logic       next_run;
 
   assign next_write = start && !lane_free;
   assign begin_issue = lane_free && (start || next_valid);
@@ -152,6 +155,7 @@ module ulc_lane
     next_half <= half;
     next_first <= first;
     next_symbol <= symbol;
+    next_run <= run;
   end
 
   always_ff @(posedge clk) begin
@@ -214,6 +218,7 @@ module ulc_lane
   logic       tag_clk;
   logic       tag_first;
   logic [3:0] tag_symbol;
+  logic       tag_run;
 
   ulc_clock_gate u_tag_gate (
     .clk       (clk),
@@ -225,6 +230,7 @@ module ulc_lane
   always_ff @(posedge tag_clk) begin
     tag_first <= next_valid ? next_first : first;
     tag_symbol <= next_valid ? next_symbol : symbol;
+    tag_run <= next_valid ? next_run : run;
   end
 
   // weight address, antenna outer and layer inner
@@ -356,10 +362,15 @@ module ulc_lane
   logic [ACC_BITS-1:0]     addend_q;
   logic [ACC_BITS-1:0]     acc_i [4];
   logic [ACC_BITS-1:0]     acc_q [4];
+  logic [3:0]              seed_shift;
+  logic [3:0]              product_shift;
   logic [ACC_BITS-1:0]     round_bias;
 
   // the rounding constant 2^(shift-1) seeds the accumulators
-  assign round_bias = (shift == 4'd0) ? '0 : ACC_BITS'(1) << (shift - 4'd1);
+  // The shift is taken once per subcarrier, at the seed of layer 0, and kept for the other
+  // seeds and the drain, because SHIFT can be written while accepted work still completes.
+  assign seed_shift = (partial_init && partial_layer == 2'd0) ? shift : product_shift;
+  assign round_bias = (seed_shift == 4'd0) ? '0 : ACC_BITS'(1) << (seed_shift - 4'd1);
 
   ulc_clock_gate u_product_gate (
     .clk       (clk),
@@ -376,6 +387,7 @@ module ulc_lane
     addend_q <= partial_init ? round_bias : acc_q[partial_layer];
     product_layer <= partial_layer;
     product_last <= partial_last;
+    product_shift <= seed_shift;
   end
 
   always_ff @(posedge clk) begin
@@ -425,6 +437,8 @@ module ulc_lane
   logic       pending;
   logic       pending_first;
   logic [3:0] pending_symbol;
+  logic       pending_run;
+  logic [3:0] pending_shift;
   logic       drain_start;
   logic       drain_active;
   logic [1:0] drain_layer;
@@ -451,6 +465,8 @@ module ulc_lane
     if (finishing) begin
       pending_first <= tag_first;
       pending_symbol <= tag_symbol;
+      pending_run <= tag_run;
+      pending_shift <= product_shift;
     end
   end
 
@@ -472,6 +488,7 @@ module ulc_lane
   assign lane_free = !issue_busy && !((pending || finishing) && output_busy);
 
   // shift, with the rounding constant already in the sums
+  // the next subcarrier finishes long after this drain, so pending_shift holds through it
   logic                round_clk;
   logic [1:0]          round_layer;
   logic [ACC_BITS-1:0] round_i;
@@ -485,8 +502,8 @@ module ulc_lane
   );
 
   always_ff @(posedge round_clk) begin
-    round_i <= $signed(acc_i[read_layer]) >>> shift;
-    round_q <= $signed(acc_q[read_layer]) >>> shift;
+    round_i <= $signed(acc_i[read_layer]) >>> pending_shift;
+    round_q <= $signed(acc_q[read_layer]) >>> pending_shift;
     round_layer <= read_layer;
   end
 
@@ -526,6 +543,7 @@ module ulc_lane
     if (drain_start) begin
       result_first <= pending_first;
       result_symbol <= pending_symbol;
+      result_run <= pending_run;
     end
   end
 

@@ -183,8 +183,10 @@ module ulc_reg_bridge (
   end
 
   // response held on the compute side
+  // The fabric side may still be taking the error when the compute reset arrives, so the
+  // reset clears it only at compute_clear, once compute_reset alone decides the response.
   always_ff @(posedge clk) begin
-    if (clk_reset) begin
+    if (compute_clear) begin
       response_error <= 1'b0;
     end else if (response_valid) begin
       response_error <= bus_error;

@@ -15,6 +15,7 @@ module ulc_sequencer
   input  logic        score_symbol_first,
   input  logic        score_slot_first,
   input  logic [3:0]  score_symbol,
+  input  logic        score_run,
   input  logic [7:0]  score_ring_base,
 
   output logic        scale_valid,
@@ -32,6 +33,7 @@ module ulc_sequencer
   output logic        lane_half,
   output logic        lane_first,
   output logic [3:0]  lane_symbol,
+  output logic        lane_run,
   input  logic        lane_ready [LANES],
   input  logic        lane_weights_done [LANES]
 );
@@ -105,6 +107,7 @@ module ulc_sequencer
   logic        entry_symbol_first [DEPTH];
   logic        entry_slot_first [DEPTH];
   logic [3:0]  entry_symbol [DEPTH];
+  logic        entry_run [DEPTH];
   logic [7:0]  entry_ring_base [DEPTH];
   logic        entry_half [DEPTH];
 
@@ -115,6 +118,7 @@ module ulc_sequencer
     logic        symbol_first;
     logic        slot_first;
     logic [3:0]  symbol;
+    logic        run;
     logic [7:0]  ring_base;
     logic        half;
 
@@ -131,6 +135,7 @@ module ulc_sequencer
       symbol_first <= score_symbol_first;
       slot_first <= score_slot_first;
       symbol <= score_symbol;
+      run <= score_run;
       ring_base <= score_ring_base;
       half <= claimed_half;
     end
@@ -140,6 +145,7 @@ module ulc_sequencer
     assign entry_symbol_first[slot] = symbol_first;
     assign entry_slot_first[slot] = slot_first;
     assign entry_symbol[slot] = symbol;
+    assign entry_run[slot] = run;
     assign entry_ring_base[slot] = ring_base;
     assign entry_half[slot] = half;
   end
@@ -161,9 +167,11 @@ module ulc_sequencer
   logic                 next_half;
   logic                 next_first;
   logic [3:0]           next_symbol;
+  logic                 next_run;
   logic                 read_half;
   logic                 read_first;
   logic [3:0]           read_symbol;
+  logic                 read_run;
 
   // a lane with a start still in the pipeline shows its old ready
   always_comb begin
@@ -234,14 +242,17 @@ module ulc_sequencer
     next_half <= entry_half[dispatch_pointer[1:0]];
     next_first <= entry_symbol_first[dispatch_pointer[1:0]] && subcarrier == 4'd0;
     next_symbol <= entry_symbol[dispatch_pointer[1:0]];
+    next_run <= entry_run[dispatch_pointer[1:0]];
     read_lane <= next_lane;
     sample_read_address <= next_address;
     read_half <= next_half;
     read_first <= next_first;
     read_symbol <= next_symbol;
+    read_run <= next_run;
     lane_half <= read_half;
     lane_first <= read_first;
     lane_symbol <= read_symbol;
+    lane_run <= read_run;
   end
 
   // detector-to-weight loop, from the last beat's beat_valid to scale_done

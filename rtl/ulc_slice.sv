@@ -70,6 +70,7 @@ module ulc_slice
   logic [15:0]  head_period;
   logic [159:0] score_table;
   logic         running;
+  logic         run_tag;
   logic [3:0]   symbol_index;
   logic         active_buffer;
   logic         swap_armed;
@@ -126,6 +127,7 @@ module ulc_slice
   logic         beat_symbol_first;
   logic         beat_slot_first;
   logic [3:0]   beat_symbol;
+  logic         beat_run;
   logic         symbol_start;
 
   // throttle and sample reads
@@ -154,6 +156,7 @@ module ulc_slice
   logic         score_symbol_first;
   logic         score_slot_first;
   logic [3:0]   score_symbol;
+  logic         score_run;
   logic [7:0]   score_ring_base;
 
   // sequencer to scaler
@@ -178,12 +181,14 @@ module ulc_slice
   logic         lane_half;
   logic         lane_first;
   logic [3:0]   lane_symbol;
+  logic         lane_run;
   logic         lane_ready [LANES];
   logic         lane_weights_done [LANES];
   logic         result_valid [LANES];
   logic [191:0] result_data [LANES];
   logic         result_first [LANES];
   logic [3:0]   result_symbol [LANES];
+  logic         result_run [LANES];
   logic         result_take [LANES];
 
   // input stream
@@ -211,8 +216,10 @@ module ulc_slice
     .beat_symbol_first  (beat_symbol_first),
     .beat_slot_first    (beat_slot_first),
     .beat_symbol        (beat_symbol),
+    .beat_run           (beat_run),
     .symbol_start       (symbol_start),
     .running            (running),
+    .run_tag            (run_tag),
     .symbol_index       (symbol_index),
     .framing_error      (framing_error)
   );
@@ -247,6 +254,7 @@ module ulc_slice
     .beat_symbol_first  (beat_symbol_first),
     .beat_slot_first    (beat_slot_first),
     .beat_symbol        (beat_symbol),
+    .beat_run           (beat_run),
     .smooth             (smooth),
     .score_table        (score_table),
     .sweep_start        (sweep_start),
@@ -267,6 +275,7 @@ module ulc_slice
     .score_symbol_first (score_symbol_first),
     .score_slot_first   (score_slot_first),
     .score_symbol       (score_symbol),
+    .score_run          (score_run),
     .score_ring_base    (score_ring_base)
   );
 
@@ -295,6 +304,7 @@ module ulc_slice
     .score_symbol_first  (score_symbol_first),
     .score_slot_first    (score_slot_first),
     .score_symbol        (score_symbol),
+    .score_run           (score_run),
     .score_ring_base     (score_ring_base),
     .scale_valid         (scale_valid),
     .scale_take          (scale_take),
@@ -310,6 +320,7 @@ module ulc_slice
     .lane_half           (lane_half),
     .lane_first          (lane_first),
     .lane_symbol         (lane_symbol),
+    .lane_run            (lane_run),
     .lane_ready          (lane_ready),
     .lane_weights_done   (lane_weights_done)
   );
@@ -379,6 +390,7 @@ module ulc_slice
       .half          (lane_half),
       .first         (lane_first),
       .symbol        (lane_symbol),
+      .run           (lane_run),
       .ready         (lane_ready[lane]),
       .weights_done  (lane_weights_done[lane]),
       .rf_address    (rf_read_address[lane]),
@@ -387,6 +399,7 @@ module ulc_slice
       .result_data   (result_data[lane]),
       .result_first  (result_first[lane]),
       .result_symbol (result_symbol[lane]),
+      .result_run    (result_run[lane]),
       .result_take   (result_take[lane])
     );
   end
@@ -397,7 +410,6 @@ module ulc_slice
     .reset           (clk_reset),
     .scan_en         (scan_en),
     .head            (head),
-    .running         (running),
     .head_delay      (head_delay),
     .head_period     (head_period),
     .symbol_start    (symbol_start),
@@ -413,6 +425,8 @@ module ulc_slice
     .result_data     (result_data),
     .result_first    (result_first),
     .result_symbol   (result_symbol),
+    .result_run      (result_run),
+    .run_tag         (run_tag),
     .result_take     (result_take),
     .no_local_error  (no_local_error),
     .realign_error   (realign_error),

@@ -27,9 +27,11 @@ module ulc_stream_in
   output logic        beat_symbol_first,
   output logic        beat_slot_first,
   output logic [3:0]  beat_symbol,
+  output logic        beat_run,
   output logic        symbol_start,
 
   output logic        running,
+  output logic        run_tag,
   output logic [3:0]  symbol_index,
   output logic        framing_error
 );
@@ -42,6 +44,9 @@ module ulc_stream_in
   assign s_axis_tready = !reset && !sweep_busy && !sample_read_next && (half_free || !(running && throttle));
 
   assign symbol_index = beat_symbol;
+
+  // the tag toggles only with a kept beat, so its value is that of the last beat
+  assign beat_run = run_tag;
 
   // next position in a running stream
   logic       next_high;
@@ -128,6 +133,7 @@ module ulc_stream_in
   always_ff @(posedge gated_clk) begin
     if (reset) begin
       running <= 1'b0;
+      run_tag <= 1'b0;
       beat_high <= 1'b0;
       beat_subcarrier <= 4'd0;
       beat_rb <= 9'd0;
@@ -141,6 +147,9 @@ module ulc_stream_in
     end else if (s_axis_tvalid) begin
       if (s_axis_tuser) begin
         running <= run;
+      end
+      if (s_axis_tuser && run && !running) begin
+        run_tag <= !run_tag;
       end
       if (keep && s_axis_tuser) begin
         beat_high <= 1'b0;
