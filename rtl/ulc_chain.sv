@@ -281,6 +281,16 @@ module ulc_chain
     end
   end
 
+  // pairing and discards
+  logic ahead [LANES];
+  logic ahead_stale [LANES];
+  logic pair_at [LANES];
+  logic pair;
+  logic unpaired;
+  logic dropped;
+  logic dropped_current;
+  logic timed_out;
+
   // head of the queue: wait bound
   logic        head_waits;
   logic [15:0] wait_count;
@@ -315,15 +325,6 @@ module ulc_chain
   // pairing
   // Stale results ahead of the beat's partner are discarded in the same cycle. A symbol pairs only
   // from its first beat on, so a beat is never summed with another subcarrier's result.
-  logic ahead [LANES];
-  logic ahead_stale [LANES];
-  logic pair_at [LANES];
-  logic pair;
-  logic unpaired;
-  logic dropped;
-  logic dropped_current;
-  logic timed_out;
-
   always_comb begin
     for (int position = 0; position < LANES; position++) begin
       ahead[position] = seen[queue_lane[position]] && stale[position];
