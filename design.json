@@ -64,7 +64,8 @@
       "+test=reset +seed=8",
       "+test=pending +seed=9",
       "+test=levels +seed=10",
-      "+test=saturated +seed=11"
+      "+test=saturated +seed=11",
+      "+test=gap,cut,stop,shift,bridge,restart +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,7 +1,7 @@
 Saturation flag ECO
 ===================
 
-Release 1.2 adds ``ERRORS.SATURATED`` and ``IRQ_ENABLE`` bit 4 (slice specification, section Saturation flag) to the routed block of release 1.1 as an ECO. The RTL, testbench, constraints and flow scripts of release 1.1 are not changed, so ``make`` still rebuilds its final database byte for byte. The ECO is a set of scripts in eco/ that start from that database, with the RTL, model and testbench changes kept as patches that ``make`` applies to a copy under build/.
+Release 1.2 adds ``ERRORS.SATURATED`` and ``IRQ_ENABLE`` bit 4 (slice specification, section Saturation flag) to the routed block of release 1.1 as an ECO. The ECO is a set of scripts in eco/ that start from release 1.1's final database, with the RTL, model and testbench changes kept as patches that ``make`` applies to a copy under build/, and its sign-off configuration is signoff/ulc_slice_saturated.toml. These files run at commit 8ff865a, where the RTL and flow are release 1.1's and ``make signoff`` builds release 1.1 and then the ECO. From release 1.3 on the saturation flag is part of the RTL and the block is laid out anew, so the ECO's files stay in the repository outside the build and CI.
 
 Logic change
 ------------

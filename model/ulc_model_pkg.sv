@@ -179,6 +179,13 @@ package ulc_model_pkg;
     return 1'b0;
   endfunction
 
+  function automatic bit [191:0] shifted(longint sums [8], int shift);
+    bit [191:0] data;
+    for (int c = 0; c < 8; c++)
+      data[24 * c +: 24] = 24'(saturate24(round_shift(sums[c], shift)));
+    return data;
+  endfunction
+
   function automatic bit [191:0] chain_add(bit [191:0] upstream, bit [191:0] local_sum);
     bit [191:0] sum;
     for (int c = 0; c < 8; c++) begin
@@ -214,6 +221,8 @@ package ulc_model_pkg;
     bit [191:0] data;
     bit [191:0] alternate;
     bit has_alternate;
+    longint sums [8];
+    int shift_other;
     int slot;
     longint first_cycle;
     longint due;
@@ -521,25 +530,26 @@ package ulc_model_pkg;
       end
     endfunction
 
-    function bit [191:0] combine(int subcarrier, int weight_i [8][4], int weight_q [8][4]);
-      bit [191:0] data;
+    // layer sums before the shift, I and Q of layer l in entries 2l and 2l+1
+    function void accumulate(int subcarrier, int weight_i [8][4], int weight_q [8][4], output longint sums [8]);
       for (int l = 0; l < 4; l++) begin
-        longint acc_i;
-        longint acc_q;
-        acc_i = 0;
-        acc_q = 0;
+        sums[2 * l] = 0;
+        sums[2 * l + 1] = 0;
         for (int a = 0; a < 8; a++) begin
           longint x_i;
           longint x_q;
           x_i = sample_i[subcarrier][a];
           x_q = sample_q[subcarrier][a];
-          acc_i += x_i * weight_i[a][l] - x_q * weight_q[a][l];
-          acc_q += x_i * weight_q[a][l] + x_q * weight_i[a][l];
+          sums[2 * l] += x_i * weight_i[a][l] - x_q * weight_q[a][l];
+          sums[2 * l + 1] += x_i * weight_q[a][l] + x_q * weight_i[a][l];
         end
-        data[48 * l +: 24] = 24'(saturate24(round_shift(acc_i, shift)));
-        data[48 * l + 24 +: 24] = 24'(saturate24(round_shift(acc_q, shift)));
       end
-      return data;
+    endfunction
+
+    function bit [191:0] combine(int subcarrier, int weight_i [8][4], int weight_q [8][4]);
+      longint sums [8];
+      accumulate(subcarrier, weight_i, weight_q, sums);
+      return shifted(sums, shift);
     endfunction
 
     function void process_rb(longint cycle);
@@ -608,7 +618,9 @@ package ulc_model_pkg;
         result.subcarrier = 12 * rb + j;
         result.symbol = symbol;
         result.first = result.subcarrier == 0;
-        result.data = combine(j, weight_i, weight_q);
+        accumulate(j, weight_i, weight_q, result.sums);
+        result.data = shifted(result.sums, shift);
+        result.shift_other = -1;
         result.alternate = combine(j, other_i, other_q);
         result.has_alternate = uncertain;
         result.slot = slot;
@@ -682,6 +694,13 @@ package ulc_model_pkg;
 
     function longint saturated_latest();
       return saturated_beats.size() > 0 ? saturated_beats[$] : -1;
+    endfunction
+
+    // waiting results from the given subcarrier on may take a SHIFT written after the stop
+    function void shift_written(int other, int from_subcarrier);
+      for (int i = 0; i < results.size(); i++)
+        if (results[i].subcarrier >= from_subcarrier)
+          results[i].shift_other = other;
     endfunction
 
     // an arm that completed after the current slot's first RB was accepted

@@ -376,6 +376,13 @@ module ulc_chain
   assign unpaired = !head && in_valid && !pair;
   assign broken_next = broken_now || unpaired || dropped_current || (chain_known && pause[5] && !in_valid);
 
+  // A chain that has paused is forgotten once a newer symbol heads the queue, because every
+  // result of its symbol has then left, and a chain that resumes at a slot start would otherwise
+  // make that slot's results look older.
+  logic forget;
+
+  assign forget = chain_known && pause[5] && !in_valid && seen[pointer] && (age[0] != 4'd0) && !age[0][3];
+
   always_ff @(posedge clk) begin
     if (reset) begin
       chain_seen <= 1'b0;
@@ -383,7 +390,7 @@ module ulc_chain
       broken <= 1'b0;
       pause <= '0;
     end else if (!head) begin
-      chain_seen <= seen_now;
+      chain_seen <= seen_now && !forget;
       chain_symbol <= symbol_now;
       broken <= broken_next;
       if (in_valid) begin
