@@ -180,3 +180,75 @@ The change of release 1.2 and its ECO plan were reviewed in the same way, agains
      - run 26
 
 The review also found the specification ambiguous where a correct RTL and a correct testbench could disagree: the outcome of a clear while full-scale beats leave in only some cycles of its transfer, the span of a transfer in ``clk`` cycles, the flag's meaning (a value at full scale, not a clip), the reset value of ``ERRORS``, a reset that meets a beat, and the start of the interrupt bound. The interface specification now states each of them, and the testbench run ``saturated`` follows it.
+
+Chain, lane and bridge repairs
+------------------------------
+
+Five faults of releases 1.1 and 1.2 were shown after release 1.2, each with its failing case, and the repairs of release 1.3 were reviewed in the same way against the requirements and the specifications before the block was laid out again. The first five rows are those faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 36 14
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CR-1
+     - A downstream slice at ``RB_COUNT`` 2 misses the chain beats of subcarriers 13 to 17 of a symbol, because the slice upstream was reset. Beat 18 is summed with result 13 and so on to the end of the symbol, with no error bit, and the leftovers then break the next symbol.
+     - high
+     - A chain symbol pairs only from its first beat and in order, and is lost at a gap of more than 32 cycles, which every upstream reset leaves. Stale results ahead of a beat's partner are discarded in the same cycle.
+     - ``gap``, ``cut``
+   * - CR-2
+     - A head is reset in symbol 3 of a slot and restarts at the next slot. The downstream slice's waiting results of symbol 3 hold its lanes and input, and 600 beats of the new slot are summed with results of the old one.
+     - high
+     - The oldest result waits at most ``HEAD_DELAY`` cycles. After that, results are discarded until one that starts a slot, and a paused chain symbol is forgotten once a newer symbol heads the queue.
+     - ``restart``
+   * - CR-3
+     - A downstream slice stopped during a slot discards the results of its last symbol, and the chip's output of that symbol carries the head's share alone.
+     - high
+     - A stopped slice pairs the results of the work that it accepted. Results that no beat met are discarded at the next start, which a run tag carried with every RB tells apart.
+     - ``stop``
+   * - CR-4
+     - ``CTRL.SHIFT`` written after a stop while results still complete. Each result gets the new shift with the old rounding constant.
+     - medium
+     - The lane takes ``SHIFT`` at a subcarrier's first seed and keeps it for its shift.
+     - ``shift``
+   * - CR-5
+     - A refused write meets ``rst_n`` 4.0 to 4.5 ns after the acknowledge. ``host_error`` falls at the ``hclk`` edge that loads ``hresp`` and ``hreadyout``, and a split of the two leaves the bus stalled until ``hresetn``.
+     - high
+     - The bridge holds ``response_error`` through the compute reset until ``compute_reset`` decides the response on the ``hclk`` side, so the value that the slave reads never changes near its edge.
+     - ``bridge``, crossings
+   * - CR-6
+     - The review of the repairs: a slot cut short by an early ``s_axis_tuser`` in symbol 3 leaves index 3 as the latest chain beat, so the next slot's symbol 0 looks older at every downstream slice and is lost. After a head reset in symbol 5 the same comparison would discard the restarted slot's symbol 0.
+     - medium
+     - The head reset case is repaired: a paused chain symbol is forgotten once a newer symbol heads the queue. A slot cut short lies outside the rule that slots carry at least 10 symbols, and its loss of one symbol stands.
+     - ``restart``
+   * - CR-7
+     - A downstream slice whose samples lead the head's by 76 cycles at line rate waits about 309 cycles for its first beat, beyond a wait bound of 300, and loses every symbol.
+     - medium
+     - A downstream slice's ``HEAD_DELAY`` must be at least the head's plus the largest lead of its samples over the head's (interface specification, field rules).
+     - none; a settings rule
+   * - CR-8
+     - A slot shorter than the wait bound, or inputs a slot apart, let a result of one slot pair with a beat of another, and ``REALIGN`` follows one beat later.
+     - medium
+     - The specification bounds both: a slot lasts longer than ``HEAD_DELAY`` and carries at least 10 symbols, and the inputs lie within a slot less ``HEAD_DELAY`` of each other.
+     - none; a stream rule
+   * - CR-9
+     - ``SHIFT`` written while a stopped head still completes work reaches the results whose lane work begins after the write, so one symbol can leave with two shift values.
+     - medium
+     - The interface specification states which value each result takes. No status bit for completed work is added in release 1.3.
+     - ``shift``
+   * - CR-10
+     - The gap rule read as any 32-cycle pause between beats would lose every symbol after a gap between symbols.
+     - medium
+     - The rule names the beats of one chain symbol, and a pause after a symbol's last beat costs nothing.
+     - ``gap``, ``cut``
+   * - CR-11
+     - Pacing of the head against NR symbols of two lengths: with ``HEAD_PERIOD`` 0x0C43 a symbol's schedule spans 40,157 cycles, longer than the shorter NR symbol, so the next symbol's first result leaves about 26 cycles late and ``ERRORS.LATE`` is set on most symbols. A start delay above about 350 cycles with three lanes lets the head's input fall behind from symbol to symbol.
+     - medium
+     - Not repaired in release 1.3, which changes only the chain, the lanes and the bridge. Both concern the head's settings and the source's timing, which the integration notes leave to the chip.
+     - none
+
+The review also found wording to correct, which the specifications now follow: the chain beat reaches slice j at c0 + ``HEAD_DELAY`` + 4(j - 1), a reset head forwards ``psum_in`` until it is set up again, so the head's ``psum_in_valid`` must be tied to 0, the symbol of the first-flag beat that ends the discards after a wait bound is lost, and pairing resumes at the first symbol whose first beat passes a reset slice. A ``CTRL`` write in the cycle of a start has no row in the interface specification's Requests that meet, and stays open.

@@ -39,7 +39,7 @@ slice  corner      orientation  ``CTRL.HEAD``   chain link
 3      south-east  R180         0               ``psum_out`` south, the chip's result
 =====  ==========  ===========  ==============  ==============================================
 
-Between slice 1 and slice 2 both pin rows face the die's north side, and R180 reverses the bit order of slice 2, so the 198 wires nest inside each other and none crosses another. MX (FS) would keep the order and make the wires of that link cross each other. R180 also turns the sample stream pins of the east column to the die edge, so both columns take their antenna streams from the edge and their fabric and scan ports from the centre. The head ignores ``psum_in``, which can be tied to 0.
+Between slice 1 and slice 2 both pin rows face the die's north side, and R180 reverses the bit order of slice 2, so the 198 wires nest inside each other and none crosses another. MX (FS) would keep the order and make the wires of that link cross each other. R180 also turns the sample stream pins of the east column to the die edge, so both columns take their antenna streams from the edge and their fabric and scan ports from the centre. The head ignores ``psum_in`` while ``CTRL.HEAD`` is set, but after ``rst_n`` it forwards ``psum_in`` until it is set up again, so its ``psum_in_valid`` must be tied to 0.
 
 Chain timing
 ------------
@@ -138,12 +138,12 @@ One slice, the first of the chain, is the head. The settings below are written w
 register           head (slice 0)          downstream (slices 1 to 3)
 =================  ======================  ===========================================================
 ``CTRL.HEAD``      1                       0
-``HEAD_DELAY``     D, reset value 300      at least D, shorter than a slot
+``HEAD_DELAY``     D, reset value 300      at least D plus the slice's lead over the head, shorter than a slot
 ``HEAD_PERIOD``    P, reset value 0x0C43   not used
 ``RB_COUNT``       273 for the carrier     273 for the carrier
 =================  ======================  ===========================================================
 
-D is the start delay in ``clk`` cycles from the head's first accepted beat of a symbol. It must cover the lag of every downstream slice's first beat behind the head's, as the slice specification's integration rule for the start delay gives, and its reset value of 300 cycles covers 76 cycles of input skew. P is an 8.8 fixed-point number of cycles per subcarrier, at most 0x2000. Its reset value 0x0C43 (3,139 / 256 = 12.262 cycles) suits the 100 MHz carrier. Each downstream slice sends a chain beat 4 cycles after it arrives. In a downstream slice ``HEAD_DELAY`` bounds how long a local result waits for its chain beat, so its reset value serves when D stays at 300.
+D is the start delay in ``clk`` cycles from the head's first accepted beat of a symbol. It must cover the lag of every downstream slice's first beat behind the head's, as the slice specification's integration rule for the start delay gives, and its reset value of 300 cycles covers 76 cycles of input skew. P is an 8.8 fixed-point number of cycles per subcarrier, at most 0x2000. Its reset value 0x0C43 (3,139 / 256 = 12.262 cycles) suits the 100 MHz carrier. Each downstream slice sends a chain beat 4 cycles after it arrives. In a downstream slice ``HEAD_DELAY`` bounds how long a local result waits for its chain beat, so its reset value serves when D stays at 300 and no slice's samples lead the head's.
 
 Scan
 ----

@@ -163,7 +163,7 @@ Chain data is ``psum_*_data[48l+23:48l]`` = I and ``[48l+47:48l+24]`` = Q of lay
 Head
 ~~~~
 
-A slice with ``CTRL.HEAD`` set ignores ``psum_in_*`` and sends its own results. Subcarrier k of a symbol leaves in the first cycle, no earlier than c0 + ``HEAD_DELAY`` + floor(k x ``HEAD_PERIOD`` / 256), in which its result is ready, where c0 is the cycle in which the symbol's first beat was accepted. ``HEAD_PERIOD`` is an 8.8 fixed-point number of cycles. A late result delays the ones after it and is never skipped, so downstream slices keep their margin for the whole symbol. A result that leaves later than its scheduled cycle sets ``ERRORS.LATE``. Downstream slices take a gap of more than 32 cycles between two beats of a symbol as a cut (section Downstream), so ``HEAD_PERIOD`` must be at most 32 cycles (0x2000), and a result that leaves more than 32 cycles after the one before it loses the rest of its symbol below the head.
+A slice with ``CTRL.HEAD`` set ignores ``psum_in_*`` and sends its own results. Subcarrier k of a symbol leaves in the first cycle, no earlier than c0 + ``HEAD_DELAY`` + floor(k x ``HEAD_PERIOD`` / 256), in which its result is ready, where c0 is the cycle in which the symbol's first beat was accepted. ``HEAD_PERIOD`` is an 8.8 fixed-point number of cycles. A late result delays the ones after it and is never skipped, so downstream slices keep their margin for the whole symbol. A result that leaves later than its scheduled cycle sets ``ERRORS.LATE``. Downstream slices take a gap of more than 32 cycles between two beats of a symbol as a cut (section Downstream), so ``HEAD_PERIOD`` must be at most 32 cycles (0x2000), and a result that leaves more than 32 cycles after the one before it in its symbol loses the rest of that symbol below the head.
 
 For the carrier, ``HEAD_PERIOD`` is set just below the real interval of 12.263 cycles, to 3,139 / 256 = 12.262 cycles. The schedule then runs ahead of the samples by at most 3,276 x 0.0013 = 4.4 cycles per symbol, and the pacing restarts at every symbol.
 
@@ -172,7 +172,7 @@ Downstream
 
 A slice without ``CTRL.HEAD`` adds local results to the chain. A beat on ``psum_in`` in cycle c leaves on ``psum_out`` in cycle c + 4, always. Local results wait in subcarrier order, each from the cycle after it enters its lane's output register. A beat is paired with the oldest waiting result that is not stale (below) when both have the same symbol index and the same first flag and the beat's chain symbol is not lost. The beat then leaves as sat24(``psum_in`` + y) per component. Otherwise it leaves unchanged and sets ``ERRORS.NO_LOCAL`` when no result waits, or ``ERRORS.REALIGN`` when one does.
 
-A chain symbol starts at a beat with the first flag or with a symbol index other than the previous beat's, counted from the slice's latest start. Its beats pair only from its first beat on and in order, so a beat is never summed with another subcarrier's result. The symbol is lost when one of its beats leaves unpaired, when the wait bound discards one of its results, and when a beat does not follow the previous one within 32 cycles. The rest of a lost symbol's beats leave unchanged and its results are discarded. A slice upstream that is reset leaves a gap of more than 45 cycles in the chain, so the rest of the symbol that the reset cuts is lost at every slice below it, and pairing resumes at the next symbol.
+A chain symbol starts at a beat with the first flag or with a symbol index other than the previous beat's, counted from the slice's latest start. Its beats pair only from its first beat on and in order, so a beat is never summed with another subcarrier's result. The symbol is lost when one of its beats leaves unpaired, when the wait bound discards one of its results, and when 32 cycles pass after one of its beats without another beat. The rest of a lost symbol's beats leave unchanged and its results are discarded, which costs a symbol whose last beat has passed nothing. A slice upstream that is reset leaves a gap of more than 45 cycles in the chain, so the rest of the symbol that the reset cuts is lost at every slice below it, and pairing resumes at the first symbol whose first beat passes the reset slice.
 
 Stale results are discarded and set ``ERRORS.REALIGN``:
 
@@ -180,9 +180,9 @@ Stale results are discarded and set ``ERRORS.REALIGN``:
 - results of a lost symbol;
 - results of work accepted before the slice's latest start, and results that wait while ``CTRL.HEAD`` has changed since that start.
 
-Stale results that lie ahead of a beat's partner in the queue are discarded in the cycle in which the beat pairs, so a beat of a new symbol pairs with its own result although results of the symbol before are still queued. When its own result is not waiting, the beat leaves unpaired and its symbol is lost. Without a beat, stale results leave one per cycle. The comparison of symbols holds while slots carry at least 10 symbols (the carrier's slots carry 14), because the index returns to 0 at every slot start.
+Stale results that lie ahead of a beat's partner in the queue are discarded in the cycle in which the beat pairs, so a beat of a new symbol pairs with its own result although results of the symbol before are still queued. When its own result is not waiting, the beat leaves unpaired and its symbol is lost. Without a beat, stale results leave as soon as they head the queue. The comparison of symbols holds while slots carry at least 10 symbols (the carrier's slots carry 14), because the index returns to 0 at every slot start. When no beat has come for 32 cycles and a result of a newer symbol heads the queue, every result of the latest chain symbol has left, and that symbol is forgotten until the next beat. A chain that resumes at a slot start therefore does not make that slot's results look older.
 
-Results of a newer symbol wait, but the oldest result waits at most ``HEAD_DELAY`` cycles, which in a downstream slice is this wait bound and must be at least the head's. A result that has waited that long is discarded with ``ERRORS.REALIGN``, and every later result is discarded as it arrives until a result that starts a slot (subcarrier 0 of symbol 0) reaches the head of the queue and waits in its turn, or a beat with the first flag arrives. A slice whose chain stops therefore keeps its input moving, and it pairs again from the first slot start after the chain resumes, which a head does after its own reset. Results of the same symbol index in two slots are told apart by this bound alone, so ``HEAD_DELAY`` must be shorter than a slot.
+Results of a newer symbol wait, but the oldest result waits at most ``HEAD_DELAY`` cycles, which in a downstream slice is this wait bound. It must be at least the head's ``HEAD_DELAY`` plus the largest lead of the slice's first beat of a symbol over the head's. A result that has waited that long is discarded with ``ERRORS.REALIGN``, and every later result is discarded as it arrives until a result that starts a slot (subcarrier 0 of symbol 0) reaches the head of the queue and waits in its turn, or a beat with the first flag arrives, whose symbol is then lost as well. A slice whose chain stops therefore keeps its input moving, and it pairs again from the first slot start after the chain resumes, which a head does after its own reset. Results of the same symbol index in two slots are told apart by this bound alone, so a slot must last longer than ``HEAD_DELAY`` and the inputs of the slices must lie within a slot less ``HEAD_DELAY`` of each other.
 
 A slice whose samples fall behind loses the rest of the current symbol, and its output is exact again from the first symbol start at which its samples are back within the start delay's margin and its lanes are idle. The margin assumes the latency with idle lanes, so a symbol that starts within it while the lanes still work off input that arrived late in a burst can be lost as well.
 
@@ -196,7 +196,7 @@ Saturation flag
 Integration rule for the start delay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A local result must be ready when the chain beat arrives. For subcarrier 0 of a symbol at a downstream slice j positions after the head, the beat arrives at c0 + ``HEAD_DELAY`` + 4j cycles, counted from the head's first beat, and the local result is ready at most s + 147 + 72 cycles after that, where s is the lag of slice j's first beat behind the head's, 147 cycles is the first RB at the carrier rate and 72 the latency above. Later subcarriers keep this margin because the schedule never runs behind the samples. ``HEAD_DELAY`` must therefore be at least s_max + 219 - 4j cycles plus 5 cycles of drift over the symbol, and the start value of 300 cycles allows 76 cycles of input skew.
+A local result must be ready when the chain beat arrives. For subcarrier 0 of a symbol at a downstream slice j positions after the head, the beat arrives at c0 + ``HEAD_DELAY`` + 4(j - 1) cycles, counted from the head's first beat, and the local result is ready at most s + 147 + 72 cycles after c0, where s is the lag of slice j's first beat behind the head's, 147 cycles is the first RB at the carrier rate and 72 the latency above. Later subcarriers keep this margin less the schedule's drift ahead of the samples, at most 5 cycles over a symbol. ``HEAD_DELAY`` must therefore be at least s_max + 224 - 4(j - 1) cycles, and the start value of 300 cycles allows 76 cycles of input skew.
 
 Clocks, resets and modes
 ------------------------
