@@ -134,6 +134,30 @@ module ulc_chain
     end
   end
 
+  // run and mode changes
+  // A result that waits when CTRL.HEAD changes is dropped from that very cycle on, so a slice that
+  // has just become a head never sends a downstream result.
+  logic run_seen;
+  logic head_seen;
+  logic start;
+  logic retired;
+  logic retired_now;
+
+  assign start = run_tag != run_seen;
+  assign retired_now = !start && (retired || (head != head_seen));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      run_seen <= 1'b0;
+      head_seen <= 1'b0;
+      retired <= 1'b0;
+    end else begin
+      run_seen <= run_tag;
+      head_seen <= head;
+      retired <= retired_now;
+    end
+  end
+
   // head pacing
   // a result taken in this cycle leaves three cycles later. each slack counts down once per cycle
   // and holds the scheduled cycle minus that leaving cycle, minus one, so a result may go as soon
@@ -167,7 +191,7 @@ module ulc_chain
     end
   end
 
-  assign send = head && local_valid && target[SLACK_BITS-1];
+  assign send = head && local_valid && !retired_now && target[SLACK_BITS-1];
 
   // floor(k * period / 256) advances by the integer part of (fraction + period)
   assign first_sum = {9'd0, head_period[7:0]} + {1'b0, head_period};
@@ -219,30 +243,6 @@ module ulc_chain
     end
   end
 
-  // run and mode changes
-  logic run_seen;
-  logic head_seen;
-  logic start;
-  logic retired;
-
-  assign start = run_tag != run_seen;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      run_seen <= 1'b0;
-      head_seen <= 1'b0;
-      retired <= 1'b0;
-    end else begin
-      run_seen <= run_tag;
-      head_seen <= head;
-      if (start) begin
-        retired <= 1'b0;
-      end else if (head != head_seen) begin
-        retired <= 1'b1;
-      end
-    end
-  end
-
   // chain symbol
   // A symbol counts from a beat with a new index or a first flag. It is lost when one of its beats
   // leaves unpaired, when the wait bound discards one of its results, and when no beat follows within
@@ -275,7 +275,7 @@ module ulc_chain
     for (int position = 0; position < LANES; position++) begin
       age[position] = result_symbol[queue_lane[position]] - symbol_now;
       current[position] = seen_now && (age[position] == 4'd0);
-      stale[position] = (result_run[queue_lane[position]] != run_tag) || retired
+      stale[position] = (result_run[queue_lane[position]] != run_tag) || retired_now
                         || (seen_now && age[position][3]) || (current[position] && broken_now);
       match[position] = (result_symbol[queue_lane[position]] == in_symbol) && (result_first[queue_lane[position]] == in_first);
     end
@@ -362,7 +362,7 @@ module ulc_chain
 
     // the head of the queue also leaves by the wait bound, or by a mode change in a head
     timed_out = 1'b0;
-    if (!taken[0] && (drop_head || (head && local_valid && retired))) begin
+    if (!taken[0] && (drop_head || (head && local_valid && retired_now))) begin
       taken[0] = 1'b1;
       dropped = 1'b1;
       dropped_current = drop_head && current[0];
