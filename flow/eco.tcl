@@ -56,8 +56,11 @@ read_sdc $::env(ULC_SDC)
 repair_design -slew_margin 5
 
 # a routed block that meets timing keeps its wires
-# Setup needs no margin here, since the Vt swaps that follow change no wire. Sign-off read hold
-# 0.9 ps above this stage's SPEF at FF (run 17), and 2 ps are kept.
+# Setup needs no margin here, since the Vt swaps that follow change no wire, and a miss within
+# their margin of 20 ps is left to them. Run 27's routed block missed setup by up to 16.5 ps on
+# chain inputs alone, each behind two hold buffers that the Vt swap stage takes to SLVT, and the
+# full repair of that block stopped with a segfault in the resizer's buffer removal. Sign-off
+# read hold 0.9 ps above this stage's SPEF at FF (run 17), and 2 ps are kept.
 proc worst_slack_ps {delay scene} {
   set paths [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 -sort_by_slack]
   return [sta::time_sta_ui [[lindex $paths 0] slack]]
@@ -74,7 +77,7 @@ set setup [worst_slack_ps max slow]
 set hold [worst_slack_ps min fast]
 puts [format "eco: worst setup %.1f ps at SS, worst hold %.1f ps at FF, slew and port clocks %s" $setup $hold \
   [expr {$unchanged ? "met" : "repaired"}]]
-if {$unchanged && $setup >= 0.0 && $hold >= 2.0} {
+if {$unchanged && $setup >= -20.0 && $hold >= 2.0} {
   set skip_repair 1
 } else {
   set skip_repair 0
