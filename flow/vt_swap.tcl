@@ -99,6 +99,13 @@ foreach inst $candidates {
 }
 puts "vt swap: [llength $candidates] hold buffers on setup paths to SLVT"
 set_dont_use $hold_twins
+
+# After replace_cell the resizer's next repair stopped with EST-0104 (inconsistent parasitics
+# state, run 27), so the parasitics are read again. The swaps change no wire.
+estimate_parasitics -placement
+read_spef -corner slow $::env(ULC_BUILD)/5_eco.spef
+read_spef -corner fast $::env(ULC_BUILD)/5_eco.spef
+read_sdc $::env(ULC_SDC)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
