@@ -44,7 +44,7 @@ function: $(BENCH_TB)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # constraints and taps on the placed block
-early: $(ULC_BUILD)/4_place.odb
+early: $(ULC_BUILD)/4_place.odb $(BENCH_TB)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $< --out build/signoff/early
 
 # whole sign-off
@@ -54,7 +54,7 @@ early: $(ULC_BUILD)/4_place.odb
 # built first, since sign-off compares the committed LEF and Liberty views with them.
 ULC_FINAL_CHECKS = ULC_CHECK_NETLIST=$(ULC_BUILD)/6_final.v
 
-signoff: $(ULC_BUILD)/6_final.gds
+signoff: $(ULC_BUILD)/6_final.gds $(BENCH_TB)
 	cmp $(ULC_BUILD)/power_sources.toml signoff/power_sources.toml
 	status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
