@@ -3,12 +3,12 @@ Acireale-ULC slice integration
 
 The chip holds four ``ulc_slice`` instances, one in each corner of the die. They are chained by their partial sums from a head slice to the last slice, whose ``psum_out`` carries the chip's combined layers. Each instance is a hard macro of 237.6 x 151.2 um. Its signal pins lie on M4 at the west and east edges and on M5 at the north and south edges, its routing obstructions cover the whole outline on M1 to M8, and its supply pins are straps on M9. The ports and registers are given in the interface specification, and the timing rules and budgets in the slice specification.
 
-Every figure below comes from the final database of release 1.1 and its views, built by run 23 from commit aa84d79, unless it names another run. The committed views are those of that database (section Views).
+Every figure below comes from the final database of release 1.3 and its views, built by run 27, unless it names another run. The committed views are those of that database (section Views).
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 adds ``ERRORS.SATURATED`` and ``IRQ_ENABLE`` bit 4 (interface specification, registers ``ERRORS`` and ``IRQ_ENABLE``), which tell software that a beat left ``psum_out`` at full scale. Software that writes 0x0F to clear ``ERRORS`` leaves the new bit set, and should write 0x1F. The ports, the pin order and the outline are those of release 1.1, and the change is made as an ECO on release 1.1's routed block (ECO plan). Its views stand in views/saturated/ beside release 1.1's in views/, under the same file names. The LEF and the chain pin order file equal release 1.1's. The Liberty tables of release 1.2 lie within 3.5 ps of release 1.1's, except the early arcs of ``s_axis_tready``, which are up to 13.9 ps later at SS and 5.1 ps at FF, so that hold at the chip level can only gain. The figures in the sections below are those of release 1.1.
+Release 1.3 mends the pairing of the chain, the rounding shift of results completed after a stop, and the bridge's error response at a compute reset (interface specification, field rules; slice specification, Downstream). Software sees three changes. A downstream slice's ``HEAD_DELAY`` is now the bound on how long a local result waits for its chain beat, so it must be at least the head's plus the slice's lead over the head (section Head and downstream settings). The head's ``HEAD_PERIOD`` must be at most 0x2000, since downstream slices take a gap of more than 32 cycles inside a symbol as a cut. The head's ``psum_in_valid`` must be tied to 0. ``ERRORS.SATURATED`` and ``IRQ_ENABLE`` bit 4 are those of release 1.2, and software that writes 0x0F to clear ``ERRORS`` leaves that bit set and should write 0x1F. The ports, the pin order, the outline and the LEF are those of releases 1.1 and 1.2, byte for byte. The Liberty views are new, and their figures follow below. Release 1.2's views stand in views/saturated/.
 
 Pins
 ----
@@ -49,15 +49,15 @@ No register may be added between two slices, because the chain's latency is fixe
 =========================================  ======================  ======================
 figure                                     SS                      FF
 =========================================  ======================  ======================
-``psum_out`` clock to output, late         433.2 to 502.9 ps       255.9 to 290.5 ps
-``psum_out`` clock to output, early        411.6 to 482.8 ps       245.1 to 280.8 ps
-``psum_in`` setup                          -180.0 to -92.9 ps      -121.1 to -82.9 ps
-``psum_in`` hold                           130.8 to 206.8 ps       106.3 to 139.4 ps
+``psum_out`` clock to output, late         438.0 to 493.9 ps       257.3 to 284.3 ps
+``psum_out`` clock to output, early        421.1 to 471.5 ps       249.7 to 273.3 ps
+``psum_in`` setup                          -165.5 to -102.9 ps     -117.8 to -78.4 ps
+``psum_in`` hold                           140.3 to 196.3 ps       101.8 to 134.1 ps
 =========================================  ======================  ======================
 
-With the ``clk`` pins of two neighbouring slices at the same arrival and 27 ps of setup uncertainty, 889 - 27 - 502.9 + 92.9 = 452.0 ps remain at SS for the link's wire and for a downstream ``clk`` pin that arrives early, 51% of the period. Hold at FF leaves 245.1 - 139.4 - 8 = 97.7 ps for a downstream ``clk`` pin that arrives late. The chip level's derates come off both margins. At the specification's port budgets, 578 ps outside the block on each side counted from the mean register arrival, the wire has 889 - 2 x 311 = 267 ps when both slices use their whole inside budget.
+With the ``clk`` pins of two neighbouring slices at the same arrival and 27 ps of setup uncertainty, 889 - 27 - 493.9 + 102.9 = 471.0 ps remain at SS for the link's wire and for a downstream ``clk`` pin that arrives early, 53% of the period. Hold at FF leaves 249.7 - 134.1 - 8 = 107.6 ps for a downstream ``clk`` pin that arrives late. The chip level's derates come off both margins. At the specification's port budgets, 578 ps outside the block on each side counted from the mean register arrival, the wire has 889 - 2 x 311 = 267 ps when both slices use their whole inside budget.
 
-The late Liberty views carry the late clock-to-output arcs and the early views the early ones (section Views). Timed with the early view, ``psum_out`` leaves 411.1 to 482.3 ps after the ``clk`` pin at SS and 244.5 to 280.3 ps at FF, within 0.6 ps of the flat block's early row above, and every early arc lies 0.5 to 1.9 ps below the flat block at SS and 0.5 to 1.8 ps at FF, so chain hold timed with the views is slightly pessimistic. With the late view alone, hold would be optimistic by up to 24.1 ps at SS and 12.0 ps at FF on ``psum_out`` and by 272.0 ps and 187.3 ps on ``s_axis_tready``.
+The late Liberty views carry the late clock-to-output arcs and the early views the early ones (section Views). Timed with the early view, ``psum_out`` leaves 420.7 to 470.8 ps after the ``clk`` pin at SS and 249.2 to 272.7 ps at FF, within 0.7 ps of the flat block's early row above, and every early arc lies 0.4 to 1.8 ps below the flat block at SS and 0.4 to 1.7 ps at FF, so chain hold timed with the views is slightly pessimistic. With the late view alone, hold would be optimistic by up to 23.4 ps at SS and 12.1 ps at FF on ``psum_out`` and by 163.6 ps and 111.5 ps on ``s_axis_tready``.
 
 Clocks
 ------
@@ -67,10 +67,10 @@ Clocks
 =========  ======  ======================  ======================
 clock      corner  rise                    fall
 =========  ======  ======================  ======================
-``clk``    SS      240.3 to 354.2 ps       262.5 to 374.1 ps
-``clk``    FF      151.1 to 225.8 ps       157.6 to 237.4 ps
-``hclk``   SS      52.5 to 107.5 ps        60.1 to 114.0 ps
-``hclk``   FF      33.4 to 66.3 ps         34.3 to 68.5 ps
+``clk``    SS      249.2 to 354.5 ps       272.2 to 375.9 ps
+``clk``    FF      155.9 to 225.5 ps       162.8 to 236.8 ps
+``hclk``   SS      48.7 to 104.1 ps        56.5 to 109.1 ps
+``hclk``   FF      30.6 to 62.5 ps         31.4 to 63.4 ps
 =========  ======  ======================  ======================
 
 The port registers of each interface lie near the block's mean arrival. Their mean insertion, measured on the final database with its SPEF:
@@ -78,12 +78,12 @@ The port registers of each interface lie near the block's mean arrival. Their me
 ====================  ======  ========  ========
 interface             clock   SS        FF
 ====================  ======  ========  ========
-stream in (west)      clk     350.2 ps  214.8 ps
-stream out (west)     clk     347.7 ps  209.6 ps
-chain in (south)      clk     353.7 ps  216.8 ps
-chain out (north)     clk     355.8 ps  215.2 ps
-fabric in (east)      hclk    110.4 ps  65.4 ps
-fabric out (east)     hclk    110.0 ps  63.1 ps
+stream in (west)      clk     369.1 ps  221.1 ps
+stream out (west)     clk     374.8 ps  224.9 ps
+chain in (south)      clk     364.5 ps  223.0 ps
+chain out (north)     clk     371.8 ps  222.5 ps
+fabric in (east)      hclk    111.6 ps  65.1 ps
+fabric out (east)     hclk    106.5 ps  61.1 ps
 ====================  ======  ========  ========
 
 The chip's ``clk`` tree must deliver the same arrival to the four ``clk`` pins, since the chain margins above assume it.
@@ -113,7 +113,7 @@ Supply
 
 Each bump of the chip, about 16 um wide on a 40 um lattice for each net, is modelled as points one strap width apart along every M9 strap of its net under the pad, as the plan's Power grid section gives. A chip grid that feeds the block at single points instead puts most of the drop into the thin M9 straps.
 
-The block is specified for a static drop of at most 3% per rail. With the pad feed, sign-off read 1.32% on ``VDD`` (9.2 mV) and 1.36% on ``VSS`` (9.5 mV). With single-point feeds on an earlier grid it had read 4.51% and 4.52% (31.6 mV, run 08). These figures take the bump points as ideal supplies, so the drop of the package, the bumps and any chip grid above the block adds to them. Within the block's 3%, that leaves 1.68% of ``VDD`` (11.8 mV at 0.7 V) and 1.64% of ``VSS`` (11.5 mV) for the levels above, unless the chip's own budget gives the block a smaller share. Sign-off's power check read 80.9 mW on its workload at TT, 65.6 mW of it in the SRAMs, an estimate like every figure that rests on their models.
+The block is specified for a static drop of at most 3% per rail. With the pad feed, sign-off read 1.48% on ``VDD`` (10.4 mV) and 1.55% on ``VSS`` (10.8 mV). With single-point feeds on an earlier grid it had read 4.51% and 4.52% (31.6 mV, run 08). These figures take the bump points as ideal supplies, so the drop of the package, the bumps and any chip grid above the block adds to them. Within the block's 3%, that leaves 1.52% of ``VDD`` (10.6 mV at 0.7 V) and 1.45% of ``VSS`` (10.2 mV) for the levels above, unless the chip's own budget gives the block a smaller share. Sign-off's power check read 80.8 mW on its workload at TT, 65.6 mW of it in the SRAMs, an estimate like every figure that rests on their models.
 
 Resets
 ------
@@ -153,7 +153,7 @@ Each slice has 8 scan chains of its own, shifted in the ``shift`` mode (``scan_e
 =====  ========  ================  =================  ===============
 chain  clock     scan in           scan out           flops
 =====  ========  ================  =================  ===============
-0-6    ``clk``   ``scan_in[6:0]``  ``scan_out[6:0]``  1,433 or 1,434
+0-6    ``clk``   ``scan_in[6:0]``  ``scan_out[6:0]``  1,444
 7      ``hclk``  ``scan_in[7]``    ``scan_out[7]``    97
 =====  ========  ================  =================  ===============
 
@@ -184,14 +184,14 @@ Each corner has two Liberty views with the same input checks and clock tree path
 ``make check-abstract`` holds the views to the routed block. Its layout part reads the LEF beside the final database and compares the size and origin with the die, every pin's name, direction, layer and rectangle with the database's port, and checks that each wire, via and instance shape on a routing layer lies under an obstruction of its layer or under a pin of its own net. Its timing part times the flat block on its SPEF and then the Liberty view in a wrapper, both with the same bare constraints, and compares the setup and hold of every input, the late and the early clock-to-output time of every output and the clock latency. An arc that one side has and the other lacks fails. ``make check-abstract-cases`` plants a pin moved by one M5 track and a missing M6 obstruction in the LEF, a setup 10 ps larger in the late Liberty view and an early arc 10 ps later in the early view, and each must fail on its own item.
 
 ==========================================  ===================================================
-check on run 23                             result
+check on run 27                             result
 ==========================================  ===================================================
 size, origin, pins                          237.6 x 151.2 um at 0 0, 611 pins, none moved
 obstructions                                every shape on M1 to M8 covered, M9 shapes are supply pins
-SS, 1,442 input and 468 output arcs         largest difference 1.7 ps (``hrdata``)
-FF, 1,442 input and 468 output arcs         largest difference 1.6 ps (``hrdata``)
-SS and FF, 468 early output arcs            largest difference 1.9 ps at SS, 1.8 ps at FF (``hrdata``)
+SS, 1,442 input and 468 output arcs         largest difference 1.6 ps (``hrdata``)
+FF, 1,442 input and 468 output arcs         largest difference 1.5 ps (``hrdata``)
+SS and FF, 468 early output arcs            largest difference 1.8 ps at SS, 1.7 ps at FF (``hrdata``)
 planted cases                               all four fail on their own item
 ==========================================  ===================================================
 
-The views committed in the repository's views folder (LEF, late and early Liberty at SS and FF, chain pin order) are those of release 1.1, written by ``make views`` from the final database of run 22, and sign-off's rebuilt check found them equal to the ones that run 23 built from a clean checkout. That final database is the routed block of the detailed-route stage, kept by the repair stage and changed by the Vt swap stage in masters only, filled and streamed out. The GDS, netlist, SPEF and SDC views are not committed and are rebuilt by ``make views``.
+The views committed in the repository's views folder (LEF, late and early Liberty at SS and FF, chain pin order) are those of release 1.3, written by ``make views`` from the final database of run 27, whose LEF and chain pin order file equal release 1.1's byte for byte. That final database is the routed block of the detailed-route stage, kept by the repair stage and changed by the Vt swap stage in masters only, filled and streamed out. The GDS, netlist, SPEF and SDC views are not committed and are rebuilt by ``make views``. Release 1.2's views stand in views/saturated/.

@@ -325,7 +325,7 @@ The flow therefore uses the fitted capacitance per layer with the platform's res
 
 Hold is repaired on the global routes only, where its estimate is close to the routed block. On run 17, endpoints with less than 10 ps of hold at FF on the global routes lost at most 7.5 ps on the routed block's SPEF at the 1st percentile, while the repair after the tree, on the placement estimate of the tree's wires, had added 3,361 hold buffers. After the setup repair of the global-route stage the global routes' parasitics are written out as SPEF and read back in a session of their own, and hold is repaired on them with a margin of 15 ps, with the cells that existed before locked while the hold buffers are legalized. With 10 ps, hold went from +0.2 ps after the stage to -7.5 ps on the routed block (run 19). After the new global route and its setup repair, hold is repaired once more to the same margin on those routes. Both repairs may use the kit's hold buffers ``HB1xp67`` to ``HB4xp67``, which the platform otherwise keeps from use: on run 17's placement the same 1,477 endpoints took 1,392 of them against 2,839 ``BUFx2`` (run 19). Repair directly on the global routes had not ended its first pass after 20 minutes with the tree of run 06, and a margin of 15 ps on that tree took 3,973 hold buffers and crowded the detailed router (run 10). The repair stage on the routed block takes what is left, on the SPEF, with a margin of 15 ps.
 
-A routed block that meets setup at SS and hold at FF with 2 ps to spare, whose slew and port registers need no change, keeps every wire as routed. The Vt swap stage after it changes no wire, and sign-off read hold 0.9 ps above the repair stage's SPEF at FF (run 17). The stage repairs slew with a margin of 5%, because the flow's extraction of a routed block gives the same slews as sign-off's to 0.001 ps (run 21). With 20%, four nets between 256 and 304 ps sent run 20's routed block through the full repair and a new route, on whose wires 12 pins went over the limit.
+A routed block that misses setup at SS by no more than the Vt swap stage's margin of 20 ps and meets hold at FF with 2 ps to spare, whose slew and port registers need no change, keeps every wire as routed, and the Vt swap stage takes its setup. Run 27's routed block missed setup by 16.5 ps on chain inputs alone, each behind two hold buffers, and its full repair stopped with a segfault in the resizer's buffer removal, a fault of the tool. The Vt swap stage after it changes no wire, and sign-off read hold 0.9 ps above the repair stage's SPEF at FF (run 17). The stage repairs slew with a margin of 5%, because the flow's extraction of a routed block gives the same slews as sign-off's to 0.001 ps (run 21). With 20%, four nets between 256 and 304 ps sent run 20's routed block through the full repair and a new route, on whose wires 12 pins went over the limit.
 
 After its repair the stage gives the block a fresh global route and routes every signal net again on it, while the clock nets that the repair did not touch keep their wires. Routing only the changed nets, with the wires of the others kept, stalled at 4,039 markers on run 10's routed block (run 11), and on run 12's it stopped four times in a row on pins of unchanged flops that had no access point (run 13). It stopped on the first of those pins again after a fresh pin access analysis had given every pin an access point (run 18), so the stops come from inside the router's windows. A full route of every net, the tree included, moved the register clocks by -13 to +2 ps at SS (5th to 95th percentile) and cost 26 ps of setup slack and 16 ps of hold slack against the SPEF that the repair had seen (run 13). The stage therefore repairs setup to a margin of 30 ps and hold to 15 ps, and keeps the tree's wires. A net counts as changed where a cell on it is new, moved or resized, or where its set of pins changed, and ``ULC_ECO_ROUTE = changed`` routes only those. After three stops on a pin without access point, after any other stop of the router, and where markers are left while some wires are kept, every net is routed again once. The stages that lock the existing cells around a legalization free only the cells that they locked, because the floorplan keeps the tap cells locked from the start, and taps freed with the rest were moved (run 11).
 
@@ -339,15 +339,15 @@ The LEF, the Liberty views at SS and FF, the netlist, the SPEF per corner, the S
 Measured results
 ----------------
 
-The register file placement and the read-port slack are read by ``make measure`` from the final database of release 1.1 (run 23, commit aa84d79) with its SPEF. The register file is read from the placed cells of ``u_rf`` and the region boundaries, and the read-port paths are timed from the register file flops and the lanes' registered read addresses to the 72 lane weight register pins, with propagated clocks.
+The register file placement and the read-port slack are read by ``make measure`` from the final database of release 1.3 (run 27) with its SPEF. The register file is read from the placed cells of ``u_rf`` and the region boundaries, and the read-port paths are timed from the register file flops and the lanes' registered read addresses to the 72 lane weight register pins, with propagated clocks.
 
 ======================================  ==========================================================
-result                                  run 23
+result                                  run 27
 ======================================  ==========================================================
-register file cells                     5,709 standard cells, no macro
+register file cells                     5,711 standard cells, no macro
 register file region                    every cell inside the region, both lane regions abut it
-read ports, worst setup slack           310.1 ps at SS, 550.7 ps at FF
-read ports, worst hold slack            67.9 ps at SS, 28.7 ps at FF
+read ports, worst setup slack           240.1 ps at SS, 545.8 ps at FF
+read ports, worst hold slack            68.2 ps at SS, 26.0 ps at FF
 ======================================  ==========================================================
 
 Size estimate
