@@ -67,13 +67,13 @@ The change reaches the chain, the lanes, the sequencer, the detector, the stream
 | throughput | 105.38 | 105.38 |
 | LEF, chain pin order, outline | release 1.1's | release 1.1's, byte for byte |
 
-Release 1.3 is signed off by run 27: `make signoff` on its build gave SIGNOFF PASS with the record written (28 checks), the project's own checks passed on its final database and netlist, and `signoff run signoff/ulc_slice.toml --release` on the same build gave SIGNOFF PASS under the release bars (29 checks, record 16 of 16). Run 27 started from a clean checkout of commit 3bc7bd2, and the flow changes of the three commits after it (the repair stage's margin, the Vt swap stage's parasitics, the testbench as a prerequisite of `make signoff`) were pulled in before the stages that they change had run, so its databases are those that commit 3664abf builds. A repeat of `make signoff` from a clean checkout of 3664abf is listed under Open items.
+Release 1.3 is commit 3664abf, signed off by run 28 (runs/28_release.rst): `make signoff` from a clean checkout with an empty build/ gave SIGNOFF PASS with the record written (28 checks), the project's own checks passed on its final database and netlist, and `signoff run signoff/ulc_slice.toml --release` on the same build gave SIGNOFF PASS under the release bars (29 checks, record 16 of 16). Every database and view of run 28 equals run 27's byte for byte. Run 27 had started from commit 3bc7bd2, and the flow changes of the three commits after it (the repair stage's margin, the Vt swap stage's parasitics, the testbench as a prerequisite of `make signoff`) were pulled in before the stages that they change had run; its figures are the ones in this README.
 
 ## Releases
 
 | release | commit | run | how it is built |
 |---|---|---|---|
-| 1.3 | 3664abf | 27 (runs/27_chain_repair.rst) | `make signoff`, then `signoff run signoff/ulc_slice.toml --release --out build/signoff/release` |
+| 1.3 | 3664abf | 28 (runs/28_release.rst); first layout run 27 (runs/27_chain_repair.rst) | `make signoff`, then `signoff run signoff/ulc_slice.toml --release --out build/signoff/release` |
 | 1.2 | 8ff865a | 26 (runs/26_release.rst) | `make signoff` builds release 1.1 and then the ECO on it; `signoff run signoff/ulc_slice_saturated.toml --release --out build/signoff/release_saturated` |
 | 1.1 | aa84d79 | 23 (runs/23_release.rst) | `make signoff`, then the release bars on signoff/ulc_slice.toml |
 | 1.0 | 30453c0 | 17 (runs/17_release.rst) | the same |
@@ -116,5 +116,4 @@ The test command is `bash .ci/run`. It runs the function checks (lock, design, b
 - drc runs on 77 of the die's 384 windows, its own sample, so the rest of the die has not been checked by the deck.
 - Two mutants survive. One sets `u_bridge.pending` at `hresetn`, which moves an ERROR response one hclk earlier when `rst_n` comes in the first two cycles of the first compute access after `hresetn`. The interface specification allows both outcomes, since its AHB-Lite section and the row on `rst_n` and a pending compute access in its section Requests that meet give the ERROR response for such an access without a number of wait states before it, so no run can tell them apart. The other removes the reset of the input ring address and is equivalent. After `rst_n` every beat is discarded until a slot start with CTRL.RUN set, so every sample buffer word that the lanes read after a reset was written after it. The address is used only as the sample buffers' write address and, through the RB tag, as the base of the lanes' read addresses, so another start value moves every write and every read by the same amount modulo 256, while the register file halves, the throttle and the sequencer's queue are reset and count RBs. The reset test checks it with a reset inside an RB with the ring near word 210, followed by two whole symbols against the model. A four-state simulation would show the unreset address as unknown, which the mutant check, being two-state, does not see.
 - The bench has one slice. The tests of the chain repairs drive the beats that upstream slices would send, including the loss window of a slice in reset (from the first `clk` edge of its reset to three cycles after its release), so a chain of four slices is not simulated. The head reset is tested at `RB_COUNT` 2, not at 273. The bridge test runs on RTL without delays, where `hresp` and `hreadyout` cannot split, so on release 1.2's RTL it shows the fault as an OKAY response, not as the stall. The `SHIFT` test covers a head, not a downstream slice.
-- Run 27 is the only build of release 1.3. Its databases up to the repair stage's were built again from a clean checkout of 3664abf (run 28) and came out equal byte for byte, but that repeat had not ended its sign-off when this was written.
 - The review of the repairs left two items open (design review, CR-11 and the sentence below the table): the head's pacing against NR symbols of two lengths sets `ERRORS.LATE` on most symbols with `HEAD_PERIOD` 0x0C43, and a start delay above about 350 cycles lets the head's input fall behind, and a `CTRL` write in the cycle of a start has no row in the interface specification's Requests that meet.
