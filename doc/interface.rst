@@ -53,7 +53,7 @@ Beats are discarded (accepted and dropped) after the sweep until the slot start 
 Partial-sum chain
 -----------------
 
-``psum_in_*`` and ``psum_out_*`` carry one subcarrier per valid beat. A head slice sends subcarrier k of a symbol no earlier than the schedule of ``HEAD_DELAY`` and ``HEAD_PERIOD``, in subcarrier order, never skipping one, with ``psum_out_first`` on subcarrier 0 and its symbol index. A downstream slice sends each ``psum_in`` beat exactly 4 cycles later, with its first flag and symbol index unchanged, and its data summed with the paired local result or unchanged, as the specification's Downstream section gives.
+``psum_in_*`` and ``psum_out_*`` carry one subcarrier per valid beat. A head slice sends subcarrier k of a symbol no earlier than the schedule of ``HEAD_DELAY`` and ``HEAD_PERIOD``, in subcarrier order, never skipping one, with ``psum_out_first`` on subcarrier 0 and its symbol index. A downstream slice sends each ``psum_in`` beat exactly 4 cycles later, with its first flag and symbol index unchanged, and its data summed with the paired local result or unchanged, as the specification's Downstream section gives. The one exception is the first beat after the slice's reset when that beat lacks the first flag, which leaves unchanged in its data but with ``psum_out_first`` set and the symbol index less one (modulo 16), and marks the beats lost in the reset.
 
 While ``psum_out_valid`` is low, ``psum_out_first`` holds the flag of the last valid beat, and it is 0 from the compute reset until the first one. ``psum_out_data`` and ``psum_out_symbol`` hold the last valid beat's values and are undefined before it.
 
@@ -105,7 +105,7 @@ Field rules:
 - ``COMMAND.SWEEP`` is refused while ``STATUS.RUNNING`` is 1, and the whole write is then refused, ``SWAP`` included. ``COMMAND.SWAP`` while armed changes nothing.
 - A ``CTRL`` write while running that changes only ``RUN`` is accepted. ``SMOOTH`` is compared after values above 4 are stored as 4.
 - Work accepted before a stop is completed with the settings of the moment. ``HEAD_DELAY`` and ``HEAD_PERIOD`` written while ``RUNNING`` is 0 apply at once, also to results that still wait for their schedule or for their chain beat. A ``SHIFT`` write applies to the subcarriers whose lane work begins after it, so every result is rounded and shifted with one value, and results that are already waiting keep the value that they were computed with. A change of ``CTRL.HEAD`` while results wait drops them and sets ``ERRORS.REALIGN``.
-- In a chain, the head's ``HEAD_PERIOD`` is at most 0x2000 (32 cycles). Every downstream slice's ``HEAD_DELAY`` is at least the head's plus the largest lead of its samples over the head's, and shorter than a slot, as the specification's Downstream section gives.
+- In a chain, every downstream slice's ``HEAD_DELAY`` is at least the head's plus the largest lead of its samples over the head's, and shorter than a slot, as the specification's Downstream section gives.
 - Writes to read-only registers get OKAY and change nothing. ``WEIGHT_STAGE`` and ``MAP_DATA`` have no reset value.
 - ``MAP_READ`` is refused for a word above 136.
 - ``ERRORS`` bits are sticky and cleared by writing 1. ``FRAMING`` is set from cycle c + 2 when the beat with the wrong ``s_axis_tlast`` is accepted in cycle c. ``NO_LOCAL`` and ``REALIGN`` are set from cycle c + 3 when the unpaired beat is valid on ``psum_in`` in cycle c, one cycle before it leaves, and ``REALIGN`` from cycle d + 2 when a result is discarded in cycle d without a beat. ``LATE`` is set from cycle c - 1 when the late beat is valid on ``psum_out`` in cycle c. ``irq`` is high while any ``ERRORS`` bit with its ``IRQ_ENABLE`` bit is set, and follows within 4 ``hclk`` cycles of the ``clk`` edge at which that condition changes.

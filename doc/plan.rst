@@ -163,7 +163,7 @@ Chain data is ``psum_*_data[48l+23:48l]`` = I and ``[48l+47:48l+24]`` = Q of lay
 Head
 ~~~~
 
-A slice with ``CTRL.HEAD`` set ignores ``psum_in_*`` and sends its own results. Subcarrier k of a symbol leaves in the first cycle, no earlier than c0 + ``HEAD_DELAY`` + floor(k x ``HEAD_PERIOD`` / 256), in which its result is ready, where c0 is the cycle in which the symbol's first beat was accepted. ``HEAD_PERIOD`` is an 8.8 fixed-point number of cycles. A late result delays the ones after it and is never skipped, so downstream slices keep their margin for the whole symbol. A result that leaves later than its scheduled cycle sets ``ERRORS.LATE``. Downstream slices take a gap of more than 32 cycles between two beats of a symbol as a cut (section Downstream), so ``HEAD_PERIOD`` must be at most 32 cycles (0x2000), and a result that leaves more than 32 cycles after the one before it in its symbol loses the rest of that symbol below the head.
+A slice with ``CTRL.HEAD`` set ignores ``psum_in_*`` and sends its own results. Subcarrier k of a symbol leaves in the first cycle, no earlier than c0 + ``HEAD_DELAY`` + floor(k x ``HEAD_PERIOD`` / 256), in which its result is ready, where c0 is the cycle in which the symbol's first beat was accepted. ``HEAD_PERIOD`` is an 8.8 fixed-point number of cycles. A late result delays the ones after it and is never skipped, so downstream slices keep their margin for the whole symbol. A result that leaves later than its scheduled cycle sets ``ERRORS.LATE``, which reports the event and nothing more. Beats of a late head can be any number of cycles apart, and a downstream slice pairs them as long as its wait bound covers the delay (section Downstream).
 
 For the carrier, ``HEAD_PERIOD`` is set just below the real interval of 12.263 cycles, to 3,139 / 256 = 12.262 cycles. The schedule then runs ahead of the samples by at most 3,276 x 0.0013 = 4.4 cycles per symbol, and the pacing restarts at every symbol.
 
@@ -172,7 +172,9 @@ Downstream
 
 A slice without ``CTRL.HEAD`` adds local results to the chain. A beat on ``psum_in`` in cycle c leaves on ``psum_out`` in cycle c + 4, always. Local results wait in subcarrier order, each from the cycle after it enters its lane's output register. A beat is paired with the oldest waiting result that is not stale (below) when both have the same symbol index and the same first flag and the beat's chain symbol is not lost. The beat then leaves as sat24(``psum_in`` + y) per component. Otherwise it leaves unchanged and sets ``ERRORS.NO_LOCAL`` when no result waits, or ``ERRORS.REALIGN`` when one does.
 
-A chain symbol starts at a beat with the first flag or with a symbol index other than the previous beat's, counted from the slice's latest start. Its beats pair only from its first beat on and in order, so a beat is never summed with another subcarrier's result. The symbol is lost when one of its beats leaves unpaired, when the wait bound discards one of its results, and when 32 cycles pass after one of its beats without another beat. The rest of a lost symbol's beats leave unchanged and its results are discarded, which costs a symbol whose last beat has passed nothing. A slice upstream that is reset leaves a gap of more than 45 cycles in the chain, so the rest of the symbol that the reset cuts is lost at every slice below it, and pairing resumes at the first symbol whose first beat passes the reset slice.
+A chain symbol starts at a beat with the first flag or with a symbol index other than the previous beat's, counted from the slice's latest start. Its beats pair only from its first beat on and in order, so a beat is never summed with another subcarrier's result. The symbol is lost when one of its beats leaves unpaired or when the wait bound discards one of its results. A pause between beats loses nothing, however long. The rest of a lost symbol's beats leave unchanged and its results are discarded, which costs a symbol whose last beat has passed nothing.
+
+A slice that is reset loses the beats that reach it while its synchronized reset is asserted, and those in its pipeline. The slices below cannot tell that gap from a late head, so the reset slice marks it. The first beat that it receives after the reset, unless that beat has the first flag, leaves with the first flag set and with the symbol index less one (modulo 16), and the beats after it leave unchanged. No slice below pairs this cut mark, because the first result of the symbol whose index it carries has left long before, and the beat after the mark changes the symbol index without the first flag. Every slice below therefore loses the rest of the cut symbol as soon as the mark passes, and pairs again from the next first beat. A slice below holds the cut symbol's results until then, so it can also lose the next symbol when the reset lasts longer than its margin of the start delay (section Integration rule for the start delay), and likewise when the reset ends just before a symbol's first beat, which leaves nothing to mark. The mark is told apart from a symbol's first beat as long as the reset is shorter than a symbol or symbols last longer than the wait bound below. At the end of the chain, a first beat whose symbol index equals the previous beat's or is one less is a cut mark, and it and the beats after it up to the next first beat carry no valid sum.
 
 Stale results are discarded and set ``ERRORS.REALIGN``:
 
@@ -180,13 +182,13 @@ Stale results are discarded and set ``ERRORS.REALIGN``:
 - results of a lost symbol;
 - results of work accepted before the slice's latest start, and results that wait while ``CTRL.HEAD`` has changed since that start.
 
-Stale results that lie ahead of a beat's partner in the queue are discarded in the cycle in which the beat pairs, so a beat of a new symbol pairs with its own result although results of the symbol before are still queued. When its own result is not waiting, the beat leaves unpaired and its symbol is lost. Without a beat, stale results leave as soon as they head the queue. The comparison of symbols holds while slots carry at least 10 symbols (the carrier's slots carry 14), because the index returns to 0 at every slot start. When no beat has come for 32 cycles and a result of a newer symbol heads the queue, every result of the latest chain symbol has left, and that symbol is forgotten until the next beat. A chain that resumes at a slot start therefore does not make that slot's results look older.
+Stale results that lie ahead of a beat's partner in the queue are discarded in the cycle in which the beat pairs, so a beat of a new symbol pairs with its own result although results of the symbol before are still queued. When its own result is not waiting, the beat leaves unpaired and its symbol is lost. Without a beat, stale results leave as soon as they head the queue. The comparison of symbols holds while slots carry at least 10 symbols (the carrier's slots carry 14), because the index returns to 0 at every slot start.
 
-Results of a newer symbol wait, but the oldest result waits at most ``HEAD_DELAY`` cycles, which in a downstream slice is this wait bound. It must be at least the head's ``HEAD_DELAY`` plus the largest lead of the slice's first beat of a symbol over the head's. A result that has waited that long is discarded with ``ERRORS.REALIGN``, and every later result is discarded as it arrives until a result that starts a slot (subcarrier 0 of symbol 0) reaches the head of the queue and waits in its turn, or a beat with the first flag arrives, whose symbol is then lost as well. A slice whose chain stops therefore keeps its input moving, and it pairs again from the first slot start after the chain resumes, which a head does after its own reset. Results of the same symbol index in two slots are told apart by this bound alone, so a slot must last longer than ``HEAD_DELAY`` and the inputs of the slices must lie within a slot less ``HEAD_DELAY`` of each other.
+Results of a newer symbol wait, but the oldest result waits at most ``HEAD_DELAY`` cycles, which in a downstream slice is this wait bound. It must be at least the head's ``HEAD_DELAY`` plus the largest lead of the slice's first beat of a symbol over the head's. A result that has waited that long is discarded with ``ERRORS.REALIGN``, the latest chain symbol is forgotten until the next beat, so that a chain that resumes at a slot start does not make that slot's results look older, and every later result is discarded as it arrives until a result that starts a slot (subcarrier 0 of symbol 0) reaches the head of the queue and waits in its turn, or a beat with the first flag arrives, whose symbol is then lost as well. A slice whose chain stops therefore keeps its input moving, and it pairs again from the first slot start after the chain resumes, which a head does after its own reset. Results of the same symbol index in two slots are told apart by this bound alone, so a slot must last longer than ``HEAD_DELAY`` and the inputs of the slices must lie within a slot less ``HEAD_DELAY`` of each other.
 
 A slice whose samples fall behind loses the rest of the current symbol, and its output is exact again from the first symbol start at which its samples are back within the start delay's margin and its lanes are idle. The margin assumes the latency with idle lanes, so a symbol that starts within it while the lanes still work off input that arrived late in a burst can be lost as well.
 
-A downstream slice that is stopped completes the work that it accepted before the stop, pairing those results by the rules above, and forwards every other beat unchanged with ``ERRORS.NO_LOCAL``. Results that no beat has met by the slice's next start are discarded. While ``rst_n`` is asserted, ``psum_out_valid`` is low and beats are lost. The reset clears ``CTRL`` and the score table, so the slice then forwards every beat unchanged and adds nothing to the chain until software has set it up again and a slot has started (section Resets).
+A downstream slice that is stopped completes the work that it accepted before the stop, pairing those results by the rules above, and forwards every other beat unchanged with ``ERRORS.NO_LOCAL``. Results that no beat has met by the slice's next start are discarded. While ``rst_n`` is asserted, ``psum_out_valid`` is low and beats are lost. The reset clears ``CTRL`` and the score table, so the slice then forwards every beat after its cut mark unchanged and adds nothing to the chain until software has set it up again and a slot has started (section Resets).
 
 Saturation flag
 ~~~~~~~~~~~~~~~

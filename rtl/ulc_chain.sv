@@ -245,13 +245,11 @@ module ulc_chain
 
   // chain symbol
   // A symbol counts from a beat with a new index or a first flag. It is lost when one of its beats
-  // leaves unpaired, when the wait bound discards one of its results, and when no beat follows within
-  // 32 cycles, because the head paces beats closer than that and a reset upstream always leaves a
-  // longer gap. The pause counter is 1 in the cycle after a beat.
+  // leaves unpaired and when the wait bound discards one of its results, never by a pause, because a
+  // late head leaves pauses of any length.
   logic       chain_seen;
   logic [3:0] chain_symbol;
   logic       broken;
-  logic [5:0] pause;
   logic       chain_known;
   logic       new_symbol;
   logic       seen_now;
@@ -374,30 +372,36 @@ module ulc_chain
   end
 
   assign unpaired = !head && in_valid && !pair;
-  assign broken_next = broken_now || unpaired || dropped_current || (chain_known && pause[5] && !in_valid);
+  assign broken_next = broken_now || unpaired || dropped_current;
 
-  // A chain that has paused is forgotten once a newer symbol heads the queue, because every
-  // result of its symbol has then left, and a chain that resumes at a slot start would otherwise
-  // make that slot's results look older.
-  logic forget;
-
-  assign forget = chain_known && pause[5] && !in_valid && seen[pointer] && (age[0] != 4'd0) && !age[0][3];
-
+  // The chain symbol is forgotten when the wait bound discards a result, because a chain that
+  // resumes at a slot start would otherwise make that slot's results look older.
   always_ff @(posedge clk) begin
     if (reset) begin
       chain_seen <= 1'b0;
       chain_symbol <= '0;
       broken <= 1'b0;
-      pause <= '0;
     end else if (!head) begin
-      chain_seen <= seen_now && !forget;
+      chain_seen <= seen_now && !timed_out;
       chain_symbol <= symbol_now;
       broken <= broken_next;
-      if (in_valid) begin
-        pause <= 6'd1;
-      end else if (!pause[5]) begin
-        pause <= pause + 6'd1;
-      end
+    end
+  end
+
+  // cut mark
+  // Beats lost in a reset look like a late head below, so the first beat after the reset, unless it
+  // starts a symbol, leaves with the first flag set and the symbol index one lower. No slice below
+  // pairs it, and the index change after it loses the rest of the cut symbol there at once.
+  logic fresh;
+  logic mark;
+
+  assign mark = fresh && in_valid && !in_first;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fresh <= 1'b1;
+    end else if (in_valid) begin
+      fresh <= 1'b0;
     end
   end
 
@@ -459,8 +463,8 @@ module ulc_chain
   end
 
   always_ff @(posedge clk) begin
-    middle_first <= head ? local_first : in_first;
-    middle_symbol <= head ? local_symbol : in_symbol;
+    middle_first <= head ? local_first : (in_first || mark);
+    middle_symbol <= head ? local_symbol : in_symbol - 4'(mark);
     middle_use_beat <= !head;
     middle_use_local <= send || pair;
   end
