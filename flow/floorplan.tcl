@@ -257,6 +257,21 @@ foreach inst [$block getInsts] {
   }
 }
 
+# chain output stage
+# Every chain cell but the south port register is fenced into the band between the north lane
+# region and the north edge. The pairing select, with its fanout of 192, the local results and the
+# adders must meet in one cycle beside the north port register, while a beat has a whole cycle to
+# cross from the south port register. Left free, the placer once split the stage between both
+# edges, with the middle registers 3 to 123 um from the south edge and -139 ps of setup (run 29).
+set chain_y0 [expr {$core_y1 - $port_band}]
+set chain_group [fence chain EXCLUSIVE [list [list $core_x0 $chain_y0 $core_x1 $core_y1]]]
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[in_unit $name chain] && ![regexp {^u_chain[./]in_} $name]} {
+    $chain_group addInst $inst
+  }
+}
+
 # chain pins
 # Bit i of psum_in and psum_out share one x, so that slices stacked north to south connect by
 # straight wires. The pins spread over the lanes' x range on M5 tracks. They are one track wide,

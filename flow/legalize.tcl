@@ -1,7 +1,8 @@
 # Repair buffers join no group. Those named inside u_rf or a lane are added to its region, so
-# the detailed placer keeps them there and does not push them out of the fence. From the clock
-# tree on, a buffer that stands inside a fence joins it too, so that leaf clock buffers stay
-# beside their registers. Other buffers left inside a fence may have to pass a whole region, so
+# the detailed placer keeps them there and does not push them out of the fence. A buffer that
+# stands inside the chain band joins it at once, since the band also holds the north port
+# buffers. From the clock tree on, a buffer that stands inside any fence joins it, so that leaf
+# clock buffers stay beside their registers. Other buffers left inside a fence may have to pass a whole region, so
 # the displacement limit is raised. Taps and end caps stay where the floorplan put them.
 proc legalize {block {by_location 0}} {
   set unit_groups {}
@@ -24,11 +25,11 @@ proc legalize {block {by_location 0}} {
       [$block findGroup regfile] addInst $inst
     } elseif {$lane >= 0 && [dict exists $unit_groups $lane]} {
       [dict get $unit_groups $lane] addInst $inst
-    } elseif {$by_location && [$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getType] eq "CORE"} {
+    } elseif {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getType] eq "CORE"} {
       lassign [$inst getLocation] x y
       foreach fence $fences {
         lassign $fence x0 y0 x1 y1 group
-        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        if {($by_location || [$group getName] eq "chain") && $x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
           $group addInst $inst
           break
         }
