@@ -198,12 +198,12 @@ Five faults of releases 1.1 and 1.2 were shown after release 1.2, each with its 
    * - CR-1
      - A downstream slice at ``RB_COUNT`` 2 misses the chain beats of subcarriers 13 to 17 of a symbol, because the slice upstream was reset. Beat 18 is summed with result 13 and so on to the end of the symbol, with no error bit, and the leftovers then break the next symbol.
      - high
-     - A chain symbol pairs only from its first beat and in order, and is lost at a gap of more than 32 cycles, which every upstream reset leaves. Stale results ahead of a beat's partner are discarded in the same cycle.
+     - A chain symbol pairs only from its first beat and in order. A reset slice marks the beats that it lost with a cut mark, after which every slice below loses the rest of the symbol (CR-12). Stale results ahead of a beat's partner are discarded in the same cycle.
      - ``gap``, ``cut``
    * - CR-2
      - A head is reset in symbol 3 of a slot and restarts at the next slot. The downstream slice's waiting results of symbol 3 hold its lanes and input, and 600 beats of the new slot are summed with results of the old one.
      - high
-     - The oldest result waits at most ``HEAD_DELAY`` cycles. After that, results are discarded until one that starts a slot, and a paused chain symbol is forgotten once a newer symbol heads the queue.
+     - The oldest result waits at most ``HEAD_DELAY`` cycles. After that, results are discarded until one that starts a slot, and the latest chain symbol is forgotten.
      - ``restart``
    * - CR-3
      - A downstream slice stopped during a slot discards the results of its last symbol, and the chip's output of that symbol carries the head's share alone.
@@ -223,7 +223,7 @@ Five faults of releases 1.1 and 1.2 were shown after release 1.2, each with its 
    * - CR-6
      - The review of the repairs: a slot cut short by an early ``s_axis_tuser`` in symbol 3 leaves index 3 as the latest chain beat, so the next slot's symbol 0 looks older at every downstream slice and is lost. After a head reset in symbol 5 the same comparison would discard the restarted slot's symbol 0.
      - medium
-     - The head reset case is repaired: a paused chain symbol is forgotten once a newer symbol heads the queue. A slot cut short lies outside the rule that slots carry at least 10 symbols, and its loss of one symbol stands.
+     - The head reset case is repaired: the latest chain symbol is forgotten when the wait bound discards a result. A slot cut short lies outside the rule that slots carry at least 10 symbols, and its loss of one symbol stands.
      - ``restart``
    * - CR-7
      - A downstream slice whose samples lead the head's by 76 cycles at line rate waits about 309 cycles for its first beat, beyond a wait bound of 300, and loses every symbol.
@@ -243,7 +243,7 @@ Five faults of releases 1.1 and 1.2 were shown after release 1.2, each with its 
    * - CR-10
      - The gap rule read as any 32-cycle pause between beats would lose every symbol after a gap between symbols.
      - medium
-     - The rule names the beats of one chain symbol, and a pause after a symbol's last beat costs nothing.
+     - No pause loses a symbol any more (CR-12).
      - ``gap``, ``cut``
    * - CR-11
      - Pacing of the head against NR symbols of two lengths: with ``HEAD_PERIOD`` 0x0C43 a symbol's schedule spans 40,157 cycles, longer than the shorter NR symbol, so the next symbol's first result leaves about 26 cycles late and ``ERRORS.LATE`` is set on most symbols. A start delay above about 350 cycles with three lanes lets the head's input fall behind from symbol to symbol.
@@ -252,3 +252,44 @@ Five faults of releases 1.1 and 1.2 were shown after release 1.2, each with its 
      - none
 
 The review also found wording to correct, which the specifications now follow: the chain beat reaches slice j at c0 + ``HEAD_DELAY`` + 4(j - 1), a reset head forwards ``psum_in`` until it is set up again, so the head's ``psum_in_valid`` must be tied to 0, the symbol of the first-flag beat that ends the discards after a wait bound is lost, and pairing resumes at the first symbol whose first beat passes a reset slice. A ``CTRL`` write in the cycle of a start has no row in the interface specification's Requests that meet, and stays open.
+
+Review of release 1.4
+---------------------
+
+A fault of release 1.3 was shown after its release, and its repair was reviewed in the same way against the requirements and the specifications before the block was laid out again. The first row is that fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 36 14
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CR-12
+     - Four slices at the carrier rate with ``RB_COUNT`` 12. The head's samples pause for 238 cycles inside symbol 1, its results then leave up to 149 cycles apart, and every downstream slice takes the first gap above 32 cycles as a cut and leaves the remaining 84 beats of the symbol unpaired.
+     - high
+     - No pause loses a chain symbol. A slice marks the beats lost in its own reset by sending its first beat after the reset, unless that beat starts a symbol, with the first flag set and the symbol index one lower, so the slices below still lose only the rest of the cut symbol. The latest chain symbol is forgotten at the wait bound.
+     - ``late``, ``mark``, ``cut``, ``gap``
+   * - CR-13
+     - The beat after a cut mark starts a chain symbol without the first flag. The text said only that a symbol pairs from its first beat on, which that beat satisfies, so it would be summed with the result of the first lost subcarrier.
+     - high
+     - The specification states that a chain symbol that starts at a beat without the first flag is lost at that beat, which the RTL already did.
+     - ``cut``, ``gap``
+   * - CR-14
+     - The block after the last slice told a cut mark by its index alone. A mark after a reset longer than a symbol, a mark at a slot start (index 15 after 13) and a restarted head's symbol 0 were all read wrongly.
+     - medium
+     - A first beat that is not followed by a beat of the same index without the first flag is a cut mark (integration notes, Resets).
+     - none; a rule for the chip
+   * - CR-15
+     - ``RB_COUNT`` 1 (147 cycles per symbol, shorter than a wait bound of 300) and two resets of one slice 50 and 100 cycles long in a row. The second mark carries the index of a symbol whose first result still waits below and pairs with it.
+     - medium
+     - The mark is told apart from a first beat only when symbols last longer than the wait bound, which the specification states. The carrier's symbols last about 40,000 cycles.
+     - none; a stream rule
+   * - CR-16
+     - Reset settings (start delay and wait bound 300) and a head whose samples pause for 300 cycles. Slice 3's results wait about 89 cycles of margin plus the head's 300 cycles of lateness, beyond the wait bound, so the rest of the symbol and the next are lost.
+     - medium
+     - The wait bound must count a pause of the head's samples as lead (specification, Downstream; integration notes, Head and downstream settings).
+     - ``late``
+

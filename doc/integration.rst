@@ -127,7 +127,7 @@ reset             shortest assertion  end
 ``hresetn``       40 ns               first transfer's address phase at the third rising edge of ``hclk`` after the release or later, as the interface specification's AHB-Lite section gives
 ================  ==================  ==========================================================================
 
-The resets may be asserted in any order. ``rst_n`` clears a slice's settings and score table, so a reset slice forwards the chain unchanged and adds nothing to it until software has set it up again and the next slot has started. The slices below it lose the rest of the symbol that the reset cut and pair again from the next symbol, as the slice specification's Downstream section gives. A reset head sends nothing until it starts again, and the slices below pair again from that slot start.
+The resets may be asserted in any order. ``rst_n`` clears a slice's settings and score table, so a reset slice forwards the chain and adds nothing to it until software has set it up again and the next slot has started. Its first beat after the reset, unless that beat starts a symbol, leaves as a cut mark (first flag set, symbol index one lower), and the slices below it lose the rest of the symbol that the reset cut and pair again from the next symbol, as the slice specification's Downstream section gives. The block that takes the last slice's ``psum_out`` must discard a first beat that is not followed by a beat of the same symbol index without the first flag, and the beats after it up to the next first beat. A reset head sends nothing until it starts again, and the slices below pair again from that slot start.
 
 Head and downstream settings
 ----------------------------
@@ -143,7 +143,7 @@ register           head (slice 0)          downstream (slices 1 to 3)
 ``RB_COUNT``       273 for the carrier     273 for the carrier
 =================  ======================  ===========================================================
 
-D is the start delay in ``clk`` cycles from the head's first accepted beat of a symbol. It must cover the lag of every downstream slice's first beat behind the head's, as the slice specification's integration rule for the start delay gives, and its reset value of 300 cycles covers 76 cycles of input skew. P is an 8.8 fixed-point number of cycles per subcarrier, at most 0x2000. Its reset value 0x0C43 (3,139 / 256 = 12.262 cycles) suits the 100 MHz carrier. Each downstream slice sends a chain beat 4 cycles after it arrives. In a downstream slice ``HEAD_DELAY`` bounds how long a local result waits for its chain beat, so its reset value serves when D stays at 300 and no slice's samples lead the head's.
+D is the start delay in ``clk`` cycles from the head's first accepted beat of a symbol. It must cover the lag of every downstream slice's first beat behind the head's, as the slice specification's integration rule for the start delay gives, and its reset value of 300 cycles covers 76 cycles of input skew. P is an 8.8 fixed-point number of cycles per subcarrier. Its reset value 0x0C43 (3,139 / 256 = 12.262 cycles) suits the 100 MHz carrier. Each downstream slice sends a chain beat 4 cycles after it arrives. In a downstream slice ``HEAD_DELAY`` bounds how long a local result waits for its chain beat, so its reset value serves when D stays at 300 and no slice's samples lead the head's. A head whose samples pause gives the others a lead of the pause's length, and its results then leave late, with pauses of any length between beats, which cost nothing below while each downstream ``HEAD_DELAY`` covers D plus that lead.
 
 Scan
 ----

@@ -172,9 +172,9 @@ Downstream
 
 A slice without ``CTRL.HEAD`` adds local results to the chain. A beat on ``psum_in`` in cycle c leaves on ``psum_out`` in cycle c + 4, always. Local results wait in subcarrier order, each from the cycle after it enters its lane's output register. A beat is paired with the oldest waiting result that is not stale (below) when both have the same symbol index and the same first flag and the beat's chain symbol is not lost. The beat then leaves as sat24(``psum_in`` + y) per component. Otherwise it leaves unchanged and sets ``ERRORS.NO_LOCAL`` when no result waits, or ``ERRORS.REALIGN`` when one does.
 
-A chain symbol starts at a beat with the first flag or with a symbol index other than the previous beat's, counted from the slice's latest start. Its beats pair only from its first beat on and in order, so a beat is never summed with another subcarrier's result. The symbol is lost when one of its beats leaves unpaired or when the wait bound discards one of its results. A pause between beats loses nothing, however long. The rest of a lost symbol's beats leave unchanged and its results are discarded, which costs a symbol whose last beat has passed nothing.
+A chain symbol starts at a beat with the first flag or with a symbol index other than the previous beat's, counted from the slice's latest start. Its beats pair only from its first beat on and in order, so a beat is never summed with another subcarrier's result. A chain symbol that starts at a beat without the first flag is lost at that beat. The symbol is also lost when one of its beats leaves unpaired or when the wait bound discards one of its results. A pause between beats loses nothing, however long, so a late head costs nothing below while each result's wait stays within the wait bound (below). The rest of a lost symbol's beats leave unchanged and its results are discarded, which costs a symbol whose last beat has passed nothing.
 
-A slice that is reset loses the beats that reach it while its synchronized reset is asserted, and those in its pipeline. The slices below cannot tell that gap from a late head, so the reset slice marks it. The first beat that it receives after the reset, unless that beat has the first flag, leaves with the first flag set and with the symbol index less one (modulo 16), and the beats after it leave unchanged. No slice below pairs this cut mark, because the first result of the symbol whose index it carries has left long before, and the beat after the mark changes the symbol index without the first flag. Every slice below therefore loses the rest of the cut symbol as soon as the mark passes, and pairs again from the next first beat. A slice below holds the cut symbol's results until then, so it can also lose the next symbol when the reset lasts longer than its margin of the start delay (section Integration rule for the start delay), and likewise when the reset ends just before a symbol's first beat, which leaves nothing to mark. The mark is told apart from a symbol's first beat as long as the reset is shorter than a symbol or symbols last longer than the wait bound below. At the end of the chain, a first beat whose symbol index equals the previous beat's or is one less is a cut mark, and it and the beats after it up to the next first beat carry no valid sum.
+A slice that is reset loses the beats that reach it while its synchronized reset is asserted, and those in its pipeline. The slices below cannot tell that gap from a late head, so the reset slice marks it. The first beat that it receives after the reset, unless that beat has the first flag, leaves with the first flag set and with the symbol index less one (modulo 16), and the beats after it leave unchanged. A slice below that knows the latest chain symbol takes a first beat whose index equals that symbol's or lies 8 to 15 behind it (modulo 16) as a cut mark, since a symbol's first beat always carries a newer index while slots carry at least 10 symbols. The mark pairs with no result, and the symbol after its index is lost at once, so every slice below loses the rest of the cut symbol as the mark passes and pairs again from the next first beat. A slice below holds the cut symbol's results from the reset until the mark passes, while its input waits, and its lanes then work through the rest of that symbol before they reach the next one. It therefore also loses the next symbol when the reset is longer than its margin of the start delay (section Integration rule for the start delay), or when the mark comes too close to the end of the symbol for the lanes to catch up, which at three lanes and the carrier rate takes about seven times as long as the lanes were held. When the reset ends just before a symbol's first beat, nothing is marked, and the slices below hold the cut symbol's results until that first beat, with the same cost. The mark is told apart from a symbol's first beat when symbols last longer than the wait bound, since every result of the symbol whose index the mark carries has then left, and a slice that knows no chain symbol (after its start, or after the wait bound) pairs it as a first beat only if such a result still waits. At the end of the chain, a first beat that is not followed by a beat of the same symbol index without the first flag is a cut mark, and it and the beats after it up to the next first beat carry no valid sum. The reset slice adds nothing to the sums after that until it is set up again and a slot has started.
 
 Stale results are discarded and set ``ERRORS.REALIGN``:
 
@@ -184,7 +184,7 @@ Stale results are discarded and set ``ERRORS.REALIGN``:
 
 Stale results that lie ahead of a beat's partner in the queue are discarded in the cycle in which the beat pairs, so a beat of a new symbol pairs with its own result although results of the symbol before are still queued. When its own result is not waiting, the beat leaves unpaired and its symbol is lost. Without a beat, stale results leave as soon as they head the queue. The comparison of symbols holds while slots carry at least 10 symbols (the carrier's slots carry 14), because the index returns to 0 at every slot start.
 
-Results of a newer symbol wait, but the oldest result waits at most ``HEAD_DELAY`` cycles, which in a downstream slice is this wait bound. It must be at least the head's ``HEAD_DELAY`` plus the largest lead of the slice's first beat of a symbol over the head's. A result that has waited that long is discarded with ``ERRORS.REALIGN``, the latest chain symbol is forgotten until the next beat, so that a chain that resumes at a slot start does not make that slot's results look older, and every later result is discarded as it arrives until a result that starts a slot (subcarrier 0 of symbol 0) reaches the head of the queue and waits in its turn, or a beat with the first flag arrives, whose symbol is then lost as well. A slice whose chain stops therefore keeps its input moving, and it pairs again from the first slot start after the chain resumes, which a head does after its own reset. Results of the same symbol index in two slots are told apart by this bound alone, so a slot must last longer than ``HEAD_DELAY`` and the inputs of the slices must lie within a slot less ``HEAD_DELAY`` of each other.
+Results of a newer symbol wait, but the oldest result waits at most ``HEAD_DELAY`` cycles, which in a downstream slice is this wait bound. It must be at least the head's ``HEAD_DELAY`` plus the largest lead of the slice's first beat of a symbol over the head's, where a pause of the head's samples counts as lead for the symbols after it. A result that has waited that long is discarded with ``ERRORS.REALIGN``, the latest chain symbol is forgotten until the next beat, so that a chain that resumes at a slot start does not make that slot's results look older, and every later result is discarded as it arrives until a result that starts a slot (subcarrier 0 of symbol 0) reaches the head of the queue and waits in its turn, or a beat with the first flag arrives, whose symbol is then lost as well. A slice whose chain stops therefore keeps its input moving, and it pairs again from the first slot start after the chain resumes, which a head does after its own reset. Results of the same symbol index in two slots are told apart by this bound alone, so a slot must last longer than ``HEAD_DELAY`` and the inputs of the slices must lie within a slot less ``HEAD_DELAY`` of each other.
 
 A slice whose samples fall behind loses the rest of the current symbol, and its output is exact again from the first symbol start at which its samples are back within the start delay's margin and its lanes are idle. The margin assumes the latency with idle lanes, so a symbol that starts within it while the lanes still work off input that arrived late in a burst can be lost as well.
 

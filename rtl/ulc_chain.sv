@@ -257,7 +257,14 @@ module ulc_chain
   logic       broken_now;
   logic       broken_next;
 
+  // A first beat whose index is not newer than the latest chain beat's is the cut mark of a reset
+  // upstream, since slots carry at least 10 symbols, and the symbol after its index is lost at once.
+  logic [3:0] mark_age;
+  logic       cut_mark;
+
   assign chain_known = chain_seen && !start;
+  assign mark_age = in_symbol - chain_symbol;
+  assign cut_mark = in_valid && in_first && chain_known && ((mark_age == 4'd0) || mark_age[3]);
   assign new_symbol = in_valid && (!chain_known || (in_symbol != chain_symbol) || in_first);
   assign seen_now = chain_known || in_valid;
   assign symbol_now = in_valid ? in_symbol : chain_symbol;
@@ -383,7 +390,7 @@ module ulc_chain
       broken <= 1'b0;
     end else if (!head) begin
       chain_seen <= seen_now && !timed_out;
-      chain_symbol <= symbol_now;
+      chain_symbol <= cut_mark ? in_symbol + 4'd1 : symbol_now;
       broken <= broken_next;
     end
   end
