@@ -269,9 +269,9 @@ Utilization is (standard-cell area + macro area) / core area and starts at 52%. 
    +-------------------------------------------------------------------------+
    south: psum_in pins and port flops
 
-The macros stand in one horizontal band through the middle of the core, 84.3 um tall, in R0 (pins west) or MY (pins east) only, so their M4 pins stay on a vertical edge facing the logic that uses them. The sample buffer columns stand back to back between the input register and the sample read logic, MAP0 and MAP1 face each other across the detector, WB0 and WB1 face each other across the scaler, and WB2 faces the register block that loads it. The two sample buffers of a column stand 0.288 um apart (six M4 tracks), because the upper one's lowest pin lies 48 nm above its edge and needs 72 nm to the lower one's M4 obstruction. Buses that pass a column cross it on M5 to M7 above the macros' M1 to M4 obstructions. Channels of at least 8 um leave room for the hold buffers that the SRAM inputs need at FF, and the macros sit at least 20 um from the north and south edges. The register file is one exclusive region in the middle of the core, with the lanes in regions that abut it on its north and south sides, and the chain pins are spread over the lanes' x range. The ``clk`` tree is balanced from the core centre, so the port flops at the north, south and west edges lie near the mean arrival.
+The macros stand in one horizontal band through the middle of the core, 84.3 um tall, in R0 (pins west) or MY (pins east) only, so their M4 pins stay on a vertical edge facing the logic that uses them. The sample buffer columns stand back to back between the input register and the sample read logic, MAP0 and MAP1 face each other across the detector, WB0 and WB1 face each other across the scaler, and WB2 faces the register block that loads it. The two sample buffers of a column stand 0.288 um apart (six M4 tracks), because the upper one's lowest pin lies 48 nm above its edge and needs 72 nm to the lower one's M4 obstruction. Buses that pass a column cross it on M5 to M7 above the macros' M1 to M4 obstructions. Channels of at least 8 um leave room for the hold buffers that the SRAM inputs need at FF, and the macros sit at least 20 um from the north and south edges. The register file is one exclusive region in the middle of the core, with the lanes in regions that abut it on its north and south sides, and the chain pins are spread over the lanes' x range. Every chain cell but the south port register is fenced into the 8.1 um band between the north lane region and the north edge, at about 46% of its area, since the pairing select with its fanout of 192, the local results and the adders must meet beside the north port register in one cycle, while a beat has a whole cycle to cross from the south port register. Left free, the placer once split that stage between the two edges and left the select path 139 ps short at placement (run 29). The ``clk`` tree is balanced from the core centre, so the port flops at the north, south and west edges lie near the mean arrival.
 
-Signals route on M1 to M7. SLVT cells are at most 28% of the cell count, LVT is the main flavour, and flops and clock buffers are LVT.
+Signals route on M1 to M7. SLVT cells are at most 28% of the cell count, LVT is the main flavour, and flops and clock buffers are LVT, except the port clock delay buffers that the Vt swap stage takes to SLVT where their port register misses hold at FF.
 
 Power grid
 ----------

@@ -119,6 +119,32 @@ repair_timing -setup -setup_margin $margin -sequence vt_swap
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# port registers short of hold
+# The tree stage delays early port registers with clock buffers of their own, and one of them can
+# miss hold on its input at FF after the routed repair, as psum_in_first did by 1.1 ps behind three
+# such buffers on run 29's block. Those buffers take their SLVT twins, the one next to the register
+# first, until the register keeps 2 ps of hold. Each brings its clock about 1 ps earlier at FF, well
+# inside the port clock bar, and changes no wire.
+set port_hold 2.0
+set short {}
+foreach path [find_timing_paths -path_delay min -scenes fast -slack_max $port_hold -group_path_count 1000 -endpoint_path_count 1] {
+  lappend short [get_full_name [$path pin]]
+}
+foreach name $short {
+  set inst [[sta::sta_to_db_pin [get_pins $name]] getInst]
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL" && [get_property [get_pins $name] slack_min] < $port_hold} {
+    set driver [[$net getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    if {![string match clkbuf_port_* [$driver getName]] || ![string match BUFx*_ASAP7_75t_L $master]} break
+    if {[llength [$net getITerms]] != 2} break
+    replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells */[regsub {_L$} $master {_SL}]] 0]
+    set net [[$driver findITerm A] getNet]
+  }
+  puts [format "vt swap: %s keeps %.1f ps of hold at FF" $name [sta::time_sta_ui [get_property [get_pins $name] slack_min]]]
+}
+report_worst_slack -min -digits 1
+
 # only masters may change
 set list [open $swaps w]
 set swapped 0
