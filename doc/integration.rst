@@ -5,10 +5,10 @@ The chip holds four ``ulc_slice`` instances, one in each corner of the die. They
 
 Every figure below comes from the final database of release 1.3 and its views, built by run 27, unless it names another run. The committed views are those of that database (section Views).
 
-Release 1.3
+Release 1.4
 -----------
 
-Release 1.3 mends the pairing of the chain, the rounding shift of results completed after a stop, and the bridge's error response at a compute reset (interface specification, field rules; slice specification, Downstream). Software sees three changes. A downstream slice's ``HEAD_DELAY`` is now the bound on how long a local result waits for its chain beat, so it must be at least the head's plus the slice's lead over the head (section Head and downstream settings). The head's ``HEAD_PERIOD`` must be at most 0x2000, since downstream slices take a gap of more than 32 cycles inside a symbol as a cut. The head's ``psum_in_valid`` must be tied to 0. ``ERRORS.SATURATED`` and ``IRQ_ENABLE`` bit 4 are those of release 1.2, and software that writes 0x0F to clear ``ERRORS`` leaves that bit set and should write 0x1F. The ports, the pin order, the outline and the LEF are those of releases 1.1 and 1.2, byte for byte. The Liberty views are new, and their figures follow below. Release 1.2's views stand in views/saturated/.
+Release 1.4 mends the pairing of the chain behind a late head (slice specification, Head and Downstream). A downstream slice no longer loses a symbol when its beats pause, so the head's ``HEAD_PERIOD`` has no chain limit any more, and a slice that is reset marks the beats that it lost with a cut mark on its first beat after the reset. The block that takes the last slice's ``psum_out`` must discard cut marks (section Resets). A downstream slice's ``HEAD_DELAY`` bounds how long a local result waits for its chain beat, so it must be at least the head's plus the slice's lead over the head, where a pause of the head's samples counts as lead (section Head and downstream settings). The head's ``psum_in_valid`` must be tied to 0, and software that clears ``ERRORS`` should write 0x1F, as in release 1.3. The ports, the pin order, the outline and the LEF are those of releases 1.1 to 1.3, byte for byte. The Liberty views are new, and their figures follow below. Release 1.2's views stand in views/saturated/.
 
 Pins
 ----

@@ -141,7 +141,7 @@ foreach name $short {
     replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells */[regsub {_L$} $master {_SL}]] 0]
     set net [[$driver findITerm A] getNet]
   }
-  puts [format "vt swap: %s keeps %.1f ps of hold at FF" $name [sta::time_sta_ui [get_property [get_pins $name] slack_min]]]
+  puts [format "vt swap: %s keeps %.1f ps of hold at FF" $name [get_property [get_pins $name] slack_min]]
 }
 report_worst_slack -min -digits 1
 

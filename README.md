@@ -40,34 +40,15 @@ Every measured figure below comes from run 27 (runs/27_chain_repair.rst), `make 
 | DRC, LVS, sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed and the record written; under the release bars 29 passed, 5 not applicable (lock in a clone without the locked limits beside it, frozen, antenna, levels, faults) | `make signoff`, then `signoff run --release` on its build |
 | power on the workload at TT | figure | 80.8 mW, an estimate, since it rests on the SRAM models | sign-off |
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 mends five faults of releases 1.1 and 1.2 (design review, rows CR-1 to CR-5):
+Release 1.4 mends one fault of release 1.3 (design review, row CR-12): a head whose results left late, after a pause of its samples, lost the rest of the symbol at every downstream slice, because a downstream slice took any pause of more than 32 cycles inside a chain symbol for beats lost upstream. No pause loses a symbol now, so a late head costs the slices below nothing while their wait bound covers it. Since no timing rule tells a late head from a reset upstream, a slice that is reset marks the beats that it lost: its first beat after the reset, unless that beat starts a symbol, leaves with the first flag set and the symbol index one lower, and a slice below loses the rest of the cut symbol as that mark passes. The rules stand in the slice specification's sections Head and Downstream and in the interface specification's section Partial-sum chain. The head's `HEAD_PERIOD` is no longer limited to 0x2000, and the block after the last slice must discard cut marks (integration notes, Resets).
 
-- a chain symbol with missing beats, after a reset upstream, was summed with the wrong subcarriers' results;
-- after a head's reset and restart, a downstream slice summed results of the old slot with the new slot's beats;
-- a stopped downstream slice discarded the results of its last symbol;
-- a `CTRL.SHIFT` written after a stop was applied with the old rounding constant;
-- a compute reset at the end of a refused write could leave the AHB-Lite slave with `hreadyout` low.
+The change lies in `ulc_chain` alone, but it changes the logic that the pairing select comes from, so the block was laid out anew and not changed by an ECO. The floorplan now fences the chain's output stage into the band along the north edge, since a first placement without the fence split that stage between both edges and missed setup by 139 ps (runs/29_late_head.rst). The ECO of release 1.2 (eco/, signoff/ulc_slice_saturated.toml, views/saturated/, doc/eco.rst) stays in the repository outside the build and CI, and runs at commit 8ff865a. The testbench of release 1.1, tb/ulc_tb.sv, is unchanged; the tests of releases 1.2 to 1.4 are the patch tb/ulc_tb.patch, which make applies to a copy. The tests `late` (a late head's beats, with pauses of up to 912 cycles, all paired and no error bit) and `mark` (the slice's own cut mark, to the cycle) fail on the RTL of release 1.3. In `cut` and `gap` the upstream resets now send the cut mark, and the symbol after a cut may be lost, as the specification allows. The tests of release 1.3's repairs share one bench run with them, since sign-off takes at most 12.
 
-The chain now pairs a symbol only from its first beat and in order, loses it at a gap of more than 32 cycles, discards stale results ahead of a beat's partner in the same cycle, bounds a result's wait by `HEAD_DELAY` and tells the results of successive runs apart by a tag carried with every RB. The lanes keep `SHIFT` with each subcarrier, and the bridge holds its error response through the compute reset. The rules stand in the slice specification's sections Downstream, Input stream and Register file and lanes, and in the interface specification's field rules. Integrators must note three settings (integration notes, Head and downstream settings): a downstream slice's `HEAD_DELAY` is now its wait bound, the head's `HEAD_PERIOD` is at most 0x2000, and the head's `psum_in_valid` must be tied to 0.
+{COMPARE}
 
-The change reaches the chain, the lanes, the sequencer, the detector, the stream input and the bridge, so the block was laid out anew from release 1.2's RTL with the mends, not changed by an ECO. The saturation flag of release 1.2 is part of the RTL. The ECO of release 1.2 (eco/, signoff/ulc_slice_saturated.toml, views/saturated/, doc/eco.rst) stays in the repository outside the build and CI, and runs at commit 8ff865a. The testbench of release 1.1, tb/ulc_tb.sv, is unchanged; the tests of releases 1.2 and 1.3 are the patch tb/ulc_tb.patch, which make applies to a copy. The tests of the five faults (`gap`, `cut`, `restart`, `stop`, `shift` and `bridge`) each fail on the RTL of release 1.2, and `resume`, `forget` and `promote` cover the rules around them. They share one bench run, since sign-off takes at most 12.
-
-| figure | release 1.2 (run 26) | release 1.3 (run 27) |
-|---|---|---|
-| setup at SS | +19.8 ps | +20.7 ps |
-| hold at FF, TT and SS, both modes | +7.7, +18.7, +30.3 ps | +6.5, +11.6, +15.4 ps |
-| slew | 0.275 ns | 0.271 ns at SS, no pin over |
-| port register clock skew, clock slew | 32.5 ps, 51.4 ps | 35.6 ps, 49.4 ps |
-| static IR drop | 1.36% | 1.55% |
-| SLVT share | 14.2% of 61,994 cells | 12.9% of 62,402 cells |
-| standard-cell area | 9,308.3 um2 | 9,342.1 um2 |
-| read ports at SS, setup and hold | 309.2 ps, 67.4 ps | 240.1 ps, 68.2 ps |
-| throughput | 105.38 | 105.38 |
-| LEF, chain pin order, outline | release 1.1's | release 1.1's, byte for byte |
-
-Release 1.3 is commit 3664abf, signed off by run 28 (runs/28_release.rst): `make signoff` from a clean checkout with an empty build/ gave SIGNOFF PASS with the record written (28 checks), the project's own checks passed on its final database and netlist, and `signoff run signoff/ulc_slice.toml --release` on the same build gave SIGNOFF PASS under the release bars (29 checks, record 16 of 16). Every database and view of run 28 equals run 27's byte for byte. Run 27 had started from commit 3bc7bd2, and the flow changes of the three commits after it (the repair stage's margin, the Vt swap stage's parasitics, the testbench as a prerequisite of `make signoff`) were pulled in before the stages that they change had run; its figures are the ones in this README.
+{RELEASE}
 
 ## Releases
 
@@ -107,7 +88,7 @@ The test command is `bash .ci/run`. It runs the function checks (lock, design, b
 
 ## Open items
 
-- The repair stage's full repair, which a routed block needs when it misses setup by more than the Vt swap stage's margin of 20 ps or misses hold, slew or the port clock bar, stopped with a segfault in the resizer's buffer removal on run 27's routed block (`rsz::UnbufferMove` through `grt::GlobalRouter::getPinGridPositions`), a fault of the tool. Run 27's block missed setup by 16.5 ps on chain inputs alone, so the stage kept its wires and the Vt swap stage closed it (+20.2 ps on the stage's SPEF, +20.7 ps at sign-off). A block that needs the full repair cannot be built until the tool is mended or the repair avoids the buffer removal. When it does run, the full repair routes every signal net again, because routing only the changed nets stopped with DRT-1231 on pins of unchanged flops (runs 13 and 18); release 1.2's ECO routed its changed nets alone with every other net held (runs 24 and 25), a method that the base flow does not use. This item stays in signoff/pending as repair-stage.
+- The repair stage routes every signal net again after a full repair, which a routed block needs when it misses setup by more than the Vt swap stage's margin of 20 ps or misses hold, slew or the port clock bar, because routing only the changed nets stopped with DRT-1231 on pins of unchanged flops (runs 13 and 18); release 1.2's ECO routed its changed nets alone with every other net held (runs 24 and 25), a method that the base flow does not use. Release 1.4's routed block had six slew misses and went through the full repair and a new route of every signal net (run 29). The same repair had stopped with a segfault in the resizer's buffer removal on run 27's routed block (`rsz::UnbufferMove` through `grt::GlobalRouter::getPinGridPositions`), a fault of the tool, and in run 29 it ran through and removed 109 buffers, so the fault depends on the block. This item stays in signoff/pending as repair-stage.
 - The register clocks spread by 32.1 ps at FF from the 5th to the 95th percentile (`make clock-report`, run 27), against the target of 25 ps of release 1.1 (33.8 ps in release 1.1, run 23), and the item stands in signoff/pending as clock-spread. Below the tree's second level, branch buffers stand off their ideal points beside the SRAMs, and a leaf's arrival moves by 6.3 to 21.0 ps from the global routes to the final SPEF, so balancing on the global routes cannot hold better than about 15 ps (runs 19 and 20).
 - The global-route stage's setup repair left 12 scan flops in SLVT, among them `u_chain/in_first` and `u_chain/in_symbol[2]`, where the specification keeps flops in LVT. No sign-off check covers it.
 - The hold repair on global routes put two `HB4xp67` on each chain input. On run 27's routed block they cost the chain inputs their setup (-16.5 ps), and the Vt swap stage took 164 of them to SLVT, but their area and power stay.
@@ -115,5 +96,7 @@ The test command is `bash .ci/run`. It runs the function checks (lock, design, b
 - The gap between the global-route estimate and the SPEF was 64 ps in run 10 and 22.7 ps in run 12, against an aim of about 20 ps.
 - drc runs on 77 of the die's 384 windows, its own sample, so the rest of the die has not been checked by the deck.
 - Two mutants survive. One sets `u_bridge.pending` at `hresetn`, which moves an ERROR response one hclk earlier when `rst_n` comes in the first two cycles of the first compute access after `hresetn`. The interface specification allows both outcomes, since its AHB-Lite section and the row on `rst_n` and a pending compute access in its section Requests that meet give the ERROR response for such an access without a number of wait states before it, so no run can tell them apart. The other removes the reset of the input ring address and is equivalent. After `rst_n` every beat is discarded until a slot start with CTRL.RUN set, so every sample buffer word that the lanes read after a reset was written after it. The address is used only as the sample buffers' write address and, through the RB tag, as the base of the lanes' read addresses, so another start value moves every write and every read by the same amount modulo 256, while the register file halves, the throttle and the sequencer's queue are reset and count RBs. The reset test checks it with a reset inside an RB with the ring near word 210, followed by two whole symbols against the model. A four-state simulation would show the unreset address as unknown, which the mutant check, being two-state, does not see.
-- The bench has one slice. The tests of the chain repairs drive the beats that upstream slices would send, including the loss window of a slice in reset (from the first `clk` edge of its reset to three cycles after its release), so a chain of four slices is not simulated. The head reset is tested at `RB_COUNT` 2, not at 273. The bridge test runs on RTL without delays, where `hresp` and `hreadyout` cannot split, so on release 1.2's RTL it shows the fault as an OKAY response, not as the stall. The `SHIFT` test covers a head, not a downstream slice.
+- A reset upstream can cost the slices below the next symbol as well as the rest of the cut symbol (in `cut`, four of nine cuts at seed 12), where release 1.3 cost them the rest of the cut symbol alone. A slice below cannot tell the reset's gap from a late head until the cut mark arrives, so it holds the cut symbol's results through the reset while its input waits, and three lanes are only 15% faster than the carrier. Release 1.3 decided after 32 cycles of silence, which is what lost a late head's symbols. Only a chain signal that the reset itself drives would remove the wait, and the ports are unchanged in this release.
+- No test tells apart whether a slice below loses the cut symbol at the mark itself or one beat later: both pair alike, and the later loss only costs more next symbols, which the specification allows. A mutant that takes the later loss passes the bench at seed 12.
+- The bench has one slice. The tests of the chain repairs drive the beats that upstream slices would send, including the loss window of a slice in reset (from the first `clk` edge of its reset to three cycles after its release) and its cut mark, so a chain of four slices is not simulated. The cut mark whose index equals the latest symbol's is exercised once at seed 12 (`gap`, symbol 6), and marks 2 to 8 symbols behind not at all. The head reset is tested at `RB_COUNT` 2, not at 273. The bridge test runs on RTL without delays, where `hresp` and `hreadyout` cannot split, so on release 1.2's RTL it shows the fault as an OKAY response, not as the stall. The `SHIFT` test covers a head, not a downstream slice.
 - The review of the repairs left two items open (design review, CR-11 and the sentence below the table): the head's pacing against NR symbols of two lengths sets `ERRORS.LATE` on most symbols with `HEAD_PERIOD` 0x0C43, and a start delay above about 350 cycles lets the head's input fall behind, and a `CTRL` write in the cycle of a start has no row in the interface specification's Requests that meet.
