@@ -145,6 +145,38 @@ foreach name $short {
 }
 report_worst_slack -min -digits 1
 
+# drivers of slow nets
+# The repair stage repairs slew before its new route, and the new wires can leave nets over the
+# limit again, as 29 pins at up to 390 ps were on run 29's block: long nets of single-height
+# inverters and one scan enable buffer of 30 loads. Their drivers take their SLVT twins, which drive
+# about 15% faster and keep the wires.
+set slew_limit [expr {0.32 * 0.98}]
+set slow_drivers {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {![llength $pin]} continue
+    set slew [get_property $pin slew_max]
+    if {$slew ne "INF" && $slew > $slew_limit * 1000.0} {
+      dict set slow_drivers [[$driver getInst] getName] 1
+      break
+    }
+  }
+}
+set swapped_drivers 0
+foreach name [dict keys $slow_drivers] {
+  set master [[[$block findInst $name] getMaster] getName]
+  if {![string match *_ASAP7_75t_L $master] || [string match SDFH* $master] || [string match ICG* $master]} continue
+  replace_cell [get_cells $name] [lindex [get_lib_cells */[regsub {_L$} $master {_SL}]] 0]
+  incr swapped_drivers
+}
+puts "vt swap: [dict size $slow_drivers] nets over [format %.0f [expr {$slew_limit * 1000}]] ps, $swapped_drivers drivers to SLVT"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
 # only masters may change
 set list [open $swaps w]
 set swapped 0
