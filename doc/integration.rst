@@ -3,7 +3,7 @@ Acireale-ULC slice integration
 
 The chip holds four ``ulc_slice`` instances, one in each corner of the die. They are chained by their partial sums from a head slice to the last slice, whose ``psum_out`` carries the chip's combined layers. Each instance is a hard macro of 237.6 x 151.2 um. Its signal pins lie on M4 at the west and east edges and on M5 at the north and south edges, its routing obstructions cover the whole outline on M1 to M8, and its supply pins are straps on M9. The ports and registers are given in the interface specification, and the timing rules and budgets in the slice specification.
 
-Every figure below comes from the final database of release 1.3 and its views, built by run 27, unless it names another run. The committed views are those of that database (section Views).
+Every figure below comes from the final database of release 1.3 and its views, built by run 27, unless it names run 29, which built the final database of release 1.4. Release 1.4 is not signed off (README). The committed views are those of run 29's database (section Views).
 
 Release 1.4
 -----------
@@ -44,20 +44,20 @@ Between slice 1 and slice 2 both pin rows face the die's north side, and R180 re
 Chain timing
 ------------
 
-No register may be added between two slices, because the chain's latency is fixed at 4 cycles per downstream slice. Every link must therefore close within one ``clk`` period. The figures below are those of the Liberty views and the flat block, counted from the ``clk`` pin, with 10 fF on ``psum_out`` and an ideal edge at ``psum_in``. A negative setup lets the data arrive after the edge at the ``clk`` pin.
+No register may be added between two slices, because the chain's latency is fixed at 4 cycles per downstream slice. Every link must therefore close within one ``clk`` period. The figures below are those of the flat block of run 29, counted from the ``clk`` pin, with 10 fF on ``psum_out`` and an ideal edge at ``psum_in``. A negative setup lets the data arrive after the edge at the ``clk`` pin. Run 29's Liberty views give ``psum_out`` arcs up to 28.2 ps earlier than the flat block at SS and 30.2 ps at FF, which the abstract check rejects (section Views), so the flat block's figures are the ones to use.
 
 =========================================  ======================  ======================
 figure                                     SS                      FF
 =========================================  ======================  ======================
-``psum_out`` clock to output, late         438.0 to 493.9 ps       257.3 to 284.3 ps
-``psum_out`` clock to output, early        421.1 to 471.5 ps       249.7 to 273.3 ps
-``psum_in`` setup                          -165.5 to -102.9 ps     -117.8 to -78.4 ps
-``psum_in`` hold                           140.3 to 196.3 ps       101.8 to 134.1 ps
+``psum_out`` clock to output, late         479.1 to 566.8 ps       286.5 to 377.4 ps
+``psum_out`` clock to output, early        459.6 to 542.9 ps       276.6 to 364.6 ps
+``psum_in`` setup                          -255.0 to -123.0 ps     -153.0 to -94.8 ps
+``psum_in`` hold                           162.9 to 292.2 ps       117.4 to 175.3 ps
 =========================================  ======================  ======================
 
-With the ``clk`` pins of two neighbouring slices at the same arrival and 27 ps of setup uncertainty, 889 - 27 - 493.9 + 102.9 = 471.0 ps remain at SS for the link's wire and for a downstream ``clk`` pin that arrives early, 53% of the period. Hold at FF leaves 249.7 - 134.1 - 8 = 107.6 ps for a downstream ``clk`` pin that arrives late. The chip level's derates come off both margins. At the specification's port budgets, 578 ps outside the block on each side counted from the mean register arrival, the wire has 889 - 2 x 311 = 267 ps when both slices use their whole inside budget.
+With the ``clk`` pins of two neighbouring slices at the same arrival and 27 ps of setup uncertainty, 889 - 27 - 566.8 + 123.0 = 418.2 ps remain at SS for the link's wire and for a downstream ``clk`` pin that arrives early, 47% of the period. Hold at FF leaves 276.6 - 175.3 - 8 = 93.3 ps for a downstream ``clk`` pin that arrives late. The chip level's derates come off both margins. At the specification's port budgets, 578 ps outside the block on each side counted from the mean register arrival, the wire has 889 - 2 x 311 = 267 ps when both slices use their whole inside budget.
 
-The late Liberty views carry the late clock-to-output arcs and the early views the early ones (section Views). Timed with the early view, ``psum_out`` leaves 420.7 to 470.8 ps after the ``clk`` pin at SS and 249.2 to 272.7 ps at FF, within 0.7 ps of the flat block's early row above, and every early arc lies 0.4 to 1.8 ps below the flat block at SS and 0.4 to 1.7 ps at FF, so chain hold timed with the views is slightly pessimistic. With the late view alone, hold would be optimistic by up to 23.4 ps at SS and 12.1 ps at FF on ``psum_out`` and by 163.6 ps and 111.5 ps on ``s_axis_tready``.
+The late Liberty views carry the late clock-to-output arcs and the early views the early ones (section Views). On release 1.3's views (run 27) every early arc lay 0.4 to 1.8 ps below the flat block, so chain hold timed with the views was slightly pessimistic; run 29's early ``psum_out`` arcs lie up to 28.2 ps below it at SS and 30.2 ps at FF, which is safe for hold but not for the check. With the late view alone, hold would be optimistic by up to 23.4 ps at SS and 12.1 ps at FF on ``psum_out`` and by 163.6 ps and 111.5 ps on ``s_axis_tready``.
 
 Clocks
 ------
@@ -73,17 +73,17 @@ clock      corner  rise                    fall
 ``hclk``   FF      30.6 to 62.5 ps         31.4 to 63.4 ps
 =========  ======  ======================  ======================
 
-The port registers of each interface lie near the block's mean arrival. Their mean insertion, measured on the final database with its SPEF:
+The port registers of each interface lie near the block's mean arrival. Their mean insertion, measured on run 29's final database with its SPEF:
 
 ====================  ======  ========  ========
 interface             clock   SS        FF
 ====================  ======  ========  ========
-stream in (west)      clk     369.1 ps  221.1 ps
-stream out (west)     clk     374.8 ps  224.9 ps
-chain in (south)      clk     364.5 ps  223.0 ps
-chain out (north)     clk     371.8 ps  222.5 ps
-fabric in (east)      hclk    111.6 ps  65.1 ps
-fabric out (east)     hclk    106.5 ps  61.1 ps
+stream in (west)      clk     378.7 ps  227.5 ps
+stream out (west)     clk     377.0 ps  228.1 ps
+chain in (south)      clk     381.4 ps  232.2 ps
+chain out (north)     clk     380.7 ps  228.5 ps
+fabric in (east)      hclk    112.2 ps  65.5 ps
+fabric out (east)     hclk    108.3 ps  62.0 ps
 ====================  ======  ========  ========
 
 The chip's ``clk`` tree must deliver the same arrival to the four ``clk`` pins, since the chain margins above assume it.
@@ -113,7 +113,7 @@ Supply
 
 Each bump of the chip, about 16 um wide on a 40 um lattice for each net, is modelled as points one strap width apart along every M9 strap of its net under the pad, as the plan's Power grid section gives. A chip grid that feeds the block at single points instead puts most of the drop into the thin M9 straps.
 
-The block is specified for a static drop of at most 3% per rail. With the pad feed, sign-off read 1.48% on ``VDD`` (10.4 mV) and 1.55% on ``VSS`` (10.8 mV). With single-point feeds on an earlier grid it had read 4.51% and 4.52% (31.6 mV, run 08). These figures take the bump points as ideal supplies, so the drop of the package, the bumps and any chip grid above the block adds to them. Within the block's 3%, that leaves 1.52% of ``VDD`` (10.6 mV at 0.7 V) and 1.45% of ``VSS`` (10.2 mV) for the levels above, unless the chip's own budget gives the block a smaller share. Sign-off's power check read 80.8 mW on its workload at TT, 65.6 mW of it in the SRAMs, an estimate like every figure that rests on their models.
+The block is specified for a static drop of at most 3% per rail. With the pad feed, sign-off read 1.31% on ``VDD`` (9.2 mV) and 1.41% on ``VSS`` (9.8 mV) in run 29. With single-point feeds on an earlier grid it had read 4.51% and 4.52% (31.6 mV, run 08). These figures take the bump points as ideal supplies, so the drop of the package, the bumps and any chip grid above the block adds to them. Within the block's 3%, that leaves 1.52% of ``VDD`` (10.6 mV at 0.7 V) and 1.45% of ``VSS`` (10.2 mV) for the levels above, unless the chip's own budget gives the block a smaller share. Sign-off's power check read 80.8 mW on its workload at TT, 65.6 mW of it in the SRAMs, an estimate like every figure that rests on their models.
 
 Resets
 ------
@@ -153,7 +153,7 @@ Each slice has 8 scan chains of its own, shifted in the ``shift`` mode (``scan_e
 =====  ========  ================  =================  ===============
 chain  clock     scan in           scan out           flops
 =====  ========  ================  =================  ===============
-0-6    ``clk``   ``scan_in[6:0]``  ``scan_out[6:0]``  1,444
+0-6    ``clk``   ``scan_in[6:0]``  ``scan_out[6:0]``  1,443 or 1,444
 7      ``hclk``  ``scan_in[7]``    ``scan_out[7]``    97
 =====  ========  ================  =================  ===============
 
@@ -184,14 +184,14 @@ Each corner has two Liberty views with the same input checks and clock tree path
 ``make check-abstract`` holds the views to the routed block. Its layout part reads the LEF beside the final database and compares the size and origin with the die, every pin's name, direction, layer and rectangle with the database's port, and checks that each wire, via and instance shape on a routing layer lies under an obstruction of its layer or under a pin of its own net. Its timing part times the flat block on its SPEF and then the Liberty view in a wrapper, both with the same bare constraints, and compares the setup and hold of every input, the late and the early clock-to-output time of every output and the clock latency. An arc that one side has and the other lacks fails. ``make check-abstract-cases`` plants a pin moved by one M5 track and a missing M6 obstruction in the LEF, a setup 10 ps larger in the late Liberty view and an early arc 10 ps later in the early view, and each must fail on its own item.
 
 ==========================================  ===================================================
-check on run 27                             result
+check on run 29                             result
 ==========================================  ===================================================
 size, origin, pins                          237.6 x 151.2 um at 0 0, 611 pins, none moved
 obstructions                                every shape on M1 to M8 covered, M9 shapes are supply pins
-SS, 1,442 input and 468 output arcs         largest difference 1.6 ps (``hrdata``)
-FF, 1,442 input and 468 output arcs         largest difference 1.5 ps (``hrdata``)
-SS and FF, 468 early output arcs            largest difference 1.8 ps at SS, 1.7 ps at FF (``hrdata``)
-planted cases                               all four fail on their own item
+SS, late and early arcs but ``psum_out``    largest difference 1.5 ps (``hrdata``)
+FF, late and early arcs but ``psum_out``    largest difference 1.4 ps (``hrdata``)
+``psum_out_data``, 384 late and 384 early   missed: 396 arcs at SS and 408 at FF, up to 28.2 ps at SS and 30.2 ps at FF, the flat block later
+planted cases                               not run, since ``make check-abstract`` stopped on the misses
 ==========================================  ===================================================
 
-The views committed in the repository's views folder (LEF, late and early Liberty at SS and FF, chain pin order) are those of release 1.3, written by ``make views`` from the final database of run 27, whose LEF and chain pin order file equal release 1.1's byte for byte. That final database is the routed block of the detailed-route stage, kept by the repair stage and changed by the Vt swap stage in masters only, filled and streamed out. The GDS, netlist, SPEF and SDC views are not committed and are rebuilt by ``make views``. Release 1.2's views stand in views/saturated/.
+The views committed in the repository's views folder (LEF, late and early Liberty at SS and FF, chain pin order) are those of run 29, written by ``make views`` from its final database, whose LEF and chain pin order file equal release 1.1's byte for byte. That final database is the routed block of the repair stage's new route, changed by the Vt swap stage in masters only, filled and streamed out. Its Liberty views miss the abstract check on the ``psum_out`` arcs, as the table above gives, and the cause is not known yet. The GDS, netlist, SPEF and SDC views are not committed and are rebuilt by ``make views``. Release 1.2's views stand in views/saturated/.

@@ -331,7 +331,7 @@ A routed block that misses setup at SS by no more than the Vt swap stage's margi
 
 After its repair the stage gives the block a fresh global route and routes every signal net again on it, while the clock nets that the repair did not touch keep their wires. Routing only the changed nets, with the wires of the others kept, stalled at 4,039 markers on run 10's routed block (run 11), and on run 12's it stopped four times in a row on pins of unchanged flops that had no access point (run 13). It stopped on the first of those pins again after a fresh pin access analysis had given every pin an access point (run 18), so the stops come from inside the router's windows. A full route of every net, the tree included, moved the register clocks by -13 to +2 ps at SS (5th to 95th percentile) and cost 26 ps of setup slack and 16 ps of hold slack against the SPEF that the repair had seen (run 13). The stage therefore repairs setup to a margin of 30 ps and hold to 15 ps, and keeps the tree's wires. A net counts as changed where a cell on it is new, moved or resized, or where its set of pins changed, and ``ULC_ECO_ROUTE = changed`` routes only those. After three stops on a pin without access point, after any other stop of the router, and where markers are left while some wires are kept, every net is routed again once. The stages that lock the existing cells around a legalization free only the cells that they locked, because the floorplan keeps the tap cells locked from the start, and taps freed with the rest were moved (run 11).
 
-Even with the tree's wires kept, the new route of the signal nets moved single paths by up to 40 ps of setup (run 14), where a long net of a weak driver took another way. The setup paths below a margin of 20 ps on the routed block are therefore taken by a stage of Vt swaps alone (flow/vt_swap.tcl), on the SPEF of the repair stage's route. An LVT cell and its SLVT twin share footprint and pin shapes, so the placement is not touched. Flops keep LVT. A hold buffer on such a path takes its SLVT twin where every path through it keeps 30 ps of hold at FF, which serves the chain inputs, whose two ``HB4xp67`` each held 48 ps of hold and limited setup to +10.9 ps at sign-off (run 21). The resizer then swaps the other cells, with the hold buffers kept out of its reach, since it counts them among the Vt twins of the plain buffers. In the session that chooses the swaps, the global router's callback drops the wires of the nets on a swapped cell, and routing them again stopped with DRT-1231 (run 19), so the swaps are applied with swapMaster in a second session on a fresh read of the database, which keeps every wire.
+Even with the tree's wires kept, the new route of the signal nets moved single paths by up to 40 ps of setup (run 14), where a long net of a weak driver took another way. The setup paths below a margin of 20 ps on the routed block are therefore taken by a stage of Vt swaps alone (flow/vt_swap.tcl), on the SPEF of the repair stage's route. An LVT cell and its SLVT twin share footprint and pin shapes, so the placement is not touched. Flops keep LVT. A hold buffer on such a path takes its SLVT twin where every path through it keeps 30 ps of hold at FF, which serves the chain inputs, whose two ``HB4xp67`` each held 48 ps of hold and limited setup to +10.9 ps at sign-off (run 21). The resizer then swaps the other cells, with the hold buffers kept out of its reach, since it counts them among the Vt twins of the plain buffers. The stage also gives SLVT drivers to the signal nets that lie over 98% of the slew limit at SS, since the repair stage's new route follows its slew repair and left 29 pins over the limit on run 29's block, and it takes to SLVT the port clock delay buffers in front of a port register that keeps less than 2 ps of hold at FF. In the session that chooses the swaps, the global router's callback drops the wires of the nets on a swapped cell, and routing them again stopped with DRT-1231 (run 19), so the swaps are applied with swapMaster in a second session on a fresh read of the database, which keeps every wire.
 
 Hand-off views
 --------------
@@ -341,15 +341,15 @@ The LEF, the Liberty views at SS and FF, the netlist, the SPEF per corner, the S
 Measured results
 ----------------
 
-The register file placement and the read-port slack are read by ``make measure`` from the final database of release 1.3 (run 27) with its SPEF. The register file is read from the placed cells of ``u_rf`` and the region boundaries, and the read-port paths are timed from the register file flops and the lanes' registered read addresses to the 72 lane weight register pins, with propagated clocks.
+The register file placement and the read-port slack are read by ``make measure`` from the final database of release 1.4 (run 29) with its SPEF. The register file is read from the placed cells of ``u_rf`` and the region boundaries, and the read-port paths are timed from the register file flops and the lanes' registered read addresses to the 72 lane weight register pins, with propagated clocks.
 
 ======================================  ==========================================================
-result                                  run 27
+result                                  run 29
 ======================================  ==========================================================
-register file cells                     5,711 standard cells, no macro
+register file cells                     5,690 standard cells, no macro
 register file region                    every cell inside the region, both lane regions abut it
-read ports, worst setup slack           240.1 ps at SS, 545.8 ps at FF
-read ports, worst hold slack            68.2 ps at SS, 26.0 ps at FF
+read ports, worst setup slack           243.1 ps at SS, 501.3 ps at FF
+read ports, worst hold slack            79.1 ps at SS, 31.1 ps at FF
 ======================================  ==========================================================
 
 Size estimate
