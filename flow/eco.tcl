@@ -84,8 +84,6 @@ if {$unchanged && $setup >= -20.0 && $hold >= 2.0} {
 }
 
 if {!$skip_repair} {
-  # flops stay LVT
-  set_dont_use [get_lib_cells */SDFH*_ASAP7_75t_SL]
   repair_timing -setup -setup_margin 30 -repair_tns 100 -max_utilization 75
   set hold_cells [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
   unset_dont_use $hold_cells
@@ -117,6 +115,13 @@ if {!$skip_repair} {
       incr index
     }
   }
+}
+
+# Once a cell changed, ULC_ECO_ROUTE full routes every signal net again, and the new wires
+# differ from the old ones as global routes do, so slew is repaired again with the margin of the
+# global route stage. On run 29's block the new route left 29 pins over the limit.
+if {!$skip_repair && $::env(ULC_ECO_ROUTE) eq "full"} {
+  repair_design -slew_margin 20
 }
 
 # Resized cells stay free, since a cell that grows in place can break the padding (run 11).

@@ -4,6 +4,51 @@
 # buffers. From the clock tree on, a buffer that stands inside any fence joins it, so that leaf
 # clock buffers stay beside their registers. Other buffers left inside a fence may have to pass a whole region, so
 # the displacement limit is raised. Taps and end caps stay where the floorplan put them.
+# A clock leaf buffer outside the fences whose registers lie mostly in one fence is moved to the
+# centre of those registers and joins that fence. The tree builder left one such leaf in the notch
+# between the two boxes of the north lane region, 15 um from the centre of its registers, and
+# the leaf's wires on M2 and M3 gave 90 ps of slew at TT against 60 ps (run 29).
+proc leaf_to_group {inst} {
+  set outputs [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
+  if {[llength $outputs] != 1} { return 0 }
+  set net [[lindex $outputs 0] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} { return 0 }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set sink [$iterm getInst]
+    set inputs 0
+    set outputs 0
+    foreach pin [$sink getITerms] {
+      incr inputs [$pin isInputSignal]
+      incr outputs [$pin isOutputSignal]
+    }
+    if {$inputs == 1 && $outputs == 1} { return 0 }
+    lappend sinks $sink
+  }
+  set members {}
+  foreach sink $sinks {
+    set group [$sink getGroup]
+    if {$group ne "NULL"} { dict lappend members [$group getName] $sink }
+  }
+  dict for {name group_sinks} $members {
+    if {2 * [llength $group_sinks] <= [llength $sinks]} continue
+    set x 0
+    set y 0
+    foreach sink $group_sinks {
+      lassign [$sink getLocation] sink_x sink_y
+      incr x $sink_x
+      incr y $sink_y
+    }
+    set count [llength $group_sinks]
+    $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+    [[ord::get_db_block] findGroup $name] addInst $inst
+    puts "legalize: clock leaf [$inst getName] joins $name at the centre of its $count registers there"
+    return 1
+  }
+  return 0
+}
+
 proc legalize {block {by_location 0}} {
   set unit_groups {}
   foreach inst [$block getInsts] {
@@ -26,6 +71,7 @@ proc legalize {block {by_location 0}} {
     } elseif {$lane >= 0 && [dict exists $unit_groups $lane]} {
       [dict get $unit_groups $lane] addInst $inst
     } elseif {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getType] eq "CORE"} {
+      if {$by_location && [leaf_to_group $inst]} continue
       lassign [$inst getLocation] x y
       foreach fence $fences {
         lassign $fence x0 y0 x1 y1 group

@@ -17,7 +17,8 @@ set_layer_rc -layer M6 -resistance 1.18619E-02 -capacitance 1.864E-01
 set_layer_rc -layer M7 -resistance 1.25311E-02 -capacitance 1.773E-01
 set_wire_rc -signal -resistance 4.14E-02 -capacitance 2.04E-01
 
-# the platform's clock estimate is 51 ohm/um. The tree is routed on M5 and above.
+# the platform's clock estimate is 51 ohm/um. The global router keeps the tree's upper nets on
+# M4 and above, but routes the leaf nets like signals, mostly on M2 and M3.
 set_wire_rc -clock -layer M5
 
 set_routing_layers -signal $::env(ULC_MIN_LAYER)-$::env(ULC_MAX_LAYER) -clock M4-$::env(ULC_MAX_LAYER)
@@ -28,8 +29,9 @@ set_routing_layers -signal $::env(ULC_MIN_LAYER)-$::env(ULC_MAX_LAYER) -clock M4
 set_max_fanout 30 [current_design]
 
 # cells kept from repair
-# DFFHQx4 has no scan twin, and the rest follows the platform's list.
-set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */ICG* */SDFL* */DFFL* */DFFHQx4*}]
+# DFFHQx4 has no scan twin, flops stay LVT, and the rest follows the platform's list. Setup repair
+# on global routes took 90 north port flops to SLVT (run 29).
+set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */ICG* */SDFL* */DFFL* */DFFHQx4* */SDFH*_ASAP7_75t_SL}]
 
 # legalization keeps ULC_DPL_PAD free sites beside every cell, for pin access on M1 and M2
 if {[info exists ::env(ULC_DPL_PAD)]} {
