@@ -270,7 +270,7 @@ A fault of release 1.3 was shown after its release, and its repair was reviewed 
    * - CR-12
      - Four slices at the carrier rate with ``RB_COUNT`` 12. The head's samples pause for 238 cycles inside symbol 1, its results then leave up to 149 cycles apart, and every downstream slice takes the first gap above 32 cycles as a cut and leaves the remaining 84 beats of the symbol unpaired.
      - high
-     - No pause loses a chain symbol. A slice marks the beats lost in its own reset by sending its first beat after the reset, unless that beat starts a symbol, with the first flag set and the symbol index one lower, so the slices below still lose only the rest of the cut symbol. The latest chain symbol is forgotten at the wait bound.
+     - No pause loses a chain symbol. A slice marks the beats lost in its own reset by sending its first beat after the reset, unless that beat starts a symbol, with the first flag set and the symbol index one lower, so the slices below lose the rest of the cut symbol and the symbols that reach them before they have caught up (slice specification, Downstream). The latest chain symbol is forgotten at the wait bound.
      - ``late``, ``mark``, ``cut``, ``gap``
    * - CR-13
      - The beat after a cut mark starts a chain symbol without the first flag. The text said only that a symbol pairs from its first beat on, which that beat satisfies, so it would be summed with the result of the first lost subcarrier.

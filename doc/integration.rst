@@ -127,7 +127,7 @@ reset             shortest assertion  end
 ``hresetn``       40 ns               first transfer's address phase at the third rising edge of ``hclk`` after the release or later, as the interface specification's AHB-Lite section gives
 ================  ==================  ==========================================================================
 
-The resets may be asserted in any order. ``rst_n`` clears a slice's settings and score table, so a reset slice forwards the chain and adds nothing to it until software has set it up again and the next slot has started. Its first beat after the reset, unless that beat starts a symbol, leaves as a cut mark (first flag set, symbol index one lower), and the slices below it lose the rest of the symbol that the reset cut and pair again from the next symbol, as the slice specification's Downstream section gives. The block that takes the last slice's ``psum_out`` must discard a first beat that is not followed by a beat of the same symbol index without the first flag, and the beats after it up to the next first beat. A reset head sends nothing until it starts again, and the slices below pair again from that slot start.
+The resets may be asserted in any order. ``rst_n`` clears a slice's settings and score table, so a reset slice forwards the chain and adds nothing to it until software has set it up again and the next slot has started. Its first beat after the reset, unless that beat starts a symbol, leaves as a cut mark (first flag set, symbol index one lower), and the slices below it lose the rest of the symbol that the reset cut and every symbol that reaches them before they have caught up, as the slice specification's Downstream section gives. The block that takes the last slice's ``psum_out`` must discard a first beat that is not followed by a beat of the same symbol index without the first flag, and the beats after it up to the next first beat. A reset head sends nothing until it starts again, and the slices below pair again from that slot start.
 
 Head and downstream settings
 ----------------------------

@@ -172,9 +172,9 @@ Downstream
 
 A slice without ``CTRL.HEAD`` adds local results to the chain. A beat on ``psum_in`` in cycle c leaves on ``psum_out`` in cycle c + 4, always. Local results wait in subcarrier order, each from the cycle after it enters its lane's output register. A beat is paired with the oldest waiting result that is not stale (below) when both have the same symbol index and the same first flag and the beat's chain symbol is not lost. The beat then leaves as sat24(``psum_in`` + y) per component. Otherwise it leaves unchanged and sets ``ERRORS.NO_LOCAL`` when no result waits, or ``ERRORS.REALIGN`` when one does.
 
-A chain symbol starts at a beat with the first flag or with a symbol index other than the previous beat's, counted from the slice's latest start. Its beats pair only from its first beat on and in order, so a beat is never summed with another subcarrier's result. A chain symbol that starts at a beat without the first flag is lost at that beat. The symbol is also lost when one of its beats leaves unpaired or when the wait bound discards one of its results. A pause between beats loses nothing, however long, so a late head costs nothing below while each result's wait stays within the wait bound (below). The rest of a lost symbol's beats leave unchanged and its results are discarded, which costs a symbol whose last beat has passed nothing.
+A chain symbol starts at a beat with the first flag or with a symbol index other than the previous beat's, counted from the slice's latest start. Its beats pair only from its first beat on and in order, so a beat is never summed with another subcarrier's result, except a cut mark that a slice takes for a first beat (below). A chain symbol that starts at a beat without the first flag is lost at that beat. The symbol is also lost when one of its beats leaves unpaired or when the wait bound discards one of its results. A pause between beats loses nothing, however long, so a late head costs nothing below while each result's wait stays within the wait bound (below). The rest of a lost symbol's beats leave unchanged and its results are discarded, which costs a symbol whose last beat has passed nothing.
 
-A slice that is reset loses the beats that reach it while its synchronized reset is asserted, and those in its pipeline. The slices below cannot tell that gap from a late head, so the reset slice marks it. The first beat that it receives after the reset, unless that beat has the first flag, leaves with the first flag set and with the symbol index less one (modulo 16), and the beats after it leave unchanged. A slice below that knows the latest chain symbol takes a first beat whose index equals that symbol's or lies 8 to 15 behind it (modulo 16) as a cut mark, since a symbol's first beat always carries a newer index while slots carry at least 10 symbols. The mark pairs with no result, and the symbol after its index is lost at once, so every slice below loses the rest of the cut symbol as the mark passes and pairs again from the next first beat. A slice below holds the cut symbol's results from the reset until the mark passes, because until then the gap looks like a late head, and its lanes and input wait meanwhile. Its samples can therefore fall behind, and it can lose the next symbol too, as a slice whose samples fall behind does (below). Three lanes work 15% faster than the carrier's subcarrier rate, so they need about seven times the held time to catch up. When the reset ends just before a symbol's first beat, nothing is marked, and the slices below hold the cut symbol's results until that first beat, with the same cost. The mark is told apart from a symbol's first beat when symbols last longer than the wait bound, since every result of the symbol whose index the mark carries has then left, and a slice that knows no chain symbol (after its start, or after the wait bound) pairs it as a first beat only if such a result still waits. At the end of the chain, a first beat that is not followed by a beat of the same symbol index without the first flag is a cut mark, and it and the beats after it up to the next first beat carry no valid sum. The reset slice adds nothing to the sums after that until it is set up again and a slot has started.
+A slice that is reset loses the beats that reach it while its synchronized reset is asserted, and those in its pipeline. The slices below cannot tell that gap from a late head, so the reset slice marks it. The first beat that it receives after the reset, unless that beat has the first flag, leaves with the first flag set and with the symbol index less one (modulo 16), and the beats after it leave unchanged. A slice below that knows the latest chain symbol takes a first beat whose index equals that symbol's or lies 8 to 15 behind it (modulo 16) as a cut mark, since a symbol's first beat always carries a newer index while slots carry at least 10 symbols. The mark pairs with no result, and the symbol after its index is lost at once, so every slice below loses the rest of the cut symbol as the mark passes. A slice below holds the cut symbol's results from the reset until the mark passes, because until then the gap looks like a late head, and its lanes and input wait meanwhile. Its samples can therefore fall behind, and it then loses every symbol that reaches it before it has caught up, as a slice whose samples fall behind does (below). Three lanes work 15% faster than the carrier's subcarrier rate, so they need about seven times the held time to catch up. When the reset ends just before a symbol's first beat, nothing is marked, and the slices below hold the cut symbol's results until that first beat, with the same cost. The mark is told apart from a symbol's first beat when symbols last longer than the wait bound, since every result of the symbol whose index the mark carries has then left, and a slice that knows no chain symbol (after its start, or after the wait bound) pairs it as a first beat only if such a result still waits. At the end of the chain, a first beat that is not followed by a beat of the same symbol index without the first flag is a cut mark, and it and the beats after it up to the next first beat carry no valid sum. The reset slice adds nothing to the sums after that until it is set up again and a slot has started.
 
 Stale results are discarded and set ``ERRORS.REALIGN``:
 

@@ -113,7 +113,7 @@ The test command is `bash .ci/run`. It runs the function checks (lock, design, b
 - The gap between the global-route estimate and the SPEF was 64 ps in run 10 and 22.7 ps in run 12, against an aim of about 20 ps.
 - drc runs on 77 of the die's 384 windows, its own sample, so the rest of the die has not been checked by the deck.
 - Two mutants survive. One sets `u_bridge.pending` at `hresetn`, which moves an ERROR response one hclk earlier when `rst_n` comes in the first two cycles of the first compute access after `hresetn`. The interface specification allows both outcomes, since its AHB-Lite section and the row on `rst_n` and a pending compute access in its section Requests that meet give the ERROR response for such an access without a number of wait states before it, so no run can tell them apart. The other removes the reset of the input ring address and is equivalent. After `rst_n` every beat is discarded until a slot start with CTRL.RUN set, so every sample buffer word that the lanes read after a reset was written after it. The address is used only as the sample buffers' write address and, through the RB tag, as the base of the lanes' read addresses, so another start value moves every write and every read by the same amount modulo 256, while the register file halves, the throttle and the sequencer's queue are reset and count RBs. The reset test checks it with a reset inside an RB with the ring near word 210, followed by two whole symbols against the model. A four-state simulation would show the unreset address as unknown, which the mutant check, being two-state, does not see.
-- A reset upstream can cost the slices below the next symbol as well as the rest of the cut symbol (in `cut`, four of nine cuts at seed 12), where release 1.3 cost them the rest of the cut symbol alone. A slice below cannot tell the reset's gap from a late head until the cut mark arrives, so it holds the cut symbol's results through the reset while its input waits, and three lanes are only 15% faster than the carrier. Release 1.3 decided after 32 cycles of silence, which is what lost a late head's symbols. Only a chain signal that the reset itself drives would remove the wait, and the ports are unchanged in this release.
+- A reset upstream costs the slices below the rest of the cut symbol and every symbol that reaches them before they have caught up, as the slice specification's Downstream section gives. A slice below cannot tell the reset's gap from a late head until the cut mark arrives, so it holds the cut symbol's results through the reset while its input waits. Only a chain signal that the reset itself drives would remove the wait, and the ports are unchanged in this release.
 - No test tells apart whether a slice below loses the cut symbol at the mark itself or one beat later: both pair alike, and the later loss only costs more next symbols, which the specification allows. A mutant that takes the later loss passes the bench at seed 12.
 - The bench has one slice. The tests of the chain repairs drive the beats that upstream slices would send, including the loss window of a slice in reset (from the first `clk` edge of its reset to three cycles after its release) and its cut mark, so a chain of four slices is not simulated. The cut mark whose index equals the latest symbol's is exercised once at seed 12 (`gap`, symbol 6), and marks 2 to 8 symbols behind not at all. The head reset is tested at `RB_COUNT` 2, not at 273. The bridge test runs on RTL without delays, where `hresp` and `hreadyout` cannot split, so on release 1.2's RTL it shows the fault as an OKAY response, not as the stall. The `SHIFT` test covers a head, not a downstream slice.
 - The review of the repairs left two items open (design review, CR-11 and the sentence below the table): the head's pacing against NR symbols of two lengths sets `ERRORS.LATE` on most symbols with `HEAD_PERIOD` 0x0C43, and a start delay above about 350 cycles lets the head's input fall behind, and a `CTRL` write in the cycle of a start has no row in the interface specification's Requests that meet.
