@@ -65,7 +65,7 @@
       "+test=pending +seed=9",
       "+test=levels +seed=10",
       "+test=saturated +seed=11",
-      "+test=gap,late,mark,cut,stop,shift,bridge,restart,resume,forget,promote +seed=12"
+      "+test=gap,late,mark,cut,stop,shift,bridge,restart,resume,forget,promote,tail +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

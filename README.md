@@ -45,7 +45,7 @@ Release 1.4 is not signed off. Every measured figure below comes from run 29 (ru
 
 Release 1.4 mends one fault of release 1.3 (design review, row CR-12): a head whose results left late, after a pause of its samples, lost the rest of the symbol at every downstream slice, because a downstream slice took any pause of more than 32 cycles inside a chain symbol for beats lost upstream. No pause loses a symbol now, so a late head costs the slices below nothing while their wait bound covers it. Since no timing rule tells a late head from a reset upstream, a slice that is reset marks the beats that it lost: its first beat after the reset, unless that beat starts a symbol, leaves with the first flag set and the symbol index one lower, and a slice below loses the rest of the cut symbol as that mark passes. The rules stand in the slice specification's sections Head and Downstream and in the interface specification's section Partial-sum chain. The head's `HEAD_PERIOD` is no longer limited to 0x2000, and the block after the last slice must discard cut marks (integration notes, Resets).
 
-The change lies in `ulc_chain` alone, but it changes the logic that the pairing select comes from, so the block was laid out anew and not changed by an ECO. The floorplan now fences the chain's output stage into the band along the north edge, since a first placement without the fence split that stage between both edges and missed setup by 139 ps (runs/29_late_head.rst). The ECO of release 1.2 (eco/, signoff/ulc_slice_saturated.toml, views/saturated/, doc/eco.rst) stays in the repository outside the build and CI, and runs at commit 8ff865a. The testbench of release 1.1, tb/ulc_tb.sv, is unchanged; the tests of releases 1.2 to 1.4 are the patch tb/ulc_tb.patch, which make applies to a copy. The tests `late` (a late head's beats, with pauses of up to 912 cycles, all paired and no error bit) and `mark` (the slice's own cut mark, to the cycle) fail on the RTL of release 1.3. In `cut` and `gap` the upstream resets now send the cut mark, and the symbol after a cut may be lost, as the specification allows. The tests of release 1.3's repairs share one bench run with them, since sign-off takes at most 12.
+The change lies in `ulc_chain` alone, but it changes the logic that the pairing select comes from, so the block was laid out anew and not changed by an ECO. The floorplan now fences the chain's output stage into the band along the north edge, since a first placement without the fence split that stage between both edges and missed setup by 139 ps (runs/29_late_head.rst). The ECO of release 1.2 (eco/, signoff/ulc_slice_saturated.toml, views/saturated/, doc/eco.rst) stays in the repository outside the build and CI, and runs at commit 8ff865a. The testbench of release 1.1, tb/ulc_tb.sv, is unchanged; the tests of releases 1.2 to 1.4 are the patch tb/ulc_tb.patch, which make applies to a copy. The tests `late` (a late head's beats, with pauses of up to 912 cycles, all paired and no error bit) and `mark` (the slice's own cut mark, to the cycle) fail on the RTL of release 1.3. In `cut` and `gap` the upstream resets now send the cut mark, and the symbol after a cut may be lost, as the specification allows. The test `tail` fails on an RTL that loses the cut symbol one beat after the mark instead of at the mark. The tests of release 1.3's repairs share one bench run with them, since sign-off takes at most 12.
 
 | figure | release 1.3 (run 27) | release 1.4 (run 29) |
 |---|---|---|
@@ -114,6 +114,6 @@ The test command is `bash .ci/run`. It runs the function checks (lock, design, b
 - drc runs on 77 of the die's 384 windows, its own sample, so the rest of the die has not been checked by the deck.
 - Two mutants survive. One sets `u_bridge.pending` at `hresetn`, which moves an ERROR response one hclk earlier when `rst_n` comes in the first two cycles of the first compute access after `hresetn`. The interface specification allows both outcomes, since its AHB-Lite section and the row on `rst_n` and a pending compute access in its section Requests that meet give the ERROR response for such an access without a number of wait states before it, so no run can tell them apart. The other removes the reset of the input ring address and is equivalent. After `rst_n` every beat is discarded until a slot start with CTRL.RUN set, so every sample buffer word that the lanes read after a reset was written after it. The address is used only as the sample buffers' write address and, through the RB tag, as the base of the lanes' read addresses, so another start value moves every write and every read by the same amount modulo 256, while the register file halves, the throttle and the sequencer's queue are reset and count RBs. The reset test checks it with a reset inside an RB with the ring near word 210, followed by two whole symbols against the model. A four-state simulation would show the unreset address as unknown, which the mutant check, being two-state, does not see.
 - A reset upstream costs the slices below the rest of the cut symbol and every symbol that reaches them before they have caught up, as the slice specification's Downstream section gives. A slice below cannot tell the reset's gap from a late head until the cut mark arrives, so it holds the cut symbol's results through the reset while its input waits. Only a chain signal that the reset itself drives would remove the wait, and the ports are unchanged in this release.
-- No test tells apart whether a slice below loses the cut symbol at the mark itself or one beat later: both pair alike, and the later loss only costs more next symbols, which the specification allows. A mutant that takes the later loss passes the bench at seed 12.
+- The test `tail` (a cut mark that is its symbol's last beat, then a pause of the head's samples) fails when a slice below loses the cut symbol one beat after the mark instead of at the mark, since the held results then stall its lanes and the next symbol is lost. It checks the outcome, not the cycle in which the lanes are freed, so a slice that freed them some cycles after the mark but within the pause would pass. Without the pause the specification allows the next symbol to be lost, so the test needs it. Sign-off runs it at seed 12 alone. At seeds 100 to 160, run outside sign-off, it passed on the RTL and failed on that variant.
 - The bench has one slice. The tests of the chain repairs drive the beats that upstream slices would send, including the loss window of a slice in reset (from the first `clk` edge of its reset to three cycles after its release) and its cut mark, so a chain of four slices is not simulated. The cut mark whose index equals the latest symbol's is exercised once at seed 12 (`gap`, symbol 6), and marks 2 to 8 symbols behind not at all. The head reset is tested at `RB_COUNT` 2, not at 273. The bridge test runs on RTL without delays, where `hresp` and `hreadyout` cannot split, so on release 1.2's RTL it shows the fault as an OKAY response, not as the stall. The `SHIFT` test covers a head, not a downstream slice.
 - The review of the repairs left two items open (design review, CR-11 and the sentence below the table): the head's pacing against NR symbols of two lengths sets `ERRORS.LATE` on most symbols with `HEAD_PERIOD` 0x0C43, and a start delay above about 350 cycles lets the head's input fall behind, and a `CTRL` write in the cycle of a start has no row in the interface specification's Requests that meet.
