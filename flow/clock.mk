@@ -12,7 +12,7 @@ ULC_CLOCK_SPEF_TT ?= $(ULC_CLOCK_SIGNOFF)/parasitics/TT.spef
 ULC_CLOCK_SPEF_FF ?= $(ULC_CLOCK_SIGNOFF)/parasitics/FF.spef
 endif
 ULC_CLOCK_ACTIVITY ?= $(ULC_CLOCK_SIGNOFF)/activity/activity.tcl
-ULC_CLOCK_STAGES ?= $(wildcard $(addprefix $(ULC_BUILD)/,5_cts.odb 5_grt_setup.odb 5_grt.odb 5_route.odb 5_eco.odb 5_vt.odb 6_final.odb))
+ULC_CLOCK_STAGES ?= $(wildcard $(addprefix $(ULC_BUILD)/,5_cts.odb 5_grt_setup.odb 5_grt.odb 5_route.odb 5_eco.odb 5_slew.odb 5_vt.odb 6_final.odb))
 ULC_CLOCK_REPORT ?= $(ULC_BUILD)/reports/clock.txt
 
 .PHONY: clock-report clock-report-cases

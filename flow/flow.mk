@@ -43,7 +43,7 @@ define content_stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: synth floorplan scan pdn place cts global-route route eco vt-swap final gds check-floorplan check-floorplan-cases ulc-force
+.PHONY: synth floorplan scan pdn place cts global-route route eco slew-repair vt-swap final gds check-floorplan check-floorplan-cases ulc-force
 
 $(ULC_BUILD)/stamps/synth: ulc-force
 	$(call content_stamp,$@,$(ULC_RTL_FILES) $(ULC_ROOT)/flow/config.mk,$(ULC_DONT_USE))
@@ -77,6 +77,9 @@ $(ULC_BUILD)/stamps/extract: ulc-force
 
 $(ULC_BUILD)/stamps/eco: ulc-force
 	$(call content_stamp,$@,$(addprefix $(ULC_ROOT)/flow/,eco.tcl legalize.tcl port_clock.tcl) $(ULC_FLOW_TCL) $(ULC_SDC),$(ULC_DPL_PAD) $(ULC_DRT_ITERS) $(ULC_ECO_ROUTE))
+
+$(ULC_BUILD)/stamps/slew_repair: ulc-force
+	$(call content_stamp,$@,$(addprefix $(ULC_ROOT)/flow/,slew_repair.tcl legalize.tcl) $(ULC_FLOW_TCL) $(ULC_SDC),$(ULC_DPL_PAD) $(ULC_DRT_ITERS))
 
 $(ULC_BUILD)/stamps/vt_swap: ulc-force
 	$(call content_stamp,$@,$(ULC_ROOT)/flow/vt_swap.tcl $(ULC_FLOW_TCL) $(ULC_SDC))
@@ -165,6 +168,7 @@ $(ULC_BUILD)/%.spef: $(ULC_BUILD)/%.odb $(ULC_BUILD)/stamps/extract
 # routed stages are reported on their SPEF
 $(ULC_BUILD)/reports/5_route.rpt: $(ULC_BUILD)/5_route.spef
 $(ULC_BUILD)/reports/5_eco.rpt: $(ULC_BUILD)/5_eco.spef
+$(ULC_BUILD)/reports/5_slew.rpt: $(ULC_BUILD)/5_slew.spef
 $(ULC_BUILD)/reports/5_vt.rpt: $(ULC_BUILD)/5_vt.spef
 $(ULC_BUILD)/reports/6_final.rpt: $(ULC_BUILD)/$(ULC_FINAL_SOURCE).spef
 
@@ -172,10 +176,18 @@ $(ULC_BUILD)/5_eco.odb: $(ULC_BUILD)/5_route.odb $(ULC_BUILD)/5_route.spef $(ULC
 	$(ULC_OPENROAD) $(ULC_ROOT)/flow/eco.tcl > $(ULC_BUILD)/logs/5_eco.log 2>&1 \
 	  || { tail -20 $(ULC_BUILD)/logs/5_eco.log; exit 1; }
 
+# slew repair of the nets that the repair stage's new route left slow, with a route of the
+# changed nets alone
+slew-repair: $(ULC_BUILD)/5_slew.odb $(ULC_BUILD)/reports/5_slew.rpt
+
+$(ULC_BUILD)/5_slew.odb: $(ULC_BUILD)/5_eco.odb $(ULC_BUILD)/5_eco.spef $(ULC_BUILD)/stamps/slew_repair
+	$(ULC_OPENROAD) $(ULC_ROOT)/flow/slew_repair.tcl > $(ULC_BUILD)/logs/5_slew.log 2>&1 \
+	  || { tail -20 $(ULC_BUILD)/logs/5_slew.log; exit 1; }
+
 # Vt swaps on the repaired block's SPEF, with no change of wires
 vt-swap: $(ULC_BUILD)/5_vt.odb $(ULC_BUILD)/reports/5_vt.rpt
 
-$(ULC_BUILD)/5_vt.odb: $(ULC_BUILD)/5_eco.odb $(ULC_BUILD)/5_eco.spef $(ULC_BUILD)/stamps/vt_swap
+$(ULC_BUILD)/5_vt.odb: $(ULC_BUILD)/5_slew.odb $(ULC_BUILD)/5_slew.spef $(ULC_BUILD)/stamps/vt_swap
 	ULC_VT_STEP=choose $(ULC_OPENROAD) $(ULC_ROOT)/flow/vt_swap.tcl > $(ULC_BUILD)/logs/5_vt_choose.log 2>&1 \
 	  || { tail -20 $(ULC_BUILD)/logs/5_vt_choose.log; exit 1; }
 	ULC_VT_STEP=apply $(ULC_OPENROAD) $(ULC_ROOT)/flow/vt_swap.tcl > $(ULC_BUILD)/logs/5_vt.log 2>&1 \

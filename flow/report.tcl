@@ -11,7 +11,7 @@ read_db $::env(ULC_BUILD)/$stage.odb
 source $flow_dir/settings.tcl
 set ::clock_tree_built [expr {$stage ne "4_place"}]
 read_sdc $::env(ULC_SDC)
-if {$stage in {5_route 5_eco 5_vt} || [string match 6_* $stage]} {
+if {$stage in {5_route 5_eco 5_slew 5_vt} || [string match 6_* $stage]} {
   set spef $::env(ULC_BUILD)/[expr {[string match 6_* $stage] ? $::env(ULC_FINAL_SOURCE) : $stage}].spef
   read_spef -corner slow $spef
   read_spef -corner fast $spef

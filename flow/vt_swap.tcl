@@ -2,7 +2,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/libraries.tcl
 source $flow_dir/units.tcl
 
-read_db $::env(ULC_BUILD)/5_eco.odb
+read_db $::env(ULC_BUILD)/5_slew.odb
 source $flow_dir/settings.tcl
 set ::clock_tree_built 1
 read_sdc $::env(ULC_SDC)
@@ -55,8 +55,8 @@ if {$step eq "apply"} {
 # The port delays follow the mean clock arrival at the port registers, which the first reading
 # took without parasitics, so the constraints are read again on the SPEF.
 estimate_parasitics -placement
-read_spef -corner slow $::env(ULC_BUILD)/5_eco.spef
-read_spef -corner fast $::env(ULC_BUILD)/5_eco.spef
+read_spef -corner slow $::env(ULC_BUILD)/5_slew.spef
+read_spef -corner fast $::env(ULC_BUILD)/5_slew.spef
 read_sdc $::env(ULC_SDC)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -103,8 +103,8 @@ set_dont_use $hold_twins
 # After replace_cell the resizer's next repair stopped with EST-0104 (inconsistent parasitics
 # state, run 27), so the parasitics are read again. The swaps change no wire.
 estimate_parasitics -placement
-read_spef -corner slow $::env(ULC_BUILD)/5_eco.spef
-read_spef -corner fast $::env(ULC_BUILD)/5_eco.spef
+read_spef -corner slow $::env(ULC_BUILD)/5_slew.spef
+read_spef -corner fast $::env(ULC_BUILD)/5_slew.spef
 read_sdc $::env(ULC_SDC)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
