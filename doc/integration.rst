@@ -3,7 +3,7 @@ Acireale-ULC slice integration
 
 The chip holds four ``ulc_slice`` instances, one in each corner of the die. They are chained by their partial sums from a head slice to the last slice, whose ``psum_out`` carries the chip's combined layers. Each instance is a hard macro of 237.6 x 151.2 um. Its signal pins lie on M4 at the west and east edges and on M5 at the north and south edges, its routing obstructions cover the whole outline on M1 to M8, and its supply pins are straps on M9. The ports and registers are given in the interface specification, and the timing rules and budgets in the slice specification.
 
-Every figure below comes from the final database of release 1.3 and its views, built by run 27, unless it names run 29, which built the final database of release 1.4. Release 1.4 is not signed off (README). The committed views are those of run 29's database (section Views).
+Every figure below comes from the final database of release 1.4 and its views, built by run 30, unless it names another run. The committed views are those of run 30's database (section Views).
 
 Release 1.4
 -----------
@@ -44,20 +44,20 @@ Between slice 1 and slice 2 both pin rows face the die's north side, and R180 re
 Chain timing
 ------------
 
-No register may be added between two slices, because the chain's latency is fixed at 4 cycles per downstream slice. Every link must therefore close within one ``clk`` period. The figures below are those of the flat block of run 29, counted from the ``clk`` pin, with 10 fF on ``psum_out`` and an ideal edge at ``psum_in``. A negative setup lets the data arrive after the edge at the ``clk`` pin. Run 29's Liberty views give ``psum_out`` arcs up to 28.2 ps earlier than the flat block at SS and 30.2 ps at FF, which the abstract check rejects (section Views), so the flat block's figures are the ones to use.
+No register may be added between two slices, because the chain's latency is fixed at 4 cycles per downstream slice. Every link must therefore close within one ``clk`` period. The figures below are those of the flat block, counted from the ``clk`` pin, with 10 fF on ``psum_out`` and an ideal edge at ``psum_in``. A negative setup lets the data arrive after the edge at the ``clk`` pin. The Liberty views give the same arcs within 1.4 ps (section Views).
 
 =========================================  ======================  ======================
 figure                                     SS                      FF
 =========================================  ======================  ======================
-``psum_out`` clock to output, late         479.1 to 566.8 ps       286.5 to 377.4 ps
-``psum_out`` clock to output, early        459.6 to 542.9 ps       276.6 to 364.6 ps
-``psum_in`` setup                          -255.0 to -123.0 ps     -153.0 to -94.8 ps
-``psum_in`` hold                           162.9 to 292.2 ps       117.4 to 175.3 ps
+``psum_out`` clock to output, late         446.0 to 484.1 ps       262.4 to 279.2 ps
+``psum_out`` clock to output, early        425.6 to 462.9 ps       251.8 to 268.5 ps
+``psum_in`` setup                          -204.3 to -109.8 ps     -134.1 to -86.6 ps
+``psum_in`` hold                           149.9 to 229.5 ps       109.4 to 148.4 ps
 =========================================  ======================  ======================
 
-With the ``clk`` pins of two neighbouring slices at the same arrival and 27 ps of setup uncertainty, 889 - 27 - 566.8 + 123.0 = 418.2 ps remain at SS for the link's wire and for a downstream ``clk`` pin that arrives early, 47% of the period. Hold at FF leaves 276.6 - 175.3 - 8 = 93.3 ps for a downstream ``clk`` pin that arrives late. The chip level's derates come off both margins. At the specification's port budgets, 578 ps outside the block on each side counted from the mean register arrival, the wire has 889 - 2 x 311 = 267 ps when both slices use their whole inside budget.
+With the ``clk`` pins of two neighbouring slices at the same arrival and 27 ps of setup uncertainty, 889 - 27 - 484.1 + 109.8 = 487.7 ps remain at SS for the link's wire and for a downstream ``clk`` pin that arrives early, 55% of the period. Hold at FF leaves 251.8 - 148.4 - 8 = 95.4 ps for a downstream ``clk`` pin that arrives late. The chip level's derates come off both margins. At the specification's port budgets, 578 ps outside the block on each side counted from the mean register arrival, the wire has 889 - 2 x 311 = 267 ps when both slices use their whole inside budget.
 
-The late Liberty views carry the late clock-to-output arcs and the early views the early ones (section Views). On release 1.3's views (run 27) every early arc lay 0.4 to 1.8 ps below the flat block, so chain hold timed with the views was slightly pessimistic; run 29's early ``psum_out`` arcs lie up to 28.2 ps below it at SS and 30.2 ps at FF, which is safe for hold but not for the check. With the late view alone, hold would be optimistic by up to 23.4 ps at SS and 12.1 ps at FF on ``psum_out`` and by 163.6 ps and 111.5 ps on ``s_axis_tready``.
+The late Liberty views carry the late clock-to-output arcs and the early views the early ones (section Views). Every early arc of the views lies within 1.4 ps of the flat block. With the late view alone, hold would be optimistic by up to 24.3 ps at SS and 12.4 ps at FF on ``psum_out`` and by 212.8 ps and 155.2 ps on ``s_axis_tready``.
 
 Clocks
 ------
@@ -67,23 +67,23 @@ Clocks
 =========  ======  ======================  ======================
 clock      corner  rise                    fall
 =========  ======  ======================  ======================
-``clk``    SS      249.2 to 354.5 ps       272.2 to 375.9 ps
-``clk``    FF      155.9 to 225.5 ps       162.8 to 236.8 ps
-``hclk``   SS      48.7 to 104.1 ps        56.5 to 109.1 ps
-``hclk``   FF      30.6 to 62.5 ps         31.4 to 63.4 ps
+``clk``    SS      259.1 to 364.0 ps       279.3 to 382.7 ps
+``clk``    FF      161.9 to 227.5 ps       169.0 to 238.0 ps
+``hclk``   SS      50.8 to 110.8 ps        58.6 to 115.4 ps
+``hclk``   FF      32.6 to 67.2 ps         33.4 to 68.3 ps
 =========  ======  ======================  ======================
 
-The port registers of each interface lie near the block's mean arrival. Their mean insertion, measured on run 29's final database with its SPEF:
+The port registers of each interface lie near the block's mean arrival. Their mean insertion, measured by ``make measure`` on the final database with its SPEF:
 
 ====================  ======  ========  ========
 interface             clock   SS        FF
 ====================  ======  ========  ========
-stream in (west)      clk     378.7 ps  227.5 ps
-stream out (west)     clk     377.0 ps  228.1 ps
-chain in (south)      clk     381.4 ps  232.2 ps
-chain out (north)     clk     380.7 ps  228.5 ps
-fabric in (east)      hclk    112.2 ps  65.5 ps
-fabric out (east)     hclk    108.3 ps  62.0 ps
+stream in (west)      clk     362.8 ps  216.8 ps
+stream out (west)     clk     363.6 ps  216.4 ps
+chain in (south)      clk     372.8 ps  225.5 ps
+chain out (north)     clk     373.3 ps  223.7 ps
+fabric in (east)      hclk    116.0 ps  67.8 ps
+fabric out (east)     hclk    109.1 ps  62.2 ps
 ====================  ======  ========  ========
 
 The chip's ``clk`` tree must deliver the same arrival to the four ``clk`` pins, since the chain margins above assume it.
@@ -113,7 +113,7 @@ Supply
 
 Each bump of the chip, about 16 um wide on a 40 um lattice for each net, is modelled as points one strap width apart along every M9 strap of its net under the pad, as the plan's Power grid section gives. A chip grid that feeds the block at single points instead puts most of the drop into the thin M9 straps.
 
-The block is specified for a static drop of at most 3% per rail. With the pad feed, sign-off read 1.31% on ``VDD`` (9.2 mV) and 1.41% on ``VSS`` (9.8 mV) in run 29. With single-point feeds on an earlier grid it had read 4.51% and 4.52% (31.6 mV, run 08). These figures take the bump points as ideal supplies, so the drop of the package, the bumps and any chip grid above the block adds to them. Within the block's 3%, that leaves 1.52% of ``VDD`` (10.6 mV at 0.7 V) and 1.45% of ``VSS`` (10.2 mV) for the levels above, unless the chip's own budget gives the block a smaller share. Sign-off's power check read 80.8 mW on its workload at TT, 65.6 mW of it in the SRAMs, an estimate like every figure that rests on their models.
+The block is specified for a static drop of at most 3% per rail. With the pad feed, sign-off read 1.50% on ``VDD`` (10.5 mV) and 1.40% on ``VSS`` (9.8 mV). With single-point feeds on an earlier grid it had read 4.51% and 4.52% (31.6 mV, run 08). These figures take the bump points as ideal supplies, so the drop of the package, the bumps and any chip grid above the block adds to them. Within the block's 3%, that leaves 1.50% of ``VDD`` (10.5 mV at 0.7 V) and 1.60% of ``VSS`` (11.2 mV) for the levels above, unless the chip's own budget gives the block a smaller share. Sign-off's power check read 81.3 mW on its workload at TT, 65.7 mW of it in the SRAMs, an estimate like every figure that rests on their models.
 
 Resets
 ------
@@ -184,14 +184,14 @@ Each corner has two Liberty views with the same input checks and clock tree path
 ``make check-abstract`` holds the views to the routed block. Its layout part reads the LEF beside the final database and compares the size and origin with the die, every pin's name, direction, layer and rectangle with the database's port, and checks that each wire, via and instance shape on a routing layer lies under an obstruction of its layer or under a pin of its own net. Its timing part times the flat block on its SPEF and then the Liberty view in a wrapper, both with the same bare constraints, and compares the setup and hold of every input, the late and the early clock-to-output time of every output and the clock latency. An arc that one side has and the other lacks fails. ``make check-abstract-cases`` plants a pin moved by one M5 track and a missing M6 obstruction in the LEF, a setup 10 ps larger in the late Liberty view and an early arc 10 ps later in the early view, and each must fail on its own item.
 
 ==========================================  ===================================================
-check on run 29                             result
+check                                       result
 ==========================================  ===================================================
 size, origin, pins                          237.6 x 151.2 um at 0 0, 611 pins, none moved
 obstructions                                every shape on M1 to M8 covered, M9 shapes are supply pins
-SS, late and early arcs but ``psum_out``    largest difference 1.5 ps (``hrdata``)
-FF, late and early arcs but ``psum_out``    largest difference 1.4 ps (``hrdata``)
-``psum_out_data``, 384 late and 384 early   missed: 396 arcs at SS and 408 at FF, up to 28.2 ps at SS and 30.2 ps at FF, the flat block later
-planted cases                               not run, since ``make check-abstract`` stopped on the misses
+SS, late and early arcs                     largest difference 1.4 ps (``hrdata``), ``psum_out_data`` within 1.0 ps
+FF, late and early arcs                     largest difference 1.3 ps (``hrdata``), ``psum_out_data`` within 1.0 ps
+clock latency at SS and FF                  equal
+planted cases                               each rejected on its own item
 ==========================================  ===================================================
 
-The views committed in the repository's views folder (LEF, late and early Liberty at SS and FF, chain pin order) are those of run 29, written by ``make views`` from its final database, whose LEF and chain pin order file equal release 1.1's byte for byte. That final database is the routed block of the repair stage's new route, changed by the Vt swap stage in masters only, filled and streamed out. Its Liberty views miss the abstract check on the ``psum_out`` arcs, as the table above gives, and the cause is not known yet. The GDS, netlist, SPEF and SDC views are not committed and are rebuilt by ``make views``. Release 1.2's views stand in views/saturated/.
+The views committed in the repository's views folder (LEF, late and early Liberty at SS and FF, chain pin order) are those of run 30, written by ``make views`` from its final database, whose LEF and chain pin order file equal release 1.1's byte for byte. That final database is the routed block of the repair stage's new route, with the slew repair stage's buffers on 8 nets and their route, changed by the Vt swap stage in masters only, filled and streamed out. The GDS, netlist, SPEF and SDC views are not committed and are rebuilt by ``make views``. Release 1.2's views stand in views/saturated/.

@@ -269,7 +269,7 @@ Utilization is (standard-cell area + macro area) / core area and starts at 52%. 
    +-------------------------------------------------------------------------+
    south: psum_in pins and port flops
 
-The macros stand in one horizontal band through the middle of the core, 84.3 um tall, in R0 (pins west) or MY (pins east) only, so their M4 pins stay on a vertical edge facing the logic that uses them. The sample buffer columns stand back to back between the input register and the sample read logic, MAP0 and MAP1 face each other across the detector, WB0 and WB1 face each other across the scaler, and WB2 faces the register block that loads it. The two sample buffers of a column stand 0.288 um apart (six M4 tracks), because the upper one's lowest pin lies 48 nm above its edge and needs 72 nm to the lower one's M4 obstruction. Buses that pass a column cross it on M5 to M7 above the macros' M1 to M4 obstructions. Channels of at least 8 um leave room for the hold buffers that the SRAM inputs need at FF, and the macros sit at least 20 um from the north and south edges. The register file is one exclusive region in the middle of the core, with the lanes in regions that abut it on its north and south sides, and the chain pins are spread over the lanes' x range. Every chain cell but the south port register is fenced into the 8.1 um band between the north lane region and the north edge, at about 46% of its area, since the pairing select with its fanout of 192, the local results and the adders must meet beside the north port register in one cycle, while a beat has a whole cycle to cross from the south port register. Left free, the placer once split that stage between the two edges and left the select path 139 ps short at placement (run 29). The ``clk`` tree is balanced from the core centre, so the port flops at the north, south and west edges lie near the mean arrival.
+The macros stand in one horizontal band through the middle of the core, 84.3 um tall, in R0 (pins west) or MY (pins east) only, so their M4 pins stay on a vertical edge facing the logic that uses them. The sample buffer columns stand back to back between the input register and the sample read logic, MAP0 and MAP1 face each other across the detector, WB0 and WB1 face each other across the scaler, and WB2 faces the register block that loads it. The two sample buffers of a column stand 0.288 um apart (six M4 tracks), because the upper one's lowest pin lies 48 nm above its edge and needs 72 nm to the lower one's M4 obstruction. Buses that pass a column cross it on M5 to M7 above the macros' M1 to M4 obstructions. Channels of at least 8 um leave room for the hold buffers that the SRAM inputs need at FF, and the macros sit at least 20 um from the north and south edges. The register file is one exclusive region in the middle of the core, with the lanes in regions that abut it on its north and south sides, and the chain pins are spread over the lanes' x range. Every chain cell but the south port register is fenced into the 8.1 um band between the north lane region and the north edge, at about 46% of its area, since the pairing select with its fanout of 192, the local results and the adders must meet beside the north port register in one cycle, while a beat has a whole cycle to cross from the south port register. Left free, the placer once split that stage between the two edges and left the select path 139 ps short at placement (run 29). The chain port registers stand in the three rows next to their pins, which is as deep as a flop and its padding need at the pin pitch of 0.672 um, and are held there through global placement, and the north port buffers join the band. Within the fenced band the placer had drawn the north port register up to 75 um along the edge towards the middle stage and pushed its port buffers out of the band, and the timing views then missed the flat block by up to 28 ps on those ports (run 29). The ``clk`` tree is balanced from the core centre, so the port flops at the north, south and west edges lie near the mean arrival.
 
 Signals route on M1 to M7. SLVT cells are at most 28% of the cell count, LVT is the main flavour, and flops and clock buffers are LVT, except the port clock delay buffers that the Vt swap stage takes to SLVT where their port register misses hold at FF.
 
@@ -301,7 +301,7 @@ pad feed, M5 at 5.4 um and M6 at 10.8 um    1.34%      1.63%
 Clock tree
 ----------
 
-The ``clk`` tree is an H-tree of LVT buffers (``BUFx4`` to ``BUFx12``) from the core centre, estimated on M5 and routed on M4 to M7. The flow infers one clock gate per enable, and each gate is split into clones of at most 16 flops within 30 um (half perimeter), placed at their flops' centre, which are the tree's leaves. Clones split by count alone spanned up to 158 um and gave 111 ps of clock slew at TT against 60 ps (run 08). The SRAM clock pins are taken off the tree while it is built. Each SRAM then gets a ``BUFx8`` of its own, placed beside the driver of the net that feeds the nearest ungated leaf and driving the SRAM pin over a wire of its own, so the SRAMs are clocked at the flops' depth. With the buffer at the SRAM pin instead, at the far end of an 80 um trunk net, its input slew was 169 ps at FF and the weight banks were clocked about 100 ps after the flops that feed them, which cost 212 hold misses on SRAM inputs (run 09). The tree builder's dummy loads are not used. In run 17 they were 307 inverters and buffers on the leaf nets, whose only purpose was to even out the leaves' load.
+The ``clk`` tree is an H-tree of LVT buffers (``BUFx4`` to ``BUFx12``) from the core centre, estimated on M5. Its upper nets are routed on M4 to M7, while the global router routes the leaf nets like signal nets, mostly on M2 and M3. The flow infers one clock gate per enable, and each gate is split into clones of at most 16 flops within 30 um (half perimeter), placed at their flops' centre, which are the tree's leaves. Clones split by count alone spanned up to 158 um and gave 111 ps of clock slew at TT against 60 ps (run 08). The SRAM clock pins are taken off the tree while it is built. Each SRAM then gets a ``BUFx8`` of its own, placed beside the driver of the net that feeds the nearest ungated leaf and driving the SRAM pin over a wire of its own, so the SRAMs are clocked at the flops' depth. With the buffer at the SRAM pin instead, at the far end of an 80 um trunk net, its input slew was 169 ps at FF and the weight banks were clocked about 100 ps after the flops that feed them, which cost 212 hold misses on SRAM inputs (run 09). A leaf buffer or clone that the tree builder leaves outside the fences, with most of its registers inside one fence, is moved to the centre of those registers and joins that fence (130 cells in run 30). One leaf left in the notch between the two boxes of the north lane region, 15 um from its registers, gave 90.5 ps of clock slew at TT on its M2 and M3 wires (run 29). The tree builder's dummy loads are not used. In run 17 they were 307 inverters and buffers on the leaf nets, whose only purpose was to even out the leaves' load.
 
 Port budgets count from the mean arrival at the port registers, which must all lie within 5% of the period (44.45 ps) of that mean. Registers behind a gate clone arrive about 35 ps after those on a plain leaf, so after the tree the port registers of ``clk`` (538) are grouped by their clock driver, and each group that arrives more than 10 ps before the 90th percentile of the group arrivals gets a clock buffer in front of it (in front of the clone, where every sink of the clone is a port register), one buffer a round for up to five rounds (79 buffers in run 20).
 
@@ -327,11 +327,13 @@ The flow therefore uses the fitted capacitance per layer with the platform's res
 
 Hold is repaired on the global routes only, where its estimate is close to the routed block. On run 17, endpoints with less than 10 ps of hold at FF on the global routes lost at most 7.5 ps on the routed block's SPEF at the 1st percentile, while the repair after the tree, on the placement estimate of the tree's wires, had added 3,361 hold buffers. After the setup repair of the global-route stage the global routes' parasitics are written out as SPEF and read back in a session of their own, and hold is repaired on them with a margin of 15 ps, with the cells that existed before locked while the hold buffers are legalized. With 10 ps, hold went from +0.2 ps after the stage to -7.5 ps on the routed block (run 19). After the new global route and its setup repair, hold is repaired once more to the same margin on those routes. Both repairs may use the kit's hold buffers ``HB1xp67`` to ``HB4xp67``, which the platform otherwise keeps from use: on run 17's placement the same 1,477 endpoints took 1,392 of them against 2,839 ``BUFx2`` (run 19). Repair directly on the global routes had not ended its first pass after 20 minutes with the tree of run 06, and a margin of 15 ps on that tree took 3,973 hold buffers and crowded the detailed router (run 10). The repair stage on the routed block takes what is left, on the SPEF, with a margin of 15 ps.
 
-A routed block that misses setup at SS by no more than the Vt swap stage's margin of 20 ps and meets hold at FF with 2 ps to spare, whose slew and port registers need no change, keeps every wire as routed, and the Vt swap stage takes its setup. Run 27's routed block missed setup by 16.5 ps on chain inputs alone, each behind two hold buffers, and its full repair stopped with a segfault in the resizer's buffer removal, a fault of the tool. The Vt swap stage after it changes no wire, and sign-off read hold 0.9 ps above the repair stage's SPEF at FF (run 17). The stage repairs slew with a margin of 5%, because the flow's extraction of a routed block gives the same slews as sign-off's to 0.001 ps (run 21). With 20%, four nets between 256 and 304 ps sent run 20's routed block through the full repair and a new route, on whose wires 12 pins went over the limit.
+A routed block that misses setup at SS by no more than the Vt swap stage's margin of 20 ps and meets hold at FF with 2 ps to spare, whose slew and port registers need no change, keeps every wire as routed, and the Vt swap stage takes its setup. Run 27's routed block missed setup by 16.5 ps on chain inputs alone, each behind two hold buffers, and its full repair stopped with a segfault in the resizer's buffer removal, a fault of the tool. The Vt swap stage after it changes no wire, and sign-off read hold 0.9 ps above the repair stage's SPEF at FF (run 17). The stage repairs slew with a margin of 5%, because the flow's extraction of a routed block gives the same slews as sign-off's to 0.001 ps (run 21). With 20%, four nets between 256 and 304 ps sent run 20's routed block through the full repair and a new route, on whose wires 12 pins went over the limit. Once a full repair has changed the block, slew is repaired again with the global-route margin of 20% before the new route, since every signal net then gets new wires.
 
 After its repair the stage gives the block a fresh global route and routes every signal net again on it, while the clock nets that the repair did not touch keep their wires. Routing only the changed nets, with the wires of the others kept, stalled at 4,039 markers on run 10's routed block (run 11), and on run 12's it stopped four times in a row on pins of unchanged flops that had no access point (run 13). It stopped on the first of those pins again after a fresh pin access analysis had given every pin an access point (run 18), so the stops come from inside the router's windows. A full route of every net, the tree included, moved the register clocks by -13 to +2 ps at SS (5th to 95th percentile) and cost 26 ps of setup slack and 16 ps of hold slack against the SPEF that the repair had seen (run 13). The stage therefore repairs setup to a margin of 30 ps and hold to 15 ps, and keeps the tree's wires. A net counts as changed where a cell on it is new, moved or resized, or where its set of pins changed, and ``ULC_ECO_ROUTE = changed`` routes only those. After three stops on a pin without access point, after any other stop of the router, and where markers are left while some wires are kept, every net is routed again once. The stages that lock the existing cells around a legalization free only the cells that they locked, because the floorplan keeps the tap cells locked from the start, and taps freed with the rest were moved (run 11).
 
-Even with the tree's wires kept, the new route of the signal nets moved single paths by up to 40 ps of setup (run 14), where a long net of a weak driver took another way. The setup paths below a margin of 20 ps on the routed block are therefore taken by a stage of Vt swaps alone (flow/vt_swap.tcl), on the SPEF of the repair stage's route. An LVT cell and its SLVT twin share footprint and pin shapes, so the placement is not touched. Flops keep LVT. A hold buffer on such a path takes its SLVT twin where every path through it keeps 30 ps of hold at FF, which serves the chain inputs, whose two ``HB4xp67`` each held 48 ps of hold and limited setup to +10.9 ps at sign-off (run 21). The resizer then swaps the other cells, with the hold buffers kept out of its reach, since it counts them among the Vt twins of the plain buffers. The stage also gives SLVT drivers to the signal nets that lie over 98% of the slew limit at SS, since the repair stage's new route follows its slew repair and left 29 pins over the limit on run 29's block, and it takes to SLVT the port clock delay buffers in front of a port register that keeps less than 2 ps of hold at FF. In the session that chooses the swaps, the global router's callback drops the wires of the nets on a swapped cell, and routing them again stopped with DRT-1231 (run 19), so the swaps are applied with swapMaster in a second session on a fresh read of the database, which keeps every wire.
+The new route still gives some nets other wires than the repair saw, and run 30's block came out of it with five pins on two nets up to 355 ps of slew at SS. A slew repair stage (flow/slew_repair.tcl) therefore follows on the SPEF of the repaired block, with a margin of 5%. It locks every unchanged cell through legalization and routes only the nets that it changed, where the detailed router moves other wires only as far as it needs their tracks, with the same retry on a pin without access point, and it fails rather than routing every net again. On run 30's block it buffered 8 nets and routed its 16 changed nets clean in 14 minutes.
+
+Even with the tree's wires kept, the new route of the signal nets moved single paths by up to 40 ps of setup (run 14), where a long net of a weak driver took another way. The setup paths below a margin of 20 ps on the routed block are therefore taken by a stage of Vt swaps alone (flow/vt_swap.tcl), on the SPEF of the slew repair stage's block. An LVT cell and its SLVT twin share footprint and pin shapes, so the placement is not touched. Flops keep LVT. A hold buffer on such a path takes its SLVT twin where every path through it keeps 30 ps of hold at FF, which serves the chain inputs, whose two ``HB4xp67`` each held 48 ps of hold and limited setup to +10.9 ps at sign-off (run 21). The resizer then swaps the other cells, with the hold buffers kept out of its reach, since it counts them among the Vt twins of the plain buffers. The stage also gives SLVT drivers to the signal nets that lie over 98% of the slew limit at SS, since the repair stage's new route follows its slew repair and left 29 pins over the limit on run 29's block, and it takes to SLVT the port clock delay buffers in front of a port register that keeps less than 2 ps of hold at FF. In the session that chooses the swaps, the global router's callback drops the wires of the nets on a swapped cell, and routing them again stopped with DRT-1231 (run 19), so the swaps are applied with swapMaster in a second session on a fresh read of the database, which keeps every wire.
 
 Hand-off views
 --------------
@@ -341,15 +343,15 @@ The LEF, the Liberty views at SS and FF, the netlist, the SPEF per corner, the S
 Measured results
 ----------------
 
-The register file placement and the read-port slack are read by ``make measure`` from the final database of release 1.4 (run 29) with its SPEF. The register file is read from the placed cells of ``u_rf`` and the region boundaries, and the read-port paths are timed from the register file flops and the lanes' registered read addresses to the 72 lane weight register pins, with propagated clocks.
+The register file placement and the read-port slack are read by ``make measure`` from the final database of release 1.4 (run 30) with its SPEF. The register file is read from the placed cells of ``u_rf`` and the region boundaries, and the read-port paths are timed from the register file flops and the lanes' registered read addresses to the 72 lane weight register pins, with propagated clocks.
 
 ======================================  ==========================================================
-result                                  run 29
+result                                  run 30
 ======================================  ==========================================================
-register file cells                     5,690 standard cells, no macro
+register file cells                     5,713 standard cells, no macro
 register file region                    every cell inside the region, both lane regions abut it
-read ports, worst setup slack           243.1 ps at SS, 501.3 ps at FF
-read ports, worst hold slack            79.1 ps at SS, 31.1 ps at FF
+read ports, worst setup slack           309.7 ps at SS, 554.4 ps at FF
+read ports, worst hold slack            85.9 ps at SS, 36.9 ps at FF
 ======================================  ==========================================================
 
 Size estimate

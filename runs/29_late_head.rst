@@ -91,7 +91,7 @@ clock power                        4.52 mW                 4.78 mW
 throughput                         105.38                  105.38
 =================================  ======================  ======================
 
-Of the project's own checks, the measured results passed (25 items: register file 5,690 cells in its region, read ports 243.1 ps of setup and 79.1 ps of hold at SS, SLVT 15.1%), the clock report ran (``clk`` at FF from 208.0 to 247.8 ps at the 5th and 95th percentiles, 39.8 ps) and rejected its planted case, the scan shift passed (five ``clk`` chains of 1,443 flops, two of 1,444 and the ``hclk`` chain of 97), and the four-state check passed on RTL and on the netlist, each with its planted cases. The abstract check failed: the layout part passed (611 pins, every shape covered) and every arc but ``psum_out_data`` lay within 1.5 ps, but 396 ``psum_out_data`` arcs at SS and 408 at FF differ from the flat block by up to 28.2 and 30.2 ps, the flat block later. Of those flops 91 are SLVT, which the repair stage's full repair chose; the cause of the difference is not analysed.
+Of the project's own checks, the measured results passed (25 items: register file 5,690 cells in its region, read ports 243.1 ps of setup and 79.1 ps of hold at SS, SLVT 15.1%), the clock report ran (``clk`` at FF from 208.0 to 247.8 ps at the 5th and 95th percentiles, 39.8 ps) and rejected its planted case, the scan shift passed (five ``clk`` chains of 1,443 flops, two of 1,444 and the ``hclk`` chain of 97), and the four-state check passed on RTL and on the netlist, each with its planted cases. The abstract check failed: the layout part passed (611 pins, every shape covered) and every arc but ``psum_out_data`` lay within 1.5 ps, but 396 ``psum_out_data`` arcs at SS and 408 at FF differ from the flat block by up to 28.2 and 30.2 ps, the flat block later. Of those flops 91 are SLVT, and the cause of the difference was not analysed in this run. Run 30 found the cause in the port register's placement, and that the SLVT flops came from the setup repairs of placement, the tree and the global routes, not from the repair stage (runs/30_port_registers.rst).
 
 Not run
 -------
