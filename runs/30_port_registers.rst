@@ -102,6 +102,6 @@ The project's own checks passed on the final database and netlist of that build,
 Not run
 -------
 
-Run 30 is not a release run: its clone started at commit cead6fb, and the slew repair stage, the views and the pending rows were pulled in as the run reached them, so the stages from the slew repair on ran in a build that the first sign-off had already read. A release run of commit 8ee7879 from a new clone with an empty build/ (run 31) was started after this sign-off and had not ended when this record was written.
+Run 30 is not a release run: its clone started at commit cead6fb, and the slew repair stage, the views and the pending rows were pulled in as the run reached them, so the stages from the slew repair on ran in a build that the first sign-off had already read. The release run of commit 8ee7879 from a new clone with an empty build/ is run 31 (runs/31_release.rst).
 
 .. image:: ../doc/images/ulc_slice_routed_run30.png

@@ -10,7 +10,7 @@ The specification is in doc/plan.rst, the ports and registers in doc/interface.r
 
 ## Targets and results
 
-Release 1.4 is signed off. Every measured figure below comes from run 30 (runs/30_port_registers.rst), `make signoff` in a clean clone of commit cead6fb with an empty build/, into which the slew repair stage (commit 6d0e499), the Liberty views (commit 41f93a5) and the pending rows (commit 8ee7879) were pulled as the run reached them, and from the reports of its stages. `signoff run signoff/ulc_slice.toml` on that build at commit 8ee7879 gave SIGNOFF PASS, and the project's own checks passed. The release bars, `signoff run signoff/ulc_slice.toml --release`, on the same build gave SIGNOFF PASS (29 passed).
+Release 1.4 is signed off. Every measured figure below comes from run 30 (runs/30_port_registers.rst), `make signoff` in a clean clone of commit cead6fb with an empty build/, into which the slew repair stage (commit 6d0e499), the Liberty views (commit 41f93a5) and the pending rows (commit 8ee7879) were pulled as the run reached them, and from the reports of its stages. `signoff run signoff/ulc_slice.toml` on that build at commit 8ee7879 gave SIGNOFF PASS, and the project's own checks passed. The release bars, `signoff run signoff/ulc_slice.toml --release`, on the same build gave SIGNOFF PASS (29 passed). The release run from a clean clone of commit 8ee7879 with an empty build/ (run 31, runs/31_release.rst) built the same databases and views byte for byte, and its sign-off and release bars gave SIGNOFF PASS.
 
 | target | required | measured in run 30 | source |
 |---|---|---|---|
@@ -62,19 +62,19 @@ The change lies in `ulc_chain` alone, but it changes the logic that the pairing 
 | throughput | 105.38 | 105.38 |
 | LEF, chain pin order, outline | release 1.1's, byte for byte | release 1.1's, byte for byte |
 
-Release 1.4 is the state of commit 8ee7879, laid out by run 30; later commits change documents only. Run 30 began from a clean clone with an empty build/, but the stages from the slew repair on ran again in that build after later commits were pulled in, so it is not a release run from a clean checkout of commit 8ee7879. Such a run (run 31) was started after run 30's sign-off and had not ended when this README was written. The Liberty views in views/ are run 30's, and the LEF and the chain pin order equal release 1.1's.
+Release 1.4 is the state of commit 8ee7879, laid out by run 30; later commits change documents only. Run 30 began from a clean clone with an empty build/, but the stages from the slew repair on ran again in that build after later commits were pulled in, so it is not a release run from a clean checkout of commit 8ee7879. Run 31 is that release run: `make signoff` from a clean clone of commit 8ee7879 with an empty build/ built the same databases from the tree stage on and the same views, byte for byte, and its sign-off gave SIGNOFF PASS (runs/31_release.rst). The Liberty views in views/ are run 30's, and the LEF and the chain pin order equal release 1.1's.
 
 ## Releases
 
 | release | commit | run | how it is built |
 |---|---|---|---|
-| 1.4 | 8ee7879 | 30 (runs/30_port_registers.rst), which began from a clean clone of cead6fb; release run 31 from a clean clone of 8ee7879 not ended | `make signoff`, then `signoff run signoff/ulc_slice.toml --release --out build/signoff/release` |
+| 1.4 | 8ee7879 | 31 (runs/31_release.rst); first layout run 30 (runs/30_port_registers.rst) | `make signoff`, then `signoff run signoff/ulc_slice.toml --release --out build/signoff/release` |
 | 1.3 | 3664abf | 28 (runs/28_release.rst); first layout run 27 (runs/27_chain_repair.rst) | `make signoff`, then `signoff run signoff/ulc_slice.toml --release --out build/signoff/release` |
 | 1.2 | 8ff865a | 26 (runs/26_release.rst) | `make signoff` builds release 1.1 and then the ECO on it; `signoff run signoff/ulc_slice_saturated.toml --release --out build/signoff/release_saturated` |
 | 1.1 | aa84d79 | 23 (runs/23_release.rst) | `make signoff`, then the release bars on signoff/ulc_slice.toml |
 | 1.0 | 30453c0 | 17 (runs/17_release.rst) | the same |
 
-Releases 1.0 to 1.3 were built from a clean checkout with an empty build/ and signed off, as their run records give. Release 1.4 is signed off on run 30's build, which began from a clean checkout and took in later commits on the way, and its release run from a clean checkout of commit 8ee7879 had not ended when this README was written. The RTL was frozen at commit cc19165, whose synthesized netlist fixed the outline in flow/flow.mk at 52% utilization and about 1.6:1; later netlists do not move it.
+Releases 1.0 to 1.4 were built from a clean checkout with an empty build/ and signed off, as their run records give. The RTL was frozen at commit cc19165, whose synthesized netlist fixed the outline in flow/flow.mk at 52% utilization and about 1.6:1; later netlists do not move it.
 
 ## Building
 
